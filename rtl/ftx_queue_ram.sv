@@ -1,0 +1,33 @@
+// ============================================================================
+// ftx_queue_ram.sv
+// Queue lane RAM, two-clock 128x64 register file
+// ============================================================================
+
+module ftx_queue_ram (
+    // write port, fabric clock
+    input  logic        wclk,
+    input  logic        wen,
+    input  logic [6:0]  waddr,
+    input  logic [63:0] wdata,
+
+    // read port, link clock
+    input  logic        rclk,
+    input  logic        ren,
+    input  logic [6:0]  raddr,
+    output logic [63:0] rdata
+);
+
+    // Every write stores a whole row, so the bit mask is tied high.
+    fakeregfile_128x64 u_macro (
+        .wclk      (wclk),
+        .wen_in    (wen),
+        .waddr_in  (waddr),
+        .wdata_in  (wdata),
+        .wmask_in  ({64{1'b1}}),
+        .rclk      (rclk),
+        .ren_in    (ren),
+        .raddr_in  (raddr),
+        .rdata_out (rdata)
+    );
+
+endmodule

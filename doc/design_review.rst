@@ -1,0 +1,91 @@
+==========================================
+Frejus-FTX Plan Review
+==========================================
+
+.. sectnum::
+
+The plan of Frejus-FTX was reviewed before design work by reading it against the
+requirements and working concrete cases through it. Each finding below was
+shown with a failing case, and the plan was corrected for each before the RTL
+was written. A later reading of the plan gave the cases of section 2. The last
+column names the testbench run (``+test=NAME``), model or flow run that covers
+the finding.
+
+First review
+============
+
+The findings of the first review are listed in the table below.
+
+=== ======== ============================================ ============================================ ==========================
+No. Severity Failing case                                 Fix                                          Covered by
+=== ======== ============================================ ============================================ ==========================
+1   high     A port register before the RAM, a transport  The fabric data writes the lane RAM at the   bench ``latency``
+             stage and separate C2 and O stages made a    accepting edge with the Gray pointer, the    (FIGURE
+             slot written into an empty queue leave 12.1  refill read issues from the synchronized     idle_latency_cycles)
+             to 13.1 link cycles after acceptance, more   pointer, and the trailer joins the output
+             under the 20-in-27 ready pattern.            stage, for 8 to 9 cycles (11 with the
+                                                          pattern).
+2   high     A takes all eight slots of a window, the PHY A window position is refilled no earlier     bench ``stall``, pipeline
+             stalls for two cycles, and the refill lands  than the edge at which P captures the slot   model
+             before P captures the freed positions. Four  it held.
+             slots are lost and four sent twice under a
+             correct CRC.
+3   high     A frees slots in cycle n, W sees the room in A issues the refill reads for the slots it   bench ``single``, pipeline
+             n+1, the row is usable in n+3, so a queue    takes, closing the loop in two cycles.       model
+             passes only depth/3 slots a cycle.
+4   medium   A one-slot write stored as a 512-bit entry   Writes carry a slot count and each queue is  bench ``single``
+             carries three empty slots and takes about    a slot FIFO in lanes with their own row
+             two thirds of the link.                      pointers.
+5   high     Four replay macros in a row send 1,569 to    Two replay pairs at the two ends, pins       global-route congestion
+             2,092 wires over the westmost, which has     facing inward, at most 523 wires over any    of the placed layout
+             1,312 M6 tracks.                             macro.                                       (runs/)
+6   high     The muxed clock stops for 3.7 to 4.4 ns.     Credits are cumulative limits and            bench ``rate``; the
+             Credit and acknowledge pulses in the gap are acknowledges a last sequence number, the     100-change netlist run
+             lost or taken twice, and a PHY that keeps    replay request is a toggle, the block
+             ready high takes a half several times.       finishes the flit and reports the rate.
+7   high     With the leg enables on the link reset both  Each leg has its own reset synchronizer on   four-state reset run,
+             legs stay off and the link reset never sees  its raw clock and scan_mode forces the legs  bench ``reset_min``,
+             an edge. Without a reset the muxed clock is  off. These and the reset synchronizers are   scan shift simulation
+             unknown.                                     the only non-scan flops.
+8   medium   A synchronous port register keeps ready at   Every ready and valid is closed by its own   bench ``reset_each``
+             1 for edges after its reset falls, and       domain's reset at once and by other
+             phy_valid stays 1 through a reset in a       domains' resets through a synchronizer.
+             rate-change gap.
+9   medium   A ring write or reset under traffic changes  Settings move by a toggle handshake and are  bench ``ring``; crossings
+             settings bit by bit, and a status read can   taken at a flit boundary, copies survive a   check
+             tear (7F to 80 read as FF).                  ring reset, status is one snapshot.
+10  medium   Credit counters inside the stalled pipeline  Credit and acknowledge capture run outside   bench ``stall``
+             miss credits and a replay request returned   the pipeline enable; only the debit waits.
+             during a 200-cycle stall.
+11  high     Balancing delay, rate mux, test mux, trunk,  Insertion counts from each mode's own clock  insertion and skew script
+             gate and leaf add to about 410 ps against    port with the 70 ps as source latency, the   on each layout
+             380 ps.                                      root sits at the strip centre, and the tree
+                                                          is budgeted cell by cell.
+12  medium   At FF the macros need 63 ps of hold against  Macro clock pins about 30 ps early and       skew script; hold slack at
+             35 to 40 ps of flop clock-to-output.         registers within about 30 ps.                FF in sign-off
+=== ======== ============================================ ============================================ ==========================
+
+Second review
+=============
+
+The cases of the second reading are listed in the table below.
+
+=== ======== ============================================ ============================================ ==========================
+No. Severity Failing case                                 Fix                                          Covered by
+=== ======== ============================================ ============================================ ==========================
+13  high     After a half-to-full change the neighbour    The block holds the credit and acknowledge   bench ``rate``
+             still launches returns on the half clock     samples from the start of a rate change
+             while the block samples every 740.7 ps, so   until ``phy_rate_ack`` confirms the new
+             crd_io going from 0FF to 100 is read as 1FF. rate.
+14  high     The block resumes at once after a switch,    ``phy_valid`` stays 0 after the switch until bench ``rate``
+             so a PHY still on the old clock takes a      ``phy_rate_ack`` equals ``phy_rate_active``.
+             half twice or loses one.
+15  high     A link reset alone restarts the sequence and After a link reset the block sends nothing   bench ``reset_each``
+             sent counts while the return pins still show until it samples ``ack_seq`` = 3FF and
+             the old credit limit and acknowledge, which  ``ack_replay`` = 0 twice running, and the
+             gives false credits and a stuck replay       partner's return side shares the link reset.
+             limit.
+16  medium   ``link_rst_n`` alone forces fab ready low    Other domains' resets reach a port through a bench ``reset_cross``
+             10 ps before a clk_fabric edge, inside the   synchronizer in the port's clock; the port
+             transaction layer's setup window.            closes there before the queues reset.
+=== ======== ============================================ ============================================ ==========================

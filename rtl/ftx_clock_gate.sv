@@ -10,7 +10,9 @@ module ftx_clock_gate (
     output logic gated_clk
 );
 
-    ICGx1_ASAP7_75t_R u_cell (
+    // x2 low-threshold drive: a gate feeds a leaf subtree, and at x1 it alone
+    // took 15 ps more of the link tree's insertion delay
+    ICGx2_ASAP7_75t_L u_cell (
         .CLK  (clk),
         .ENA  (enable),
         .SE   (test_enable),

@@ -109,19 +109,15 @@ module ftx_clock_rate_mux (
 
     // Copy on the falling edge, so that it is stable at every rising edge that
     // the half leg passes and has settled before the first full-rate edge.
-    always_ff @(negedge clk_link_half or negedge half_reset_n) begin
-        if (!half_reset_n) begin
-            half_running <= 1'b0;
-        end else begin
-            half_running <= half_gate_enable;
-        end
+    always_ff @(negedge clk_link_half) begin
+        half_running <= half_gate_enable;
     end
 
     // ------------------------------------------------------------------------
     // Output gate and running rate
     // ------------------------------------------------------------------------
 
-    OR2x2_ASAP7_75t_R u_output_gate (
+    OR2x2_ASAP7_75t_L u_output_gate (
         .A (full_gated_clk),
         .B (half_gated_clk),
         .Y (clk_muxed)

@@ -12,15 +12,16 @@ module ftx_clock_test_mux (
 
     logic functional_select;
 
-    // Kit cells with fixed instance names, so that the constraints can put the
-    // root's generated clock on u_mux/Y. scan_mode is static, so a plain AND-OR
-    // serves and needs no glitch protection.
-    INVx2_ASAP7_75t_R u_select_inverter (
+    // Kit cells with fixed instance names, so that the constraints can name
+    // u_mux/Y and its arcs. scan_mode is static, so a plain AND-OR serves and
+    // needs no glitch protection. Low-threshold cells, since the link root's
+    // insertion delay counts every stage.
+    INVx2_ASAP7_75t_L u_select_inverter (
         .A (scan_mode),
         .Y (functional_select)
     );
 
-    AO22x2_ASAP7_75t_R u_mux (
+    AO22x2_ASAP7_75t_L u_mux (
         .A1 (clk_functional),
         .A2 (functional_select),
         .B1 (clk_scan),

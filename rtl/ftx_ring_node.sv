@@ -94,10 +94,18 @@ module ftx_ring_node #(
     always_ff @(posedge clk) begin
         if (rst) begin
             out_valid <= 1'b0;
-            out_data  <= '0;
         end else begin
             out_valid <= ring_in_valid;
-            out_data  <= out_data_next;
+        end
+    end
+
+    // Words pass in every cycle, also in reset, where the valid bit stays 0
+    // and no word is answered.
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            out_data <= ring_in_data;
+        end else begin
+            out_data <= out_data_next;
         end
     end
 

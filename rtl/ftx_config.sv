@@ -101,7 +101,9 @@ module ftx_config (
 
     // The ring side starts a new round as soon as the last one is
     // acknowledged. Each round carries CONFIG to the link domain and brings
-    // one status snapshot back, so a snapshot is a few ring cycles old.
+    // one status snapshot back, so a snapshot is a few ring cycles old, and a
+    // link copy cleared by a link reset takes the written value again within
+    // one round.
     logic        link_request;
     logic        link_waiting;
     logic [14:0] link_transfer_config;
@@ -233,6 +235,8 @@ module ftx_config (
     // Ring to fabric handshake
     // ------------------------------------------------------------------------
 
+    // Rounds repeat as on the link side, so a fabric copy cleared by a fabric
+    // reset takes the written value again within one round.
     logic       fab_request;
     logic [2:0] fab_transfer_config;
     logic       fab_transfer_valid;

@@ -454,12 +454,15 @@ module frejus_ftx #(
     logic [2:0]                            take_io;
     logic [2:0]                            take_mem;
     logic [2:0]                            take_cache;
-    logic [3:0]                            slots_ready_io;
-    logic [3:0]                            slots_ready_mem;
-    logic [1:0]                            slots_ready_cache;
-    logic [3:0]                            positions_free_io;
-    logic [3:0]                            positions_free_mem;
-    logic [1:0]                            positions_free_cache;
+    logic [3:0]                            refill_io;
+    logic [3:0]                            refill_mem;
+    logic [1:0]                            refill_cache;
+    logic [3:0]                            unread_one_io;
+    logic [3:0]                            unread_one_mem;
+    logic [1:0]                            unread_one_cache;
+    logic [3:0]                            unread_two_io;
+    logic [3:0]                            unread_two_mem;
+    logic [1:0]                            unread_two_cache;
     logic [WINDOW_DEPTH-1:0]               window_head_io;
     logic [WINDOW_DEPTH-1:0]               window_head_mem;
     logic [WINDOW_DEPTH-1:0]               window_head_cache;
@@ -476,13 +479,14 @@ module frejus_ftx #(
         .queue_flush_link (queue_flush_link),
         .advance          (advance),
         .take_count       (take_io),
+        .refill           (refill_io),
         .lane_wptr_gray   (io_lane_wptr_gray),
         .lane_rptr_gray   (io_lane_rptr_gray),
         .lane_ren         (io_lane_ren),
         .lane_raddr       (io_lane_raddr),
         .lane_rdata       (io_lane_rdata),
-        .slots_ready      (slots_ready_io),
-        .positions_free   (positions_free_io),
+        .unread_one       (unread_one_io),
+        .unread_two       (unread_two_io),
         .window_head      (window_head_io),
         .window_slots     (window_slots_io)
     );
@@ -496,13 +500,14 @@ module frejus_ftx #(
         .queue_flush_link (queue_flush_link),
         .advance          (advance),
         .take_count       (take_mem),
+        .refill           (refill_mem),
         .lane_wptr_gray   (mem_lane_wptr_gray),
         .lane_rptr_gray   (mem_lane_rptr_gray),
         .lane_ren         (mem_lane_ren),
         .lane_raddr       (mem_lane_raddr),
         .lane_rdata       (mem_lane_rdata),
-        .slots_ready      (slots_ready_mem),
-        .positions_free   (positions_free_mem),
+        .unread_one       (unread_one_mem),
+        .unread_two       (unread_two_mem),
         .window_head      (window_head_mem),
         .window_slots     (window_slots_mem)
     );
@@ -516,13 +521,14 @@ module frejus_ftx #(
         .queue_flush_link (queue_flush_link),
         .advance          (advance),
         .take_count       (take_cache),
+        .refill           (refill_cache),
         .lane_wptr_gray   (cache_lane_wptr_gray),
         .lane_rptr_gray   (cache_lane_rptr_gray),
         .lane_ren         (cache_lane_ren),
         .lane_raddr       (cache_lane_raddr),
         .lane_rdata       (cache_lane_rdata),
-        .slots_ready      (slots_ready_cache),
-        .positions_free   (positions_free_cache),
+        .unread_one       (unread_one_cache),
+        .unread_two       (unread_two_cache),
         .window_head      (window_head_cache),
         .window_slots     (window_slots_cache)
     );
@@ -570,12 +576,15 @@ module frejus_ftx #(
         .return_ready         (return_ready),
         .queue_enable         (queue_enable),
         .age_limit            (age_limit),
-        .slots_ready_io       (slots_ready_io),
-        .slots_ready_mem      (slots_ready_mem),
-        .slots_ready_cache    (slots_ready_cache),
-        .positions_free_io    (positions_free_io),
-        .positions_free_mem   (positions_free_mem),
-        .positions_free_cache (positions_free_cache),
+        .unread_one_io        (unread_one_io),
+        .unread_two_io        (unread_two_io),
+        .unread_one_mem       (unread_one_mem),
+        .unread_two_mem       (unread_two_mem),
+        .unread_one_cache     (unread_one_cache),
+        .unread_two_cache     (unread_two_cache),
+        .refill_io            (refill_io),
+        .refill_mem           (refill_mem),
+        .refill_cache         (refill_cache),
         .issue_valid          (issue_valid),
         .issue_last           (issue_last),
         .issue_code           (issue_code),

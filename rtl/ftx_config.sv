@@ -101,9 +101,7 @@ module ftx_config (
 
     // The ring side starts a new round as soon as the last one is
     // acknowledged. Each round carries CONFIG to the link domain and brings
-    // one status snapshot back, so a snapshot is a few ring cycles old, and a
-    // link copy cleared by a link reset takes the written value again within
-    // one round.
+    // one status snapshot back, so a snapshot is a few ring cycles old.
     logic        link_request;
     logic        link_waiting;
     logic [14:0] link_transfer_config;
@@ -143,7 +141,8 @@ module ftx_config (
     logic        link_request_sync;
     logic        link_take;
     logic [14:0] config_pending;
-    logic        config_pending_valid;
+    logic        config_pending_written;
+    logic        config_pending_new;
     logic [99:0] link_snapshot;
 
     ftx_sync #(
@@ -164,17 +163,18 @@ module ftx_config (
 
     always_ff @(posedge clk_link) begin
         if (link_take) begin
-            config_pending <= link_transfer_config;
-            link_snapshot  <= {flits_sent,
-                               replays,
-                               slots_io,
-                               slots_mem,
-                               slots_cache,
-                               unacked,
-                               replaying,
-                               return_ready,
-                               ack_range,
-                               rate_active};
+            config_pending         <= link_transfer_config;
+            config_pending_written <= link_transfer_valid;
+            link_snapshot          <= {flits_sent,
+                                       replays,
+                                       slots_io,
+                                       slots_mem,
+                                       slots_cache,
+                                       unacked,
+                                       replaying,
+                                       return_ready,
+                                       ack_range,
+                                       rate_active};
         end
     end
 
@@ -197,23 +197,34 @@ module ftx_config (
         end
     end
 
+    // In a link reset the copy follows the last round, which holds the
+    // written value if there is one, so it leaves the reset agreeing with the
+    // ring-side register.
     always_ff @(posedge clk_link) begin
         if (link_reset) begin
-            config_pending_valid <= 1'b0;
-            queue_enable         <= CONFIG_RESET[2:0];
-            age_limit            <= CONFIG_RESET[7:4];
-            replay_limit         <= CONFIG_RESET[15:8];
-        end else begin
-            if (link_take && link_transfer_valid) begin
-                config_pending_valid <= 1'b1;
-            end else if (flit_boundary) begin
-                config_pending_valid <= 1'b0;
-            end
-            if (flit_boundary && config_pending_valid) begin
+            config_pending_new <= 1'b0;
+        end else if (link_take && link_transfer_valid) begin
+            config_pending_new <= 1'b1;
+        end else if (flit_boundary) begin
+            config_pending_new <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk_link) begin
+        if (link_reset) begin
+            if (config_pending_written) begin
                 queue_enable <= config_pending[2:0];
                 age_limit    <= pending_age_limit;
                 replay_limit <= pending_replay_limit;
+            end else begin
+                queue_enable <= CONFIG_RESET[2:0];
+                age_limit    <= CONFIG_RESET[7:4];
+                replay_limit <= CONFIG_RESET[15:8];
             end
+        end else if (flit_boundary && config_pending_new) begin
+            queue_enable <= config_pending[2:0];
+            age_limit    <= pending_age_limit;
+            replay_limit <= pending_replay_limit;
         end
     end
 
@@ -235,8 +246,9 @@ module ftx_config (
     // Ring to fabric handshake
     // ------------------------------------------------------------------------
 
-    // Rounds repeat as on the link side, so a fabric copy cleared by a fabric
-    // reset takes the written value again within one round.
+    // Rounds repeat as on the link side, and in a fabric reset the copy
+    // follows the last round, so the ports reopen with the written accept
+    // bits.
     logic       fab_request;
     logic [2:0] fab_transfer_config;
     logic       fab_transfer_valid;
@@ -244,6 +256,8 @@ module ftx_config (
     logic       fab_acknowledge_sync;
     logic       fab_request_sync;
     logic       fab_take;
+    logic [2:0] fab_pending;
+    logic       fab_pending_written;
 
     ftx_sync #(
         .WIDTH (1)
@@ -279,11 +293,22 @@ module ftx_config (
 
     assign fab_take = fab_request_sync ^ fab_acknowledge;
 
+    always_ff @(posedge clk_fab) begin
+        if (fab_take) begin
+            fab_pending         <= fab_transfer_config;
+            fab_pending_written <= fab_transfer_valid;
+        end
+    end
+
     // The three accept bits change together in one fabric cycle, which lies
     // between two writes because each write takes one cycle.
     always_ff @(posedge clk_fab) begin
         if (fab_reset) begin
-            accept_enable <= FAB_CONFIG_RESET;
+            if (fab_pending_written) begin
+                accept_enable <= fab_pending;
+            end else begin
+                accept_enable <= FAB_CONFIG_RESET;
+            end
         end else if (fab_take && fab_transfer_valid) begin
             accept_enable <= fab_transfer_config;
         end

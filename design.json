@@ -38,11 +38,24 @@
   ],
   "bench": {
     "top": "tb_frejus_ftx",
-    "files": ["tb/tb_frejus_ftx.sv"],
+    "files": ["tb/ftx_reference_model.sv", "tb/tb_frejus_ftx.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=half",
+      "+test=rate",
+      "+test=replay",
+      "+test=credit",
+      "+test=stall",
+      "+test=single",
+      "+test=ring",
+      "+test=reset_each",
+      "+test=reset_cross +verilator+rand+reset+2 +verilator+seed+3 +seed=3",
+      "+test=reset_min +verilator+rand+reset+2 +verilator+seed+1 +seed=1"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/ftx_reference_model.sv",

@@ -1,0 +1,90 @@
+# ==============================================================================
+# power_grid.tcl
+# Rails, M8 and M9 mesh, stacks to rails and macros
+# ==============================================================================
+
+set in_db    $::env(FLOW_IN)
+set out_dir  $::env(FLOW_OUT)
+source [file dirname [info script]]/settings.tcl
+
+read_db $in_db
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ------------------------------------------------------------------ supplies
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ------------------------------------------------------------------ rails and M9
+
+# Signals keep M1 to M7, so the rails reach the M9 straps by stacked vias,
+# two cuts wide, which leave the M3 to M7 tracks under the straps mostly
+# free. Straps of one net stand 4.6 um apart, less than the 5 um rows in
+# the macro channels, so every rail piece meets one. The M9 straps are the
+# supply pins.
+set strap_width  0.8
+set strap_pitch  5.4
+
+define_pdn_grid -name core_grid -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core_grid -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core_grid -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core_grid -layer M9 -width $strap_width -pitch $strap_pitch \
+    -spacing [expr {$strap_pitch / 2 - $strap_width}] -offset 1.35 -extend_to_boundary
+
+# The cut pitch keeps the via arrays apart as the kit's rules ask at V6
+# and V8, which the grid builder's default arrays break.
+add_pdn_connect -grid core_grid -layers {M1 M2}
+add_pdn_connect -grid core_grid -layers {M2 M9} -max_columns 2 -cut_pitch 0.114
+
+pdngen
+
+# ------------------------------------------------------------------ M8
+
+# The grid builder takes M8 beside the rails for a channel it cannot mend,
+# so M8 is laid in a second pass over the wires above. Each M8 strap lies
+# on a rail of its own net and is narrower than the rail pitch, so the
+# stacks of the other net's rails pass beside it.
+set rail_y {}
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "M2"} {
+                lappend rail_y $net_name [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+                break
+            }
+        }
+    }
+}
+set core_bottom [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+set mesh_width  0.24
+set row_height  0.27
+set vdd_rail    [expr {$core_bottom + fmod([dict get $rail_y VDD] - $core_bottom, $strap_pitch)}]
+set vss_rail    [expr {$core_bottom + fmod([dict get $rail_y VSS] - $core_bottom, 2 * $row_height)}]
+while {$vss_rail < $vdd_rail + $strap_pitch / 2 - $row_height} {
+    set vss_rail [expr {$vss_rail + 2 * $row_height}]
+}
+
+pdngen -reset
+define_pdn_grid -existing
+define_pdn_grid -name mesh_grid -voltage_domains CORE -starts_with POWER
+add_pdn_stripe -grid mesh_grid -layer M8 -width $mesh_width -pitch $strap_pitch \
+    -offset  [expr {$vdd_rail - $core_bottom}] \
+    -spacing [expr {$vss_rail - $vdd_rail - $mesh_width}] -extend_to_boundary
+add_pdn_connect -grid mesh_grid -layers {M8 M9} -cut_pitch 0.114
+pdngen -skip_trim -dont_add_pins
+
+# ------------------------------------------------------------------ macros
+
+# The RAMs' supply pins are M4 bars across each macro, reached from the
+# M9 straps above by the same stacks, which give way to the M8 straps.
+pdngen -reset
+define_pdn_grid -existing
+define_pdn_grid -name macro_grid -voltage_domains CORE -macro -cells $macro_masters -halo {0.5 0.5 0.5 0.5}
+add_pdn_connect -grid macro_grid -layers {M4 M9} -max_columns 2 -cut_pitch 0.114
+pdngen -dont_add_pins
+
+write_db  $out_dir/$design_top.odb
+write_def $out_dir/$design_top.def

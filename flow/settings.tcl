@@ -1,0 +1,102 @@
+# ==============================================================================
+# settings.tcl
+# Kit, libraries and cell choices for every stage
+# ==============================================================================
+
+set design_top      frejus_ftx
+set platform_dir    $::env(FLOW_HOME)/platforms/asap7
+set threads         [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
+
+# ------------------------------------------------------------------ libraries
+
+# threshold flavours, as library name and cell suffix
+set vt_flavours     {RVT R LVT L SLVT SL}
+set lib_groups      {AO INVBUF OA SEQ SIMPLE}
+set macro_masters   {fakeregfile_128x64 fakeram7_256x256}
+
+# Liberty files of one corner (SS, TT or FF), macros last, since the first
+# file read sets the units
+proc corner_liberty {corner} {
+    global platform_dir vt_flavours lib_groups macro_masters
+    set files {}
+    foreach {flavour suffix} $vt_flavours {
+        foreach group $lib_groups {
+            set found [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_*.lib*]]
+            lappend files [lindex $found 0]
+        }
+    }
+    foreach master $macro_masters {
+        lappend files $platform_dir/lib/NLDM/$master.lib
+    }
+    return $files
+}
+
+set tech_lef        $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs       [list \
+    $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+    $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+    $platform_dir/lef/fakeregfile_128x64.lef \
+    $platform_dir/lef/fakeram7_256x256.lef]
+
+# ------------------------------------------------------------------ cells
+
+# Fractional drive strengths crowd the M1 pins, scan flops come only from
+# the swap after the floorplan, and flops and latches without a scan twin
+# would leave holes in the chains.
+set dont_use_cells  {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DHLx* DLLx*}
+set clock_gate_cell ICGx1_ASAP7_75t_L
+set scan_twins      {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3}
+set slvt_share_max  0.32
+
+# ------------------------------------------------------------------ layout
+
+# outline targets of the specification, and the keep-out round macros
+set core_utilization 0.63
+set core_aspect      4.5
+set macro_halo       1.5
+
+set site_name       asap7sc7p5t
+set tap_cell        TAPCELL_ASAP7_75t_R
+set port_buffer     BUFx4_ASAP7_75t_R
+set tie_high        {TIEHIx1_ASAP7_75t_R H}
+set tie_low         {TIELOx1_ASAP7_75t_R L}
+set signal_layers   M2-M7
+set clock_layers    M4-M7
+set pin_layer_horizontal M4
+set pin_layer_vertical   M5
+
+# ------------------------------------------------------------------ scan
+
+# The reset synchronizers keep their asynchronous clear, and the rate
+# mux's legs run on the raw link clocks, which decide what the link root
+# carries: these stay plain flops, with the legs' own clock gates.
+set scan_exempt_patterns {*_reset_sync.* u_rate_mux.u_full_* u_rate_mux.u_half_* u_rate_mux.full_* u_rate_mux.half_*}
+set scan_chain_count     16
+set scan_output_gate     AND2x2_ASAP7_75t_R
+
+# root clocks of the three domains that chains stay within
+set scan_domain_clocks   {link {clk_link clk_link_full clk_link_half} fabric {clk_fab clk_fabric} ring {clk_cfg clk_ring}}
+
+# ------------------------------------------------------------------ pins
+
+# edge of each port, first match wins
+set pin_sides {
+    phy_*          south
+    clk_link_full  south
+    clk_link_half  south
+    link_rst_n     south
+    fab_*          north
+    clk_fabric     north
+    crd_*          east
+    ack_*          east
+    ring_out_*     east
+    ring_in_*      west
+    clk_ring       west
+    ring_rst_n     west
+    scan_*         west
+    clk_scan       west
+}
+
+# buses whose bits run west to east in bit order
+set ordered_buses {phy_data fab_io_data fab_mem_data fab_cache_data}

@@ -454,9 +454,12 @@ module frejus_ftx #(
     logic [2:0]                            take_io;
     logic [2:0]                            take_mem;
     logic [2:0]                            take_cache;
-    logic [3:0]                            refill_io;
-    logic [3:0]                            refill_mem;
-    logic [1:0]                            refill_cache;
+    logic [3:0]                            refill_advance_io;
+    logic [3:0]                            refill_advance_mem;
+    logic [1:0]                            refill_advance_cache;
+    logic [3:0]                            refill_hold_io;
+    logic [3:0]                            refill_hold_mem;
+    logic [1:0]                            refill_hold_cache;
     logic [3:0]                            unread_one_io;
     logic [3:0]                            unread_one_mem;
     logic [1:0]                            unread_one_cache;
@@ -479,7 +482,8 @@ module frejus_ftx #(
         .queue_flush_link (queue_flush_link),
         .advance          (advance),
         .take_count       (take_io),
-        .refill           (refill_io),
+        .refill_advance   (refill_advance_io),
+        .refill_hold      (refill_hold_io),
         .lane_wptr_gray   (io_lane_wptr_gray),
         .lane_rptr_gray   (io_lane_rptr_gray),
         .lane_ren         (io_lane_ren),
@@ -500,7 +504,8 @@ module frejus_ftx #(
         .queue_flush_link (queue_flush_link),
         .advance          (advance),
         .take_count       (take_mem),
-        .refill           (refill_mem),
+        .refill_advance   (refill_advance_mem),
+        .refill_hold      (refill_hold_mem),
         .lane_wptr_gray   (mem_lane_wptr_gray),
         .lane_rptr_gray   (mem_lane_rptr_gray),
         .lane_ren         (mem_lane_ren),
@@ -521,7 +526,8 @@ module frejus_ftx #(
         .queue_flush_link (queue_flush_link),
         .advance          (advance),
         .take_count       (take_cache),
-        .refill           (refill_cache),
+        .refill_advance   (refill_advance_cache),
+        .refill_hold      (refill_hold_cache),
         .lane_wptr_gray   (cache_lane_wptr_gray),
         .lane_rptr_gray   (cache_lane_rptr_gray),
         .lane_ren         (cache_lane_ren),
@@ -582,9 +588,12 @@ module frejus_ftx #(
         .unread_two_mem       (unread_two_mem),
         .unread_one_cache     (unread_one_cache),
         .unread_two_cache     (unread_two_cache),
-        .refill_io            (refill_io),
-        .refill_mem           (refill_mem),
-        .refill_cache         (refill_cache),
+        .refill_advance_io    (refill_advance_io),
+        .refill_hold_io       (refill_hold_io),
+        .refill_advance_mem   (refill_advance_mem),
+        .refill_hold_mem      (refill_hold_mem),
+        .refill_advance_cache (refill_advance_cache),
+        .refill_hold_cache    (refill_hold_cache),
         .issue_valid          (issue_valid),
         .issue_last           (issue_last),
         .issue_code           (issue_code),
@@ -791,6 +800,7 @@ module frejus_ftx #(
     ftx_config u_config (
         .clk_ring            (clk_cfg),
         .ring_reset          (ring_reset),
+        .ring_port_open      (ring_port_open),
         .register_write      (register_write),
         .register_address    (register_address),
         .register_write_data (register_write_data),

@@ -7,6 +7,7 @@ module ftx_config (
     // ring domain
     input  logic        clk_ring,
     input  logic        ring_reset,
+    input  logic        ring_port_open,
     input  logic        register_write,
     input  logic [7:0]  register_address,
     input  logic [15:0] register_write_data,
@@ -161,20 +162,39 @@ module ftx_config (
 
     assign link_take = link_request_sync ^ link_acknowledge;
 
+    // The written flag forgets a value once the ring side has been reset,
+    // where the ring-side register returns to its reset value.
+    logic ring_open_link;
+
+    ftx_sync #(
+        .WIDTH (1)
+    ) u_ring_open_link_sync (
+        .clk (clk_link),
+        .d   (ring_port_open),
+        .q   (ring_open_link)
+    );
+
+    always_ff @(posedge clk_link) begin
+        if (!ring_open_link) begin
+            config_pending_written <= 1'b0;
+        end else if (link_take) begin
+            config_pending_written <= link_transfer_valid;
+        end
+    end
+
     always_ff @(posedge clk_link) begin
         if (link_take) begin
-            config_pending         <= link_transfer_config;
-            config_pending_written <= link_transfer_valid;
-            link_snapshot          <= {flits_sent,
-                                       replays,
-                                       slots_io,
-                                       slots_mem,
-                                       slots_cache,
-                                       unacked,
-                                       replaying,
-                                       return_ready,
-                                       ack_range,
-                                       rate_active};
+            config_pending <= link_transfer_config;
+            link_snapshot  <= {flits_sent,
+                               replays,
+                               slots_io,
+                               slots_mem,
+                               slots_cache,
+                               unacked,
+                               replaying,
+                               return_ready,
+                               ack_range,
+                               rate_active};
         end
     end
 
@@ -293,10 +313,27 @@ module ftx_config (
 
     assign fab_take = fab_request_sync ^ fab_acknowledge;
 
+    logic ring_open_fab;
+
+    ftx_sync #(
+        .WIDTH (1)
+    ) u_ring_open_fab_sync (
+        .clk (clk_fab),
+        .d   (ring_port_open),
+        .q   (ring_open_fab)
+    );
+
+    always_ff @(posedge clk_fab) begin
+        if (!ring_open_fab) begin
+            fab_pending_written <= 1'b0;
+        end else if (fab_take) begin
+            fab_pending_written <= fab_transfer_valid;
+        end
+    end
+
     always_ff @(posedge clk_fab) begin
         if (fab_take) begin
-            fab_pending         <= fab_transfer_config;
-            fab_pending_written <= fab_transfer_valid;
+            fab_pending <= fab_transfer_config;
         end
     end
 

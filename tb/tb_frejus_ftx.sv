@@ -145,6 +145,9 @@ module tb_frejus_ftx;
 
   flit_checker model;
 
+  // the partner's credit limits, read by the PHY's fairness check
+  longint      partner_limit [3];
+
   function automatic logic fab_ready(int queue);
     case (queue)
       IO:      return fab_io_ready;
@@ -389,6 +392,7 @@ module tb_frejus_ftx;
   longint      probe_edges [3];
   realtime     probe_accept_ns [3];
   int          latency_worst;
+  int          latency_least = 1000;
   int          latency_count;
   int          latency_histogram [40];
   longint      slot_serial;
@@ -628,6 +632,8 @@ module tb_frejus_ftx;
                    q, probe_accept_ns[q], cycles, take_ns);
         if (cycles > latency_worst)
           latency_worst = cycles;
+        if (cycles < latency_least)
+          latency_least = cycles;
       end
     end
 
@@ -760,7 +766,6 @@ module tb_frejus_ftx;
     int     value;
   } ack_return_t;
 
-  longint         partner_limit [3];
   longint         first_limit [3];
   bit             credit_return_enable [3];
   int             credit_latency_min = 20;
@@ -1461,6 +1466,22 @@ module tb_frejus_ftx;
     $display("FIGURE idle_latency_alone_cycles %0d", latency_worst);
     if (latency_worst > IDLE_LATENCY_LIMIT)
       error($sformatf("a slot into an idle block left after %0d link cycles", latency_worst));
+
+    // a lone slot leaves only after it has been eligible for age_limit cycles
+    begin_scenario("latency_age_limit", "CONFIG.age_limit of 15 holds a slot in an idle block back");
+    ring_write(ADDRESS_CONFIG, 16'h80F7);
+    ring_cycles(CONFIG_SETTLE_RING);
+    latency_least = 1000;
+    latency_count = 0;
+    for (int sample = 0; sample < 6; sample++) begin
+      link_cycles($urandom_range(60, 40));
+      probe_latency(sample % 3, 200);
+    end
+    print_latency_histogram();
+    if (latency_count < 6 || latency_least < 16)
+      error($sformatf("a lone slot left after %0d link cycles with an age limit of 15", latency_least));
+    ring_write(ADDRESS_CONFIG, CONFIG_RESET);
+    ring_cycles(CONFIG_SETTLE_RING);
     latency_worst = worst_backlogged;
     wait_drained(1000);
     model.check_drained(1);

@@ -650,12 +650,12 @@ module tb_frejus_ftx;
     // one queue enabled at a time: a flit must not change queue between halves
     if (single_queue_check && !model.flit_is_replay) begin
       if (queues_in_half != 0 && (queues_in_half & (queues_in_half - 1)) != 0)
-        error($sformatf("half carries queues %b with one queue enabled", queues_in_half));
+        error($sformatf("half carries queues %03b with one queue enabled", 3'(queues_in_half)));
       if (!last)
         half0_queues = queues_in_half;
       else if (half0_queues != 0 && queues_in_half != 0 && half0_queues != queues_in_half)
-        error($sformatf("flit %0d changes from queues %b to %b between its halves",
-                        model.flit_sequence, half0_queues, queues_in_half));
+        error($sformatf("flit %0d changes from queues %03b to %03b between its halves",
+                        model.flit_sequence, 3'(half0_queues), 3'(queues_in_half)));
     end
 
     if (gap_pending) begin

@@ -72,7 +72,7 @@ $(BUILD)/hash/modes.sha: FORCE | $(PLACE)
 	$(call hash_inputs,$(PLACE) $(SDC_FULL) $(SDC_HALF) $(SDC_SCAN) $(SDC_COMMON) flow/report_modes.tcl $(SETTINGS))
 
 $(BUILD)/hash/congestion.sha: FORCE | $(PLACE)
-	$(call hash_inputs,$(PLACE) flow/congestion.tcl $(SETTINGS))
+	$(call hash_inputs,$(PLACE) flow/congestion.tcl scripts/layout_picture.py $(SETTINGS))
 
 # ------------------------------------------------------------------ stages
 
@@ -123,7 +123,8 @@ $(BUILD)/place/modes.rpt: $(BUILD)/hash/modes.sha
 # The overflow table of the global route is the figure that counts.
 $(BUILD)/place/congestion.rpt: $(BUILD)/hash/congestion.sha
 	$(call run_stage,$(BUILD)/place/route,congestion.log,env FLOW_IN=$(PLACE) FLOW_OUT=$(BUILD)/place/route $(PIN) $(PNR_TOOL) flow/congestion.tcl)
-	@grep -E "^(Layer|-|M[0-9]|Total)" $(BUILD)/place/route/congestion.log > $@.new || { echo "no overflow table in the global route log"; exit 1; }
+	@grep -E "^(Layer|-|M[0-9]|Total)|GRT-9038" $(BUILD)/place/route/congestion.log > $@.new || { echo "no overflow table in the global route log"; exit 1; }
+	python3 scripts/layout_picture.py $(BUILD)/place/$(DESIGN).def $(BUILD)/place/route/route.guide $(BUILD)/place/congestion.png >> $@.new
 	@mv $@.new $@
 	@cat $@
 

@@ -11,3 +11,6 @@ set_thread_count $threads
 read_db $in_db
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -allow_congestion -congestion_report_file $out_dir/congestion_cells.rpt -verbose
+
+# guides for the congestion map
+write_guides $out_dir/route.guide

@@ -147,7 +147,7 @@ module ftx_crc64 (
 
     // The sums need bytes 114 to 127 of a second half to be zero
     always_ff @(posedge clk) begin
-        if (capture && half_last) begin
+        if (!rst && capture && half_last) begin
             assert (half_data[HALF_BITS-1:COVERED_BITS] == '0);
         end
     end

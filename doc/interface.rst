@@ -263,9 +263,11 @@ is below ``CONFIG.replay_limit`` (128 after reset). A change of ``ack_seq`` by
 more than ``U`` is outside the outstanding flits. The block ignores it and sets
 ``STATUS.ack_range``.
 
-Each change of ``ack_replay`` requests a replay. The block finishes the flit in
-progress, then sends again, in order, every flit after the ``ack_seq`` that it
-holds when the replay starts, and then resumes new flits. Acknowledges that
+Each change of ``ack_replay`` requests a replay. The block finishes the flits
+already started in its pipeline (at most six new flits follow the change on the
+port), then sends again, in order, every flit after the ``ack_seq`` that it
+holds when the replay starts, and then resumes new flits. A change during a
+replay restarts the replay at the next flit boundary. Acknowledges that
 arrive during a replay are taken, and the replay still ends with the last flit
 sent. The partner must not change ``ack_replay`` again before it has received
 the first flit of the replay (or, with nothing outstanding, the next new flit),
@@ -343,12 +345,13 @@ only on the port's clock.
 Link reset alone
 ----------------
 
-``phy_valid`` falls at once. Within three ``clk_fabric`` edges the three fabric
-ports close, and only then are the queues emptied, so no write is accepted into
-a queue that is being reset. Unsent slots, flits in flight and the replay buffer
+``phy_valid`` falls at once. By the third ``clk_fabric`` edge the three fabric
+ports close, and the queues are then emptied. Writes accepted before the ports
+close are discarded with the queues. Unsent slots, flits in flight and the replay buffer
 are discarded, the sequence number and the sent counts return to 0, and the rate
 returns to full. Fabric and ring logic keep running, and the ring registers
-keep their values (the link-side status counters restart at 0). After the
+and the link copy of CONFIG keep their values (the link-side status counters
+restart at 0). After the
 release the fabric ports reopen once the link side runs, and the block waits for
 the return restart (section 5.4) and for ``phy_rate_ack`` = 0 before its first
 half.
@@ -358,8 +361,8 @@ Fabric reset alone
 
 The three fabric ports close at once and the queues are emptied. Slots already
 taken into a half by the link side are sent. A flit in progress is completed,
-with null positions where no slot is left. Credits, sequence numbers and the
-replay buffer are unchanged. The fabric ports reopen no earlier than the fabric
+with null positions where no slot is left. Credits, sequence numbers, the
+replay buffer and the fabric copy of FAB_CONFIG are unchanged. The fabric ports reopen no earlier than the fabric
 edge after the link side has emptied its windows, and a write offered in the
 first cycle of ``ready`` is accepted.
 
@@ -368,8 +371,11 @@ Ring reset alone
 
 ``ring_out_valid`` falls at once and ring input is ignored. The ring-side
 registers return to their reset values. The copies of the settings in use in the
-link and fabric domains keep their values, and traffic continues. After the
-release the ring node passes and answers the first packet that arrives.
+link and fabric domains keep their values, and traffic continues. Ring words
+still pass from ``ring_in_data`` to ``ring_out_data`` during the reset, with
+``ring_out_valid`` at 0. The node takes part again from the third ``clk_ring``
+edge after the release, and passes and answers the first packet whose command
+word arrives at that edge or later.
 
 Resets together
 ---------------
@@ -440,7 +446,8 @@ FAB_CONFIG  2:0     accept_enable  a 0 bit holds that queue's fab ready at 0
 STATUS      0       rate_active    as ``phy_rate_active``
 STATUS      1       ack_range      an ack_seq outside the outstanding flits was seen,
                                    sticky until link reset
-STATUS      2       return_ready   the return restart has been seen
+STATUS      2       return_ready   the return restart has been seen (so STATUS
+                                   reads 0004 at rest after a link reset)
 STATUS      3       replaying      a replay is in progress
 =========== ======= ============== ===================================================
 

@@ -17,6 +17,9 @@ foreach lib [corner_liberty SS] {
 read_db $in_db
 read_sdc $sdc_file
 source $platform_dir/setRC.tcl
+foreach {layer values} $upper_layer_rc {
+    set_layer_rc -layer $layer -resistance [lindex $values 0] -capacitance [lindex $values 1]
+}
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

@@ -16,6 +16,9 @@ foreach lib [corner_liberty SS] {
 read_db $in_db
 read_sdc $sdc_file
 source $platform_dir/setRC.tcl
+foreach {layer values} $upper_layer_rc {
+    set_layer_rc -layer $layer -resistance [lindex $values 0] -capacitance [lindex $values 1]
+}
 estimate_parasitics -placement
 
 # Clocks are ideal before the tree, so hold here only flags gross misses.

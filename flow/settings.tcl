@@ -61,6 +61,9 @@ set tap_cell        TAPCELL_ASAP7_75t_R
 set port_buffer     BUFx4_ASAP7_75t_R
 set tie_high        {TIEHIx1_ASAP7_75t_R H}
 set tie_low         {TIELOx1_ASAP7_75t_R L}
+# The platform's wire values leave out M8 and M9, which the grid uses;
+# these are the extraction rules' figures, in the platform's units.
+set upper_layer_rc  {M8 {8.4e-3 1.47e-1} M9 {8.9e-3 1.47e-1}}
 set signal_layers   M2-M7
 set clock_layers    M4-M7
 set pin_layer_horizontal M4

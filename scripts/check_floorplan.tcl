@@ -44,6 +44,21 @@ check utilization [expr {abs($utilization - $core_utilization) <= 0.05}] \
 check aspect [expr {abs($aspect - $core_aspect) <= 0.3}] \
     [format "%.2f to 1, target %.1f within 0.3" $aspect $core_aspect]
 
+# SLVT share of the cells, taps apart
+set slvt 0
+set cells 0
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[regexp {_ASAP7_75t_([A-Z]+)$} $name -> flavour] && ![string match TAPCELL* $name]} {
+        incr cells
+        if {$flavour eq "SL"} {
+            incr slvt
+        }
+    }
+}
+check slvt_share [expr {$slvt <= $slvt_share_max * $cells}] \
+    [format "%.1f %% of %d cells, at most %.0f %%" [expr {100.0 * $slvt / $cells}] $cells [expr {100 * $slvt_share_max}]]
+
 # ------------------------------------------------------------------ macros
 
 set bad_orient {}
@@ -233,6 +248,20 @@ proc source_of {net} {
     }
 }
 
+# The first stage of a synchronizer takes its data from another domain or
+# from an asynchronous input.
+proc is_first_stage {flop} {
+    global domain_of
+    lassign [source_of [[$flop findITerm D] getNet]] kind source
+    if {$kind eq "port"} {
+        return [expr {[lsearch {link_rst_n fab_rst_n ring_rst_n phy_rate_half phy_rate_ack} $source] >= 0}]
+    }
+    if {$kind eq "inst" && [dict exists $domain_of [$source getName]] && [dict exists $domain_of [$flop getName]]} {
+        return [expr {[lindex [dict get $domain_of [$source getName]] 0] ne [lindex [dict get $domain_of [$flop getName]] 0]}]
+    }
+    return 0
+}
+
 # Each chain is followed from its scan_out gate back through SI pins to
 # scan_in, so a cut or a crossing between chains shows.
 set chain_faults {}
@@ -251,6 +280,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     }
     set domains {}
     set length 0
+    set tail $flop
     while {$flop ne ""} {
         dict set stitched [$flop getName] $chain
         lappend domains {*}[expr {[dict exists $domain_of [$flop getName]] ? [lsort -unique [dict get $domain_of [$flop getName]]] : "none"}]
@@ -268,6 +298,9 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     }
     if {$length == 0} {
         lappend chain_faults "chain $chain has no flops"
+    }
+    if {$tail ne "" && [is_first_stage $tail]} {
+        lappend chain_faults "chain $chain ends on the synchronizer stage [$tail getName]"
     } elseif {[llength [lsort -unique $domains]] != 1 || [lindex $domains 0] eq "none"} {
         lappend chain_faults "chain $chain crosses [lsort -unique $domains]"
     }

@@ -15,3 +15,6 @@ PICTURE_TOOL  = openroad -no_splash -exit
 
 # model checker, run by the model's own makefile
 MODEL_TOOL    = rumur
+
+# GDS merge: KLayout's Python module
+GDS_TOOL      = $(PYTHON_EXE)

@@ -1,6 +1,6 @@
 # ==============================================================================
 # Makefile
-# Implementation flow of frejus_ftx, synthesis to placement
+# Implementation flow of frejus_ftx, synthesis to GDS and views
 # ==============================================================================
 
 include tools/tools.mk
@@ -29,18 +29,46 @@ SCAN        := $(BUILD)/scan/$(DESIGN).odb
 GRID        := $(BUILD)/grid/$(DESIGN).odb
 PLACE       := $(BUILD)/place/$(DESIGN).odb
 PLACE_CHECKS := $(BUILD)/place/modes.rpt $(BUILD)/place/congestion.rpt
+CTS         := $(BUILD)/cts/$(DESIGN).odb
+GROUTE      := $(BUILD)/groute/$(DESIGN).odb
+ROUTE       := $(BUILD)/route/$(DESIGN).odb
+ECO         := $(BUILD)/eco/$(DESIGN).odb
+FINAL       := $(BUILD)/final/$(DESIGN).odb
+GDS         := $(BUILD)/final/$(DESIGN).gds
+VIEWS       := $(BUILD)/views
 PICTURE     := doc/images/$(DESIGN)_placed.png
+ROUTED_PICTURE := doc/images/$(DESIGN)_routed.png
+CORNERS     := SS TT FF
+LIBERTY     := $(foreach corner,$(CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)
+VIEW_FILES  := $(VIEWS)/$(DESIGN).lef $(LIBERTY) $(VIEWS)/$(DESIGN).gds
 
-.PHONY: all flow synth floorplan scan grid place model picture check-floorplan clean FORCE
+.PHONY: all flow synth floorplan scan grid place cts groute route eco final gds views \
+        model picture check-floorplan clean FORCE
 .DELETE_ON_ERROR:
 
 all: flow
-flow: place
+flow: views
 synth: $(NETLIST)
 floorplan: $(GRID)
 scan: $(SCAN)
 grid: $(GRID)
 place: $(PLACE) $(PLACE_CHECKS)
+cts: $(CTS) $(BUILD)/cts/stage.rpt
+groute: $(GROUTE) $(BUILD)/groute/stage.rpt
+route: $(ROUTE) $(BUILD)/route/stage.rpt
+eco: $(ECO) $(BUILD)/eco/stage.rpt
+final: $(FINAL) $(BUILD)/final/stage.rpt
+gds: $(GDS)
+views: $(VIEW_FILES)
+
+# layouts of the cells for the GDS; the macros have abstract views alone,
+# so their cells stay empty
+PLATFORM_DIR    := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS        := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                   $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+                   $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef
+GDS_CELLS       := $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+GDS_ALLOW_EMPTY := fake(regfile|ram7)_.*
 
 # ------------------------------------------------------------------ content hashes
 
@@ -67,6 +95,30 @@ $(BUILD)/hash/grid.sha: FORCE | $(SCAN)
 
 $(BUILD)/hash/place.sha: FORCE | $(GRID)
 	$(call hash_inputs,$(GRID) $(SDC_FULL) $(SDC_COMMON) flow/place.tcl flow/scan_stitch.tcl $(SETTINGS))
+
+$(BUILD)/hash/cts.sha: FORCE | $(PLACE)
+	$(call hash_inputs,$(PLACE) $(SDC_FULL) $(SDC_HALF) $(SDC_SCAN) $(SDC_COMMON) flow/cts.tcl $(SETTINGS))
+
+$(BUILD)/hash/groute.sha: FORCE | $(CTS)
+	$(call hash_inputs,$(CTS) $(SDC_FULL) $(SDC_HALF) $(SDC_SCAN) $(SDC_COMMON) flow/groute.tcl $(SETTINGS))
+
+$(BUILD)/hash/route.sha: FORCE | $(GROUTE)
+	$(call hash_inputs,$(GROUTE) $(SDC_FULL) $(SDC_COMMON) flow/route.tcl $(SETTINGS))
+
+$(BUILD)/hash/eco.sha: FORCE | $(ROUTE)
+	$(call hash_inputs,$(ROUTE) $(SDC_FULL) $(SDC_HALF) $(SDC_SCAN) $(SDC_COMMON) flow/eco.tcl $(SETTINGS))
+
+$(BUILD)/hash/final.sha: FORCE | $(ECO)
+	$(call hash_inputs,$(ECO) flow/final.tcl $(SETTINGS))
+
+$(BUILD)/hash/gds.sha: FORCE | $(FINAL)
+	$(call hash_inputs,$(BUILD)/final/$(DESIGN).def flow/gds_merge.py tools/tools.mk)
+
+$(BUILD)/hash/views.sha: FORCE | $(FINAL)
+	$(call hash_inputs,$(FINAL) $(BUILD)/final/$(DESIGN).spef $(SDC_FULL) $(SDC_HALF) $(SDC_SCAN) $(SDC_COMMON) flow/views.tcl flow/liberty.tcl $(SETTINGS))
+
+$(BUILD)/hash/%-report.sha: FORCE | $(BUILD)/%/$(DESIGN).odb
+	$(call hash_inputs,$(BUILD)/$*/$(DESIGN).odb $(SDC_FULL) $(SDC_HALF) $(SDC_SCAN) $(SDC_COMMON) flow/report_stage.tcl $(SETTINGS))
 
 $(BUILD)/hash/modes.sha: FORCE | $(PLACE)
 	$(call hash_inputs,$(PLACE) $(SDC_FULL) $(SDC_HALF) $(SDC_SCAN) $(SDC_COMMON) flow/report_modes.tcl $(SETTINGS))
@@ -105,6 +157,69 @@ $(GRID): $(BUILD)/hash/grid.sha
 $(PLACE): $(BUILD)/hash/place.sha
 	$(call run_stage,$(@D),place.log,env FLOW_IN=$(GRID) FLOW_SDC=$(SDC_FULL) FLOW_OUT=$(@D) $(PIN) $(PNR_TOOL) flow/place.tcl)
 
+$(CTS): $(BUILD)/hash/cts.sha
+	$(call run_stage,$(@D),cts.log,env FLOW_IN=$(PLACE) FLOW_SDC=$(SDC_FULL) FLOW_OUT=$(@D) $(PIN) $(PNR_TOOL) flow/cts.tcl)
+
+$(GROUTE): $(BUILD)/hash/groute.sha
+	$(call run_stage,$(@D),groute.log,env FLOW_IN=$(CTS) FLOW_OUT=$(@D) $(PIN) $(PNR_TOOL) flow/groute.tcl)
+	@{ grep -E "GRT-9038|GRT-0018" $(@D)/groute.log; sed -n '/^Layer  *Resource/,/^Total/p' $(@D)/groute.log; } > $(@D)/congestion.rpt
+	@grep -q "^Total" $(@D)/congestion.rpt || { echo "no overflow table in the global route log"; exit 1; }
+	python3 scripts/layout_picture.py $(@D)/$(DESIGN).def $(@D)/route.guide $(@D)/congestion.png >> $(@D)/congestion.rpt
+
+$(ROUTE): $(BUILD)/hash/route.sha
+	$(call run_stage,$(@D),route.log,env FLOW_IN=$(GROUTE) FLOW_OUT=$(@D) $(PIN) $(PNR_TOOL) flow/route.tcl)
+
+$(ECO): $(BUILD)/hash/eco.sha
+	$(call run_stage,$(@D),eco.log,env FLOW_IN=$(ROUTE) FLOW_SPEF=$(BUILD)/route/$(DESIGN).spef FLOW_OUT=$(@D) $(PIN) $(PNR_TOOL) flow/eco.tcl)
+
+$(FINAL): $(BUILD)/hash/final.sha
+	$(call run_stage,$(@D),final.log,env FLOW_IN=$(ECO) FLOW_SPEF=$(BUILD)/eco/$(DESIGN).spef FLOW_OUT=$(@D) $(PIN) $(PNR_TOOL) flow/final.tcl)
+
+$(GDS): $(BUILD)/hash/gds.sha
+	$(call run_stage,$(@D),gds.log,$(PIN) $(GDS_TOOL) flow/gds_merge.py --def $(BUILD)/final/$(DESIGN).def \
+	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --top $(DESIGN) --allow-empty '$(GDS_ALLOW_EMPTY)' \
+	    --lef $(GDS_LEFS) --gds $(GDS_CELLS) --out $@)
+
+# ------------------------------------------------------------------ reports of each stage
+
+# Each mode at each corner in a session of its own, six at once on one
+# thread each; the routed stages read the extracted parasitics.
+parasitics_of = $(if $(filter place cts,$(1)),placement,$(if $(filter groute,$(1)),global_routing,extracted))
+
+$(BUILD)/%/stage.rpt: $(BUILD)/hash/%-report.sha
+	@mkdir -p $(@D)/report
+	@failed=0; jobs=""; \
+	for mode in func_full func_half scan; do \
+	    for corner in slow fast; do \
+	        env FLOW_IN=$(@D)/$(DESIGN).odb FLOW_MODE=$$mode FLOW_CORNER=$$corner FLOW_THREADS=1 \
+	            FLOW_PARASITICS=$(call parasitics_of,$*) FLOW_SPEF=$(@D)/$(DESIGN).spef FLOW_OUT=$(@D)/report \
+	            $(PIN) $(PNR_TOOL) flow/report_stage.tcl > $(@D)/report/$${mode}_$$corner.log 2>&1 & \
+	        jobs="$$jobs $$!"; \
+	    done; \
+	done; \
+	for job in $$jobs; do wait $$job || failed=1; done; \
+	if [ $$failed -ne 0 ]; then grep -h -m 3 -i error $(@D)/report/*.log; echo "report of $* failed"; exit 1; fi
+	@cat $(@D)/report/summary_*_slow.txt $(@D)/report/summary_*_fast.txt > $@
+	@cat $@
+
+# ------------------------------------------------------------------ hand-off views
+
+# Liberty is written from constraints without the driving cells, which a
+# timing view would count into every arc.
+$(VIEWS)/sdc/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	sed '/set_driving_cell/d' $< > $@
+
+$(VIEWS)/$(DESIGN).lef: $(BUILD)/hash/views.sha
+	$(call run_stage,$(@D),views.log,env FLOW_IN=$(FINAL) FLOW_SPEF=$(BUILD)/final/$(DESIGN).spef FLOW_OUT=$(@D) $(PIN) $(PNR_TOOL) flow/views.tcl)
+
+$(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/hash/views.sha $(VIEWS)/sdc/$(DESIGN)_func_full.sdc $(VIEWS)/sdc/$(DESIGN)_common.sdc
+	$(call run_stage,$(@D),liberty_$*.log,env FLOW_IN=$(FINAL) FLOW_SPEF=$(BUILD)/final/$(DESIGN).spef FLOW_SDC=$(VIEWS)/sdc/$(DESIGN)_func_full.sdc FLOW_CORNER=$* FLOW_OUT_FILE=$@ $(PIN) $(PNR_TOOL) flow/liberty.tcl)
+
+$(VIEWS)/$(DESIGN).gds: $(GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
 # ------------------------------------------------------------------ checks of the placed design
 
 $(BUILD)/place/modes.rpt: $(BUILD)/hash/modes.sha
@@ -139,12 +254,21 @@ check-floorplan: $(PLACE)
 model:
 	$(MAKE) -C model
 
-picture: $(PICTURE)
+picture: $(PICTURE) $(ROUTED_PICTURE)
 
+# Pictures are drawn at full detail and averaged down to half the width,
+# which keeps each file small.
 $(PICTURE): $(PLACE)
 	@mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/place/$(DESIGN).def PICTURE_PNG=$@ \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/place/$(DESIGN).def PICTURE_PNG=$(BUILD)/place/picture.png \
 	    $(PIN) $(PICTURE_TOOL) scripts/layout_picture.tcl > $(BUILD)/place/picture.log 2>&1
+	python3 scripts/layout_picture.py --shrink $(BUILD)/place/picture.png $@ 2
+
+$(ROUTED_PICTURE): $(FINAL)
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/final/$(DESIGN).def PICTURE_PNG=$(BUILD)/final/picture.png \
+	    PICTURE_LAYERS="M6 M7" $(PIN) $(PICTURE_TOOL) scripts/layout_picture.tcl > $(BUILD)/final/picture.log 2>&1
+	python3 scripts/layout_picture.py --shrink $(BUILD)/final/picture.png $@ 2
 
 clean:
 	rm -rf $(BUILD)

@@ -151,9 +151,49 @@ proc find_macro {pattern} {
     return [lindex $found 0]
 }
 
+# The pins are 24 nm squares on the macro's edge in M4. Where an M5 track
+# crosses them, the router drops its via on the pin at the edge and breaks
+# M4 spacing to the supply bars beside it (1,700 markers on five of twenty
+# macros in the first detailed route). Where an M9 strap, with the via
+# stacks to the macro's supply bars under it, stands within a micron of
+# the pin edge, the pins' own vias crowd M6 there (53 shorts that three
+# router calls did not clear). Each macro is therefore moved by whole
+# sites until its pin column lies between two M5 tracks and midway
+# between two straps.
+set m5_offset     0.012
+set m5_pitch      0.048
+set pin_depth     0.024
+set strap_spacing [expr {$strap_pitch / 2}]
+set strap_clear   1.1
+
+proc pin_clear_of_tracks {x width orientation} {
+    global m5_offset m5_pitch pin_depth core_margin strap_offset strap_spacing strap_clear
+    set pin_low [expr {$orientation eq "MY" ? $x + $width - $pin_depth : $x}]
+    set phase   [expr {fmod($pin_low - $m5_offset, $m5_pitch)}]
+    if {$phase < 0} {
+        set phase [expr {$phase + $m5_pitch}]
+    }
+    set strap_phase [expr {fmod($pin_low - $core_margin - $strap_offset, $strap_spacing)}]
+    if {$strap_phase < 0} {
+        set strap_phase [expr {$strap_phase + $strap_spacing}]
+    }
+    # no track from 6 nm before the pin to 6 nm after it
+    return [expr {$phase >= 0.006 && $phase + $pin_depth <= $m5_pitch - 0.006 &&
+                  $strap_phase >= $strap_clear && $strap_phase + $pin_depth <= $strap_spacing - $strap_clear}]
+}
+
 proc put_macro {pattern x y orientation} {
-    set name [find_macro $pattern]
-    place_macro -macro_name $name -location [list [snap $x 0.054] [snap $y 2.16]] -orientation $orientation -exact
+    set name  [find_macro $pattern]
+    set width [um [[[[ord::get_db_block] findInst $name] getMaster] getWidth]]
+    set base  [snap $x 0.054]
+    set x     $base
+    for {set step 0} {![pin_clear_of_tracks $x $width $orientation]} {incr step} {
+        if {$step > 60} {
+            error "floorplan: no site puts the pins of $name between M5 tracks and straps"
+        }
+        set x [expr {$base + ($step % 2 ? -1 : 1) * ($step / 2 + 1) * 0.054}]
+    }
+    place_macro -macro_name $name -location [list $x [snap $y 2.16]] -orientation $orientation -exact
     [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
     return $name
 }

@@ -25,14 +25,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # free. Straps of one net stand 4.6 um apart, less than the 5 um rows in
 # the macro channels, so every rail piece meets one. The M9 straps are the
 # supply pins.
-set strap_width  0.8
-set strap_pitch  5.4
 
 define_pdn_grid -name core_grid -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core_grid -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core_grid -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core_grid -layer M9 -width $strap_width -pitch $strap_pitch \
-    -spacing [expr {$strap_pitch / 2 - $strap_width}] -offset 1.35 -extend_to_boundary
+    -spacing [expr {$strap_pitch / 2 - $strap_width}] -offset $strap_offset -extend_to_boundary
 
 # The cut pitch keeps the via arrays apart as the kit's rules ask at V6
 # and V8, which the grid builder's default arrays break.

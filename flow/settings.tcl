@@ -81,6 +81,14 @@ set scan_output_gate     AND2x2_ASAP7_75t_R
 # root clocks of the three domains that chains stay within
 set scan_domain_clocks   {link {clk_link clk_link_full clk_link_half} fabric {clk_fab clk_fabric} ring {clk_cfg clk_ring}}
 
+# ------------------------------------------------------------------ grid
+
+# M9 straps, VDD and VSS in turn, centred 1.35 um into the core; the
+# floorplan keeps the macros' pin edges clear of them
+set strap_width     0.8
+set strap_pitch     5.4
+set strap_offset    1.35
+
 # ------------------------------------------------------------------ pins
 
 # edge of each port, first match wins
@@ -103,3 +111,81 @@ set pin_sides {
 
 # buses whose bits run west to east in bit order
 set ordered_buses {phy_data fab_io_data fab_mem_data fab_cache_data}
+
+# ------------------------------------------------------------------ clock tree
+
+# Super-low-threshold buffers: on low-threshold ones the link tree came to
+# 366 ps at placement, too near its 380 ps for the wires still to come.
+# Clock wires are priced on M5, where the tree is routed.
+set clock_buffers      {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_root_buffer  BUFx16f_ASAP7_75t_SL
+set clock_wire_layer   M5
+set clock_max_skew     25.0
+set macro_clock_pins   {clk rclk wclk}
+
+# ------------------------------------------------------------------ repair
+
+set setup_margin       5.0
+set hold_margin        10.0
+# After the tree the fabric inputs into the queue RAMs need both their
+# setup and the RAMs' 50 ps of hold, and a hold margin there made setup
+# and hold repair undo each other for over ten minutes. The margin is
+# kept from global route on.
+set cts_hold_margin    0.0
+set hold_buffer        BUFx2_ASAP7_75t_R
+
+# ------------------------------------------------------------------ modes and corners
+
+set modes              {func_full func_half scan}
+set sdc_dir            [file normalize [file dirname [info script]]/../constraints]
+set corner_of_role     {slow SS fast FF}
+
+# ------------------------------------------------------------------ finish
+
+set fill_cells         {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set rc_rules           $platform_dir/rcx_patterns.rules
+
+# ------------------------------------------------------------------ shared steps
+
+# Liberty of one corner, wire values and the upper layers' values
+proc read_corner {corner} {
+    foreach lib [corner_liberty $corner] {
+        read_liberty $lib
+    }
+}
+
+proc set_wire_values {} {
+    global platform_dir upper_layer_rc clock_wire_layer
+    source $platform_dir/setRC.tcl
+    foreach {layer values} $upper_layer_rc {
+        set_layer_rc -layer $layer -resistance [lindex $values 0] -capacitance [lindex $values 1]
+    }
+    set_wire_rc -clock -layer $clock_wire_layer
+}
+
+# Every mode at both corners, each scene timed by one corner's Liberty. The
+# first mode must already hold its constraints.
+proc define_mode_scenes {first_mode} {
+    global modes sdc_dir design_top corner_of_role
+    foreach mode $modes {
+        if {$mode ne $first_mode} {
+            read_sdc -mode $mode $sdc_dir/${design_top}_$mode.sdc
+        }
+    }
+    foreach mode $modes {
+        foreach {role corner} $corner_of_role {
+            define_scene ${mode}_$role -mode $mode -liberty [corner_liberty $corner]
+        }
+    }
+}
+
+# markers in a router report; none when the router wrote no report
+proc router_markers {report_file} {
+    if {![file exists $report_file]} {
+        return 0
+    }
+    set channel [open $report_file]
+    set count [regexp -all -line {^violation type:} [read $channel]]
+    close $channel
+    return $count
+}

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ==============================================================================
 # layout_picture.py
-# Congestion map of a global route, as PNG
+# Congestion map of a global route, or a layout picture made smaller
 # ==============================================================================
 
 import re
@@ -87,9 +87,29 @@ def write_png(path, pixels):
         handle.write(chunk(b"IEND", b""))
 
 
+def shrink(source, target, factor):
+    """Averages blocks of factor x factor pixels and keeps 32 levels a
+    channel, so that a picture drawn at full detail stays small."""
+    import klayout.lay
+
+    picture = klayout.lay.PixelBuffer.read_png(source)
+    width, height = picture.width(), picture.height()
+    data = numpy.frombuffer(picture.to_bytes(), dtype=numpy.uint8)
+    pixels = data[len(data) - 4 * width * height:].reshape(height, width, 4)[:, :, [2, 1, 0]]
+    height, width = height // factor * factor, width // factor * factor
+    blocks = pixels[:height, :width].reshape(height // factor, factor, width // factor, factor, 3)
+    smaller = blocks.mean(axis=(1, 3))
+    smaller = (numpy.round(smaller / 8.0) * 8.0).clip(0, 255).astype(numpy.uint8)
+    write_png(target, numpy.ascontiguousarray(smaller))
+    print(f"picture: {width // factor} x {height // factor} pixels")
+
+
 def main():
+    if len(sys.argv) == 5 and sys.argv[1] == "--shrink":
+        shrink(sys.argv[2], sys.argv[3], int(sys.argv[4]))
+        return
     if len(sys.argv) != 4:
-        raise SystemExit("usage: layout_picture.py DEF GUIDES PNG")
+        raise SystemExit("usage: layout_picture.py DEF GUIDES PNG, or --shrink PNG SMALLER_PNG FACTOR")
     units, die = read_die(sys.argv[1])
     usage = usage_map(read_guides(sys.argv[2]), die, units)
 

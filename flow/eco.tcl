@@ -1,0 +1,123 @@
+# ==============================================================================
+# eco.tcl
+# Last setup and hold repair on the routed design
+# ==============================================================================
+
+set in_db    $::env(FLOW_IN)
+set in_spef  $::env(FLOW_SPEF)
+set out_dir  $::env(FLOW_OUT)
+source [file dirname [info script]]/settings.tcl
+set_thread_count $threads
+
+# ------------------------------------------------------------------ design
+
+read_corner SS
+read_corner FF
+read_db $in_db
+set ::clock_tree_built 1
+read_sdc -mode func_full $sdc_dir/${design_top}_func_full.sdc
+read_spef -name routed $in_spef
+foreach mode $modes {
+    if {$mode ne "func_full"} {
+        read_sdc -mode $mode $sdc_dir/${design_top}_$mode.sdc
+    }
+}
+foreach mode $modes {
+    foreach {role corner} $corner_of_role {
+        define_scene ${mode}_$role -mode $mode -liberty [corner_liberty $corner] -spef routed
+    }
+}
+set_wire_values
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set block  [ord::get_db_block]
+set report [open $out_dir/eco.rpt w]
+
+proc slack_line {label} {
+    global modes
+    set line [format "%-7s" $label]
+    foreach mode $modes {
+        append line [format "  %s setup %7.1f hold %7.1f" $mode \
+            [sta::worst_slack -max -scene ${mode}_slow] [sta::worst_slack -min -scene ${mode}_fast]]
+    }
+    return $line
+}
+puts $report [slack_line before]
+
+# ------------------------------------------------------------------ repair
+
+set placed [dict create]
+foreach inst [$block getInsts] {
+    dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+
+# Cells that the repair left as they were are locked while the rows are
+# legalized, so that only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed $name] && [dict get $placed $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# Wires of every net that touches a new, resized or moved cell are taken
+# off and routed again.
+set changed_nets [dict create]
+set changed_cells 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now  [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {[dict exists $placed $name] && [dict get $placed $name] eq $now} {
+        continue
+    }
+    incr changed_cells
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set changed_nets [$net getName] $net
+        }
+    }
+}
+dict for {name net} $changed_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental
+puts $report "changed cells $changed_cells, rerouted nets [dict size $changed_nets]"
+
+# ------------------------------------------------------------------ route
+
+file delete -force $out_dir/drc.rpt
+detailed_route \
+    -output_drc $out_dir/drc.rpt \
+    -verbose    1
+
+write_db  $out_dir/$design_top.odb
+write_def $out_dir/$design_top.def
+
+set markers [router_markers $out_dir/drc.rpt]
+puts $report "router markers $markers"
+if {$markers > 0} {
+    close $report
+    error "eco: the router left $markers markers, listed in $out_dir/drc.rpt"
+}
+
+extract_parasitics -ext_model_file $rc_rules
+write_spef $out_dir/$design_top.spef
+read_spef -name routed $out_dir/$design_top.spef
+puts $report [slack_line after]
+close $report

@@ -61,7 +61,7 @@
   "model": "tb/ftx_reference_model.sv",
   "macros": ["fakeregfile_128x64", "fakeram7_256x256"],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.mk", "sdc": ["constraints/frejus_ftx_func_full.sdc"]},
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/frejus_ftx_func_full.sdc"]},
   "goal": {"figure": "bench_ready_fill_pct", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

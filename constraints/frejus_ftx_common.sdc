@@ -135,6 +135,14 @@ if {$sdc_mode eq "scan"} {
     set_input_delay  {*}$outside -min 0.0          [get_ports scan_in*]
     set_output_delay {*}$outside -max $scan_budget [get_ports scan_out*]
     set_output_delay {*}$outside -min 0.0          [get_ports scan_out*]
+} else {
+    # The scan pins are static in the functional modes and scan_out is held
+    # at 0 by scan_mode. A short delay keeps the chain heads and tails timed.
+    set outside [at_mean_arrival clk_link]
+    set_input_delay  {*}$outside -max 50.0 [get_ports scan_in*]
+    set_input_delay  {*}$outside -min 0.0  [get_ports scan_in*]
+    set_output_delay {*}$outside -max 50.0 [get_ports scan_out*]
+    set_output_delay {*}$outside -min 0.0  [get_ports scan_out*]
 }
 
 # ---------------------------------------------------------------- asynchronous inputs

@@ -42,3 +42,12 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan"
+
+# The scan pins are static in the functional modes: scan_en holds every
+# chain in capture and scan_mode holds scan_out at 0. The SDC gives them a
+# short delay there, so that the chain heads and tails stay timed.
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func_full", "func_half"]
+input_ns  = [0.0, 0.05]
+output_ns = [0.0, 0.05]

@@ -45,6 +45,7 @@ VIEW_FILES  := $(VIEWS)/$(DESIGN).lef $(LIBERTY) $(VIEWS)/$(DESIGN).gds
 .PHONY: all flow synth floorplan scan grid place cts groute route eco final gds views \
         model picture check-floorplan clean FORCE
 .DELETE_ON_ERROR:
+.PRECIOUS: $(BUILD)/hash/%-report.sha
 
 all: flow
 flow: views

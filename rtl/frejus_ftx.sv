@@ -454,18 +454,12 @@ module frejus_ftx #(
     logic [2:0]                            take_io;
     logic [2:0]                            take_mem;
     logic [2:0]                            take_cache;
-    logic [3:0]                            refill_advance_io;
-    logic [3:0]                            refill_advance_mem;
-    logic [1:0]                            refill_advance_cache;
-    logic [3:0]                            refill_hold_io;
-    logic [3:0]                            refill_hold_mem;
-    logic [1:0]                            refill_hold_cache;
-    logic [3:0]                            unread_one_io;
-    logic [3:0]                            unread_one_mem;
-    logic [1:0]                            unread_one_cache;
-    logic [3:0]                            unread_two_io;
-    logic [3:0]                            unread_two_mem;
-    logic [1:0]                            unread_two_cache;
+    logic [3:0]                            positions_free_io;
+    logic [3:0]                            positions_free_mem;
+    logic [1:0]                            positions_free_cache;
+    logic [3:0]                            unread_io;
+    logic [3:0]                            unread_mem;
+    logic [1:0]                            unread_cache;
     logic [WINDOW_DEPTH-1:0]               window_head_io;
     logic [WINDOW_DEPTH-1:0]               window_head_mem;
     logic [WINDOW_DEPTH-1:0]               window_head_cache;
@@ -482,15 +476,13 @@ module frejus_ftx #(
         .queue_flush_link (queue_flush_link),
         .advance          (advance),
         .take_count       (take_io),
-        .refill_advance   (refill_advance_io),
-        .refill_hold      (refill_hold_io),
+        .positions_free   (positions_free_io),
         .lane_wptr_gray   (io_lane_wptr_gray),
         .lane_rptr_gray   (io_lane_rptr_gray),
         .lane_ren         (io_lane_ren),
         .lane_raddr       (io_lane_raddr),
         .lane_rdata       (io_lane_rdata),
-        .unread_one       (unread_one_io),
-        .unread_two       (unread_two_io),
+        .unread           (unread_io),
         .window_head      (window_head_io),
         .window_slots     (window_slots_io)
     );
@@ -504,15 +496,13 @@ module frejus_ftx #(
         .queue_flush_link (queue_flush_link),
         .advance          (advance),
         .take_count       (take_mem),
-        .refill_advance   (refill_advance_mem),
-        .refill_hold      (refill_hold_mem),
+        .positions_free   (positions_free_mem),
         .lane_wptr_gray   (mem_lane_wptr_gray),
         .lane_rptr_gray   (mem_lane_rptr_gray),
         .lane_ren         (mem_lane_ren),
         .lane_raddr       (mem_lane_raddr),
         .lane_rdata       (mem_lane_rdata),
-        .unread_one       (unread_one_mem),
-        .unread_two       (unread_two_mem),
+        .unread           (unread_mem),
         .window_head      (window_head_mem),
         .window_slots     (window_slots_mem)
     );
@@ -526,15 +516,13 @@ module frejus_ftx #(
         .queue_flush_link (queue_flush_link),
         .advance          (advance),
         .take_count       (take_cache),
-        .refill_advance   (refill_advance_cache),
-        .refill_hold      (refill_hold_cache),
+        .positions_free   (positions_free_cache),
         .lane_wptr_gray   (cache_lane_wptr_gray),
         .lane_rptr_gray   (cache_lane_rptr_gray),
         .lane_ren         (cache_lane_ren),
         .lane_raddr       (cache_lane_raddr),
         .lane_rdata       (cache_lane_rdata),
-        .unread_one       (unread_one_cache),
-        .unread_two       (unread_two_cache),
+        .unread           (unread_cache),
         .window_head      (window_head_cache),
         .window_slots     (window_slots_cache)
     );
@@ -582,18 +570,12 @@ module frejus_ftx #(
         .return_ready         (return_ready),
         .queue_enable         (queue_enable),
         .age_limit            (age_limit),
-        .unread_one_io        (unread_one_io),
-        .unread_two_io        (unread_two_io),
-        .unread_one_mem       (unread_one_mem),
-        .unread_two_mem       (unread_two_mem),
-        .unread_one_cache     (unread_one_cache),
-        .unread_two_cache     (unread_two_cache),
-        .refill_advance_io    (refill_advance_io),
-        .refill_hold_io       (refill_hold_io),
-        .refill_advance_mem   (refill_advance_mem),
-        .refill_hold_mem      (refill_hold_mem),
-        .refill_advance_cache (refill_advance_cache),
-        .refill_hold_cache    (refill_hold_cache),
+        .unread_io            (unread_io),
+        .unread_mem           (unread_mem),
+        .unread_cache         (unread_cache),
+        .positions_free_io    (positions_free_io),
+        .positions_free_mem   (positions_free_mem),
+        .positions_free_cache (positions_free_cache),
         .issue_valid          (issue_valid),
         .issue_last           (issue_last),
         .issue_code           (issue_code),

@@ -107,7 +107,9 @@ link drains the queue.
 
 A slot written into an idle queue leaves the block within 12 link cycles of the
 fabric edge that accepted it, provided its queue has a credit, the replay buffer
-has room and no replay or rate change is in progress (section 4.5).
+has room, no replay or rate change is in progress and ``CONFIG.age_limit`` is at
+most its reset value of 4 (section 4.4). A larger age limit delays a lone slot
+in an otherwise idle block by the difference.
 
 PHY port
 ========
@@ -203,9 +205,11 @@ rules below bind the choice. Among the codes that they allow the choice is free.
 2. Slots of one queue leave in queue order, across halves and flits.
 3. When the eligible slots fill some code completely, the half is full.
 4. A half that is not full is sent only when a slot has been eligible for
-   ``CONFIG.age_limit`` cycles (register 01h), or when it is the second half of
-   a flit whose first half was sent ``CONFIG.age_limit`` cycles before. It then
-   carries at least the oldest eligible slot.
+   ``CONFIG.age_limit`` cycles (register 01h, counting the cycle in which it
+   becomes eligible, so a limit of 1 sends at once), or when it is the second
+   half of a flit whose first half was sent ``CONFIG.age_limit`` cycles before.
+   It then carries every queue that has an eligible slot. A second half with
+   no eligible slot is sent as code 0.
 5. With all three queues backlogged and credits available, the queues share the
    halves so that none waits more than two halves.
 

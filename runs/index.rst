@@ -19,4 +19,8 @@ Run   Record                     Stage reached  WNS (ps)  TNS (ns)  Hold (ps) Ov
 ===== ========================== ============== ========= ========= ========= ========= ========= ===========
 R01   trial_placement            placement      -82.9     -50.8     n/a       0         n/a       27,902
 R02   trial_placement            placement      +29.2     0         +20.3     0         n/a       27,902
+R03   backend_first_pass         clock tree     +5.6      0         +0.1      n/a       n/a       29,048
+R04   backend_first_pass         global route   -19.1     -0.18     +1.0      0         n/a       29,223
+R05   backend_first_pass         detailed route n/a       n/a       n/a       0         1,747     29,223
+R06   backend_first_pass         detailed route n/a       n/a       n/a       0         68        29,223
 ===== ========================== ============== ========= ========= ========= ========= ========= ===========

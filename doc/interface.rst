@@ -271,11 +271,28 @@ Each change of ``ack_replay`` requests a replay. The block finishes the flits
 already started in its pipeline (at most six new flits follow the change on the
 port), then sends again, in order, every flit after the ``ack_seq`` that it
 holds when the replay starts, and then resumes new flits. A change during a
-replay restarts the replay at the next flit boundary. Acknowledges that
-arrive during a replay are taken, and the replay still ends with the last flit
-sent. The partner must not change ``ack_replay`` again before it has received
-the first flit of the replay (or, with nothing outstanding, the next new flit),
-because two changes between two samples look like none.
+replay restarts the replay at the next flit boundary. A change sampled while no
+flit is unacknowledged is dropped. Acknowledges that arrive during a replay are
+taken, and the rows that they free keep their data until the replay ends, which
+still ends with the last flit sent. A flit counts as unacknowledged from the
+cycle in which it takes its sequence number.
+
+Two changes of ``ack_replay`` between two samples read as none, for example
+across the frozen samples of a rate change. The partner toggles once for each
+error and not again until it accepts the flit that it expects. Because a
+replayed flit is sent unchanged, the partner cannot tell it from the first
+transmission, so a lost replay request or a lost replayed flit is recovered
+only by the replay timeout below.
+
+Replay timeout
+--------------
+
+While a flit is unacknowledged and no replay is requested or running, the block
+replays on its own once ``ack_seq`` has not changed for 2048 link cycles. The
+count restarts at each change of ``ack_seq`` and at the end of each replay, and
+holds during a rate change. Without it, flits lost just before the link goes
+quiet, or a replay whose first flit is lost, stop the link for good (see the
+Frejus-FTX Model Checking document). The RTL does not yet have this timeout.
 
 Sampling
 --------

@@ -136,6 +136,9 @@ module frejus_ftx #(
     // Fabric ingress
     // ------------------------------------------------------------------------
 
+    // The fabric reset closes the ports at once and empties the queues
+    // through the flush handshake alone, once the windows hold.
+
     logic [3:0]                            io_lane_wen;
     logic [3:0][6:0]                       io_lane_waddr;
     logic [3:0][127:0]                     io_lane_wdata;
@@ -169,7 +172,7 @@ module frejus_ftx #(
         .LANES (4)
     ) u_ingress_io (
         .clk            (clk_fab),
-        .rst            (fab_reset),
+        .rst            (1'b0),
         .flush          (queue_flush_fab),
         .port_open      (fab_port_open),
         .accept_enable  (accept_enable[0]),
@@ -188,7 +191,7 @@ module frejus_ftx #(
         .LANES (4)
     ) u_ingress_mem (
         .clk            (clk_fab),
-        .rst            (fab_reset),
+        .rst            (1'b0),
         .flush          (queue_flush_fab),
         .port_open      (fab_port_open),
         .accept_enable  (accept_enable[1]),
@@ -207,7 +210,7 @@ module frejus_ftx #(
         .LANES (2)
     ) u_ingress_cache (
         .clk            (clk_fab),
-        .rst            (fab_reset),
+        .rst            (1'b0),
         .flush          (queue_flush_fab),
         .port_open      (fab_port_open),
         .accept_enable  (accept_enable[2]),

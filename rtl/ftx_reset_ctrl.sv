@@ -102,8 +102,13 @@ module ftx_reset_ctrl (
         port_open <= !closing && !flush_owed && !flush_request && !flush_ack_fab;
     end
 
-    assign fab_port_open   = fab_running & port_open;
-    assign queue_flush_fab = ~port_open;
+    assign fab_port_open = fab_running & port_open;
+
+    // The queues empty only while the link side acknowledges that its
+    // windows hold, because the write pointers jump to zero through the
+    // pointer synchronizers and a window reading then would take stale or
+    // unwritten rows.
+    assign queue_flush_fab = flush_request & flush_ack_fab;
 
     // ------------------------------------------------------------------------
     // Queue flush and acknowledge, link clock

@@ -201,8 +201,21 @@ module ftx_window
 
         assign lane_raddr[lane] = read_pointer[lane][ROW_BITS-1:0];
 
+        // After a reset or a flush the lane is read only once its write
+        // pointer has been seen at zero, since the fabric side empties its
+        // queue late and its pointer may pass odd values on the way.
+        logic settled;
+
+        always_ff @(posedge clk) begin
+            if (rst) begin
+                settled <= 1'b0;
+            end else begin
+                settled <= (write_pointer[lane] == '0) | (settled & !flushing);
+            end
+        end
+
         // slots in the lane beyond the read pointer, compared in Gray code
-        assign lane_unread[lane] = write_pointer[lane] != lane_rptr_gray[lane];
+        assign lane_unread[lane] = settled & (write_pointer[lane] != lane_rptr_gray[lane]);
 
     end
 

@@ -454,6 +454,9 @@ module frejus_ftx #(
     // ------------------------------------------------------------------------
 
     logic                                  advance;
+    logic [2:0]                            take_choice_io;
+    logic [2:0]                            take_choice_mem;
+    logic [2:0]                            take_choice_cache;
     logic [2:0]                            take_io;
     logic [2:0]                            take_mem;
     logic [2:0]                            take_cache;
@@ -478,6 +481,7 @@ module frejus_ftx #(
         .rst              (link_reset),
         .queue_flush_link (queue_flush_link),
         .advance          (advance),
+        .take_choice      (take_choice_io),
         .take_count       (take_io),
         .positions_free   (positions_free_io),
         .lane_wptr_gray   (io_lane_wptr_gray),
@@ -498,6 +502,7 @@ module frejus_ftx #(
         .rst              (link_reset),
         .queue_flush_link (queue_flush_link),
         .advance          (advance),
+        .take_choice      (take_choice_mem),
         .take_count       (take_mem),
         .positions_free   (positions_free_mem),
         .lane_wptr_gray   (mem_lane_wptr_gray),
@@ -518,6 +523,7 @@ module frejus_ftx #(
         .rst              (link_reset),
         .queue_flush_link (queue_flush_link),
         .advance          (advance),
+        .take_choice      (take_choice_cache),
         .take_count       (take_cache),
         .positions_free   (positions_free_cache),
         .lane_wptr_gray   (cache_lane_wptr_gray),
@@ -579,6 +585,9 @@ module frejus_ftx #(
         .positions_free_io    (positions_free_io),
         .positions_free_mem   (positions_free_mem),
         .positions_free_cache (positions_free_cache),
+        .take_choice_io       (take_choice_io),
+        .take_choice_mem      (take_choice_mem),
+        .take_choice_cache    (take_choice_cache),
         .issue_valid          (issue_valid),
         .issue_last           (issue_last),
         .issue_code           (issue_code),

@@ -37,6 +37,11 @@ module ftx_slot_arbiter
     output logic [LANES_MEM-1:0]        positions_free_mem,
     output logic [LANES_CACHE-1:0]      positions_free_cache,
 
+    // half chosen now, to the windows
+    output logic [TAKE_BITS-1:0]        take_choice_io,
+    output logic [TAKE_BITS-1:0]        take_choice_mem,
+    output logic [TAKE_BITS-1:0]        take_choice_cache,
+
     // issued half, to the windows and the packer
     output logic                        issue_valid,
     output logic                        issue_last,
@@ -123,6 +128,10 @@ module ftx_slot_arbiter
         end
     end
 
+    assign take_choice_io    = take_next[QUEUE_IO];
+    assign take_choice_mem   = take_next[QUEUE_MEM];
+    assign take_choice_cache = take_next[QUEUE_CACHE];
+
     assign take_io    = take[QUEUE_IO];
     assign take_mem   = take[QUEUE_MEM];
     assign take_cache = take[QUEUE_CACHE];
@@ -171,20 +180,18 @@ module ftx_slot_arbiter
         logic                        restart;
         logic [FREE_BITS-1:0]        free_count;
         logic [FREE_BITS-1:0]        free_count_next;
-        logic [LANES_MAX-1:0]        grant_moving;
-        logic [LANES_MAX-1:0]        grant_still;
-        logic [TAKE_BITS-1:0]        release_count;
-        logic [FREE_BITS+1:0]        free_after [LANES_MAX+1];
-        logic [LANES_MAX-1:0]        free_after_ge [LANES_MAX+1];
+        logic [LANES_MAX-1:0]        grant [TAKES];
+        logic [LANES_MAX:0]          grant_exact [TAKES];
+        logic [FREE_BITS+1:0]        free_after [TAKES][LANES_MAX+1];
+        logic [LANES_MAX-1:0]        free_after_ge [TAKES][LANES_MAX+1];
+        logic [FREE_BITS-1:0]        free_count_taken [TAKES];
+        logic [LANES_MAX-1:0]        free_ge_taken [TAKES];
         logic [LANES_MAX-1:0]        free_ge_next;
-        logic [LANES_MAX:0]          exact_moving;
-        logic [LANES_MAX:0]          exact_still;
-        logic [LANES_MAX:0]          reads_exact;
         logic [CREDIT_SPAN:1]        credit;
         logic [CREDIT_SPAN:1]        credit_next;
         logic [CREDIT_COMPARE:1]     credit_ge;
-        logic [ELIGIBLE_MAX-1:0]     eligible_after [LANES_MAX+1];
-        logic [DEPTH-1:0]            unclaimed_after [LANES_MAX+1];
+        logic [ELIGIBLE_MAX-1:0]     eligible_after [TAKES];
+        logic [DEPTH-1:0]            unclaimed_after [TAKES];
         logic [3:0]                  low_sum [TAKES];
         logic [3:0]                  low_next;
         logic [SLOT_NUMBER_BITS-1:3] high_step;
@@ -205,36 +212,39 @@ module ftx_slot_arbiter
             end
         end
 
-        // Reads that the window issues now, into positions that the packer
-        // frees by this edge. Both outcomes of advance are counted apart,
-        // and advance selects at the end.
-        assign grant_moving = read_grant(unread[queue], free[queue], take[queue]);
-        assign grant_still  = read_grant(unread[queue], free[queue], '0);
-
+        // Reads that the window issues now, into free positions and the
+        // positions of the half chosen now, which the packer frees at the
+        // edge where the reads land. They are counted for each take, and
+        // the take selects last.
         always_comb begin
-            for (int reads = 0; reads <= LANES_MAX; reads++) begin
-                exact_moving[reads] = !flushing
-                                    && ((reads == 0) || grant_moving[(reads > 0) ? reads - 1 : 0])
-                                    && ((reads == LANES_MAX) || !grant_moving[(reads < LANES_MAX) ? reads : 0]);
-                exact_still[reads]  = !flushing
-                                    && ((reads == 0) || grant_still[(reads > 0) ? reads - 1 : 0])
-                                    && ((reads == LANES_MAX) || !grant_still[(reads < LANES_MAX) ? reads : 0]);
+            for (int taken = 0; taken < TAKES; taken++) begin
+                grant[taken] = read_grant(unread[queue], free[queue], TAKE_BITS'(taken));
+                for (int reads = 0; reads <= LANES_MAX; reads++) begin
+                    grant_exact[taken][reads] = !flushing
+                                              && ((reads == 0) || grant[taken][(reads > 0) ? reads - 1 : 0])
+                                              && ((reads == LANES_MAX) || !grant[taken][(reads < LANES_MAX) ? reads : 0]);
+                end
+                grant_exact[taken][0] = grant_exact[taken][0] | flushing;
             end
-            exact_moving[0] = exact_moving[0] | flushing;
-            exact_still[0]  = exact_still[0] | flushing;
         end
 
-        assign reads_exact   = advance ? exact_moving : exact_still;
-        assign release_count = advance ? take[queue] : '0;
-
-        // Free window positions after the reads, for each count of reads,
-        // sent to the window as a thermometer. The count selects last.
+        // Free window positions after the take and the reads, sent to the
+        // window as a thermometer
         always_comb begin
-            for (int reads = 0; reads <= LANES_MAX; reads++) begin
-                free_after[reads] = (FREE_BITS + 2)'(free_count) + (FREE_BITS + 2)'(release_count)
-                                  - (FREE_BITS + 2)'(reads);
-                for (int place = 0; place < LANES_MAX; place++) begin
-                    free_after_ge[reads][place] = int'(free_after[reads][FREE_BITS-1:0]) > place;
+            for (int taken = 0; taken < TAKES; taken++) begin
+                free_count_taken[taken] = '0;
+                free_ge_taken[taken]    = '0;
+                for (int reads = 0; reads <= LANES_MAX; reads++) begin
+                    free_after[taken][reads] = (FREE_BITS + 2)'(free_count) + (FREE_BITS + 2)'(taken)
+                                             - (FREE_BITS + 2)'(reads);
+                    for (int place = 0; place < LANES_MAX; place++) begin
+                        free_after_ge[taken][reads][place] = int'(free_after[taken][reads][FREE_BITS-1:0]) > place;
+                    end
+                    free_count_taken[taken] = free_count_taken[taken]
+                                            | (free_after[taken][reads][FREE_BITS-1:0]
+                                               & {FREE_BITS{grant_exact[taken][reads]}});
+                    free_ge_taken[taken]    = free_ge_taken[taken]
+                                            | (free_after_ge[taken][reads] & {LANES_MAX{grant_exact[taken][reads]}});
                 end
             end
         end
@@ -242,9 +252,9 @@ module ftx_slot_arbiter
         always_comb begin
             free_count_next = '0;
             free_ge_next    = '0;
-            for (int reads = 0; reads <= LANES_MAX; reads++) begin
-                free_count_next = free_count_next | (free_after[reads][FREE_BITS-1:0] & {FREE_BITS{reads_exact[reads]}});
-                free_ge_next    = free_ge_next | (free_after_ge[reads] & {LANES_MAX{reads_exact[reads]}});
+            for (int taken = 0; taken < TAKES; taken++) begin
+                free_count_next = free_count_next | (free_count_taken[taken] & {FREE_BITS{take_exact[queue][taken]}});
+                free_ge_next    = free_ge_next | (free_ge_taken[taken] & {LANES_MAX{take_exact[queue][taken]}});
             end
             if (restart) begin
                 free_count_next = FREE_BITS'(DEPTH);
@@ -276,36 +286,36 @@ module ftx_slot_arbiter
             end
         end
 
-        // Counts after the take, by shifting the thermometers, for each
-        // count of reads. The read count selects last, since it rests on
-        // the window's unread flags, which come late.
+        // Counts after the take and the reads, by shifting the thermometers,
+        // for each take. The take selects last, since it is the end of the
+        // choice.
         always_comb begin
-            for (int reads = 0; reads <= LANES_MAX; reads++) begin
+            for (int taken = 0; taken < TAKES; taken++) begin
                 for (int count = 1; count <= ELIGIBLE_MAX; count++) begin
-                    eligible_after[reads][count-1] = 1'b0;
-                    for (int taken = 0; taken < TAKES; taken++) begin
-                        eligible_after[reads][count-1] = eligible_after[reads][count-1]
-                                                       | (take_exact[queue][taken]
+                    eligible_after[taken][count-1] = 1'b0;
+                    for (int reads = 0; reads <= LANES_MAX; reads++) begin
+                        eligible_after[taken][count-1] = eligible_after[taken][count-1]
+                                                       | (grant_exact[taken][reads]
                                                           & unclaimed_ge(unclaimed[queue], count + taken - reads)
                                                           & credit[count + taken]);
                     end
                 end
                 for (int count = 1; count <= DEPTH; count++) begin
-                    unclaimed_after[reads][count-1] = 1'b0;
-                    for (int taken = 0; taken < TAKES; taken++) begin
-                        unclaimed_after[reads][count-1] = unclaimed_after[reads][count-1]
-                                                        | (take_exact[queue][taken]
+                    unclaimed_after[taken][count-1] = 1'b0;
+                    for (int reads = 0; reads <= LANES_MAX; reads++) begin
+                        unclaimed_after[taken][count-1] = unclaimed_after[taken][count-1]
+                                                        | (grant_exact[taken][reads]
                                                            & unclaimed_ge(unclaimed[queue], count + taken - reads));
                     end
                 end
             end
             eligible_next[queue]  = '0;
             unclaimed_next[queue] = '0;
-            for (int reads = 0; reads <= LANES_MAX; reads++) begin
+            for (int taken = 0; taken < TAKES; taken++) begin
                 eligible_next[queue]  = eligible_next[queue]
-                                      | (eligible_after[reads] & {ELIGIBLE_MAX{reads_exact[reads]}});
+                                      | (eligible_after[taken] & {ELIGIBLE_MAX{take_exact[queue][taken]}});
                 unclaimed_next[queue] = unclaimed_next[queue]
-                                      | (unclaimed_after[reads] & {DEPTH{reads_exact[reads]}});
+                                      | (unclaimed_after[taken] & {DEPTH{take_exact[queue][taken]}});
             end
         end
 
@@ -356,12 +366,14 @@ module ftx_slot_arbiter
             end
         end
 
-        // reads never claim more positions than the packer has freed
+        // reads never claim more positions than the window holds
         always_ff @(posedge clk) begin
             if (!rst && !flushing) begin
-                for (int reads = 0; reads <= LANES_MAX; reads++) begin
-                    if (reads_exact[reads]) begin
-                        window_overwrite : assert (free_after[reads] <= (FREE_BITS + 2)'(DEPTH));
+                for (int taken = 0; taken < TAKES; taken++) begin
+                    for (int reads = 0; reads <= LANES_MAX; reads++) begin
+                        if (take_exact[queue][taken] && grant_exact[taken][reads]) begin
+                            window_overwrite : assert (free_after[taken][reads] <= (FREE_BITS + 2)'(DEPTH));
+                        end
                     end
                 end
             end

@@ -14,7 +14,9 @@ module ftx_window
     input  logic                               queue_flush_link,
     input  logic                               advance,
 
-    // slots of this queue in the issued half, and free positions
+    // slots of this queue in the half chosen now and in the issued half,
+    // and free positions
+    input  logic [TAKE_BITS-1:0]               take_choice,
     input  logic [TAKE_BITS-1:0]               take_count,
     input  logic [LANES-1:0]                   positions_free,
 
@@ -111,6 +113,8 @@ module ftx_window
     // Read grant
     // ------------------------------------------------------------------------
 
+    // The reads for the positions of the half chosen now issue in the same
+    // cycle and land at the edge at which the packer captures that half.
     logic [TAKE_BITS-1:0] release_count;
     logic [LANES_MAX-1:0] refill_wide;
     logic [LANES-1:0]     refill;
@@ -121,7 +125,7 @@ module ftx_window
 
     // the arbiter counts the same grant from the same inputs
     always_comb begin
-        refill_wide = read_grant(LANES_MAX'(unread), LANES_MAX'(positions_free), release_count);
+        refill_wide = read_grant(LANES_MAX'(unread), LANES_MAX'(positions_free), take_choice);
         if (flushing) begin
             refill_wide = '0;
         end
@@ -220,19 +224,6 @@ module ftx_window
     end
 
     // ------------------------------------------------------------------------
-    // Unread slots in read order
-    // ------------------------------------------------------------------------
-
-    always_comb begin
-        for (int place = 0; place < LANES; place++) begin
-            unread[place] = 1'b0;
-            for (int lane = 0; lane < LANES; lane++) begin
-                unread[place] = unread[place] | (next_lane[lane] & lane_unread[(lane + place) % LANES]);
-            end
-        end
-    end
-
-    // ------------------------------------------------------------------------
     // Head and tail
     // ------------------------------------------------------------------------
 
@@ -273,14 +264,33 @@ module ftx_window
     assign window_head = head;
 
     // ------------------------------------------------------------------------
+    // Positions held for a stalled packer
+    // ------------------------------------------------------------------------
+
+    logic [DEPTH-1:0] held_positions;
+
+    always_comb begin
+        held_positions = '0;
+        for (int rank = 0; rank < 8; rank++) begin
+            if (rank < int'(take_count) && !advance) begin
+                held_positions = held_positions | rotate_position(head, rank);
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Slot landing
     // ------------------------------------------------------------------------
 
-    // A slot read in one cycle lands at the next edge in the position at its
-    // place after the tail. The arbiter grants reads only into positions
-    // that the packer has captured by the read edge, so a landing never
-    // overwrites a slot of a half still waiting for a stalled packer.
-    logic [DEPTH-1:0] landing;
+    // A slot read in one cycle is in the lane RAM's output after the next
+    // edge and lands at the edge after that, in the position at its place
+    // after the tail. A landing in a position that a stalled packer still
+    // holds waits, with the slot kept in the RAM output, and its lane reads
+    // nothing until it lands.
+    logic [DEPTH-1:0]            landing;
+    logic [DEPTH-1:0][LANES-1:0] position_waiting;
+    logic [LANES-1:0]            lane_waiting;
+    logic [LANES-1:0]            lane_readable;
 
     for (genvar position = 0; position < DEPTH; position++) begin : g_position
 
@@ -290,7 +300,7 @@ module ftx_window
             logic land_next;
 
             always_comb begin
-                land_next = 1'b0;
+                land_next = land & held_positions[position];
                 for (int place = 0; place < LANES; place++) begin
                     land_next = land_next | (tail[(position - place + DEPTH) % DEPTH] & refill[place]);
                 end
@@ -304,10 +314,15 @@ module ftx_window
                 end
             end
 
-            assign landing[position] = land;
+            assign landing[position] = land & !held_positions[position];
+
+            always_comb begin
+                position_waiting[position] = '0;
+                position_waiting[position][position % LANES] = land & held_positions[position];
+            end
 
             always_ff @(posedge clk) begin
-                if (land) begin
+                if (landing[position]) begin
                     window_slots[position] <= lane_rdata[position % LANES];
                 end
             end
@@ -320,7 +335,7 @@ module ftx_window
 
             always_comb begin
                 for (int lane = 0; lane < LANES; lane++) begin
-                    land_next[lane] = 1'b0;
+                    land_next[lane] = land[lane] & held_positions[position];
                     for (int place = 0; place < LANES; place++) begin
                         land_next[lane] = land_next[lane]
                                         | (tail[(position - place + DEPTH) % DEPTH]
@@ -345,7 +360,9 @@ module ftx_window
                 end
             end
 
-            assign landing[position] = |land;
+            assign landing[position] = |land & !held_positions[position];
+
+            assign position_waiting[position] = land & {LANES{held_positions[position]}};
 
             always_ff @(posedge clk) begin
                 if (landing[position]) begin
@@ -357,25 +374,37 @@ module ftx_window
 
     end
 
-    // ------------------------------------------------------------------------
-    // Rules
-    // ------------------------------------------------------------------------
+    // lanes whose slot waits in the RAM output
+    always_comb begin
+        lane_waiting = '0;
+        for (int position = 0; position < DEPTH; position++) begin
+            lane_waiting = lane_waiting | position_waiting[position];
+        end
+    end
 
-    // no slot lands in a position of the issued half before the packer takes it
-    logic [DEPTH-1:0] held_positions;
+    assign lane_readable = lane_unread & ~lane_waiting;
+
+    // ------------------------------------------------------------------------
+    // Unread slots in read order
+    // ------------------------------------------------------------------------
 
     always_comb begin
-        held_positions = '0;
-        for (int rank = 0; rank < 8; rank++) begin
-            if (rank < int'(take_count) && !advance) begin
-                held_positions = held_positions | rotate_position(head, rank);
+        for (int place = 0; place < LANES; place++) begin
+            unread[place] = 1'b0;
+            for (int lane = 0; lane < LANES; lane++) begin
+                unread[place] = unread[place] | (next_lane[lane] & lane_readable[(lane + place) % LANES]);
             end
         end
     end
 
+    // ------------------------------------------------------------------------
+    // Rules
+    // ------------------------------------------------------------------------
+
+    // a lane whose slot waits in the RAM output is not read again
     always_ff @(posedge clk) begin
         if (!rst) begin
-            window_overwrite : assert ((landing & held_positions) == '0);
+            waiting_lane_read : assert ((lane_ren & lane_waiting) == '0);
         end
     end
 

@@ -543,6 +543,7 @@ module frejus_ftx #(
     logic                                  start_allowed;
     logic                                  rate_hold;
     logic                                  flit_start;
+    logic                                  flit_boundary;
     logic [9:0]                            next_seq;
     logic [11:0]                           credit_limit_io;
     logic [11:0]                           credit_limit_mem;
@@ -572,6 +573,7 @@ module frejus_ftx #(
         .rate_hold            (rate_hold),
         .queue_flush_link     (queue_flush_link),
         .flit_start           (flit_start),
+        .flit_boundary        (flit_boundary),
         .next_seq             (next_seq),
         .credit_limit_io      (credit_limit_io),
         .credit_limit_mem     (credit_limit_mem),
@@ -801,7 +803,7 @@ module frejus_ftx #(
         .register_read_data  (register_read_data),
         .clk_link            (clk_link),
         .link_reset          (link_reset),
-        .flit_boundary       (1'b1),
+        .flit_boundary       (flit_boundary),
         .queue_enable        (queue_enable),
         .age_limit           (age_limit),
         .replay_limit        (replay_limit),

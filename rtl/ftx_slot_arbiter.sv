@@ -17,6 +17,7 @@ module ftx_slot_arbiter
     input  logic                        rate_hold,
     input  logic                        queue_flush_link,
     output logic                        flit_start,
+    output logic                        flit_boundary,
     input  logic [SEQ_BITS-1:0]         next_seq,
 
     // credit return
@@ -417,12 +418,18 @@ module ftx_slot_arbiter
 
     // Queues the arbiter may take from, and the codes of two or three
     // queues that use only those. The settings are registered here, which
-    // delays a change by one cycle.
+    // delays a change by one cycle, so the register loads only at an edge
+    // that leaves the arbiter between flits, and both halves of a flit see
+    // one setting.
+    logic settings_load;
+
+    assign settings_load = !(second_half ^ send);
+
     always_ff @(posedge clk) begin
         if (rst) begin
             usable      <= '0;
             code_usable <= '0;
-        end else begin
+        end else if (settings_load) begin
             usable <= queue_enable & {QUEUES{!queue_flush_link}};
             for (int code = FIRST_SHARED_CODE; code < CODES; code++) begin
                 code_usable[code] <= 1'b1;
@@ -570,6 +577,9 @@ module ftx_slot_arbiter
     // ------------------------------------------------------------------------
     // Flit sequence and turn
     // ------------------------------------------------------------------------
+
+    // no first half waits for its second
+    assign flit_boundary = !second_half;
 
     always_ff @(posedge clk) begin
         if (rst) begin

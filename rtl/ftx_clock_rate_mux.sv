@@ -108,9 +108,15 @@ module ftx_clock_rate_mux (
     );
 
     // Copy on the falling edge, so that it is stable at every rising edge that
-    // the half leg passes and has settled before the first full-rate edge.
-    always_ff @(negedge clk_link_half) begin
-        half_running <= half_gate_enable;
+    // the half leg passes and has settled before the first full-rate edge. A
+    // link reset clears it with the leg, or a reset just after a switch to
+    // half rate would leave the full-rate tree reported as half.
+    always_ff @(negedge clk_link_half or negedge half_reset_n) begin
+        if (!half_reset_n) begin
+            half_running <= 1'b0;
+        end else begin
+            half_running <= half_gate_enable;
+        end
     end
 
     // ------------------------------------------------------------------------

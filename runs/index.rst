@@ -23,4 +23,5 @@ R03   backend_first_pass         clock tree     +5.6      0         +0.1      n/
 R04   backend_first_pass         global route   -19.1     -0.18     +1.0      0         n/a       29,223
 R05   backend_first_pass         detailed route n/a       n/a       n/a       0         1,747     29,223
 R06   backend_first_pass         detailed route n/a       n/a       n/a       0         68        29,223
+R07   committed_placement        placement      +31.0     0         +18.7     0         n/a       28,002
 ===== ========================== ============== ========= ========= ========= ========= ========= ===========

@@ -84,5 +84,63 @@ define_pdn_grid -name macro_grid -voltage_domains CORE -macro -cells $macro_mast
 add_pdn_connect -grid macro_grid -layers {M4 M9} -max_columns 2 -cut_pitch 0.114
 pdngen -dont_add_pins
 
+# A stack on every bar takes three of each twelve M6 tracks under each
+# strap, and the M6 wires that cross a RAM to its pin edge then jammed
+# there (68 router markers that further calls did not clear). One bar in
+# four keeps its stack; the bars are one pin, joined inside the macro.
+set stack_keep   4
+set stack_reach  [expr {round(($strap_width / 2 + 0.05) * $dbu)}]
+set bar_reach    [expr {round(0.03 * $dbu)}]
+set stacks_kept    0
+set stacks_removed 0
+foreach inst [$block getInsts] {
+    if {[lsearch $macro_masters [[$inst getMaster] getName]] < 0} {
+        continue
+    }
+    set macro_box [$inst getBBox]
+    foreach net_name {VDD VSS} {
+        set inside {}
+        set columns [dict create]
+        foreach swire [[$block findNet $net_name] getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box xMin] < [$macro_box xMin] || [$box xMax] > [$macro_box xMax] ||
+                    [$box yMin] < [$macro_box yMin] || [$box yMax] > [$macro_box yMax]} {
+                    continue
+                }
+                lappend inside $box
+                if {[$box isVia] && [$box getBlockVia] ne "NULL" && [[[$box getBlockVia] getBottomLayer] getName] eq "M4"} {
+                    dict lappend columns [expr {([$box xMin] + [$box xMax]) / 2}] [list [$box yMin] $box]
+                }
+            }
+        }
+        dict for {column bases} $columns {
+            set index 0
+            foreach base [lsort -integer -index 0 $bases] {
+                set box [lindex $base 1]
+                if {$index % $stack_keep == 0} {
+                    incr stacks_kept
+                    incr index
+                    continue
+                }
+                incr index
+                incr stacks_removed
+                set low  [expr {[$box yMin] - $bar_reach}]
+                set high [expr {[$box yMax] + $bar_reach}]
+                set rest {}
+                foreach shape $inside {
+                    if {[$shape xMin] >= $column - $stack_reach && [$shape xMax] <= $column + $stack_reach &&
+                        [$shape yMin] >= $low && [$shape yMax] <= $high} {
+                        odb::dbSBox_destroy $shape
+                    } else {
+                        lappend rest $shape
+                    }
+                }
+                set inside $rest
+            }
+        }
+    }
+}
+puts "macro stacks kept $stacks_kept, removed $stacks_removed"
+
 write_db  $out_dir/$design_top.odb
 write_def $out_dir/$design_top.def

@@ -142,5 +142,102 @@ foreach inst [$block getInsts] {
 }
 puts "macro stacks kept $stacks_kept, removed $stacks_removed"
 
+# The rails' stacks in the band beside a queue RAM's pin edge stand where
+# the wires to its pins come down from M6. There a rail piece gives up its
+# stack whenever another stack still holds it to the straps.
+set pin_band   [expr {round(1.6 * $dbu)}]
+set pin_edges  {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} {
+        continue
+    }
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "MY"} {
+        lappend pin_edges [list [$box xMax] [expr {[$box xMax] + $pin_band}] [$box yMin] [$box yMax]]
+    } else {
+        lappend pin_edges [list [expr {[$box xMin] - $pin_band}] [$box xMin] [$box yMin] [$box yMax]]
+    }
+}
+set rail_windows {}
+foreach net_name {VDD VSS} {
+    set pieces [dict create]
+    set bases  {}
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "M2"} {
+                dict lappend pieces [$box yMin] [list [$box xMin] [$box xMax]]
+            } elseif {[$box isVia] && [$box getBlockVia] ne "NULL" && [[[$box getBlockVia] getBottomLayer] getName] eq "M2"} {
+                lappend bases $box
+            }
+        }
+    }
+    set piece_of    [dict create]
+    set piece_count [dict create]
+    foreach box $bases {
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set piece ""
+        dict for {rail_y spans} $pieces {
+            if {abs($y - $rail_y) > $bar_reach * 2} {
+                continue
+            }
+            foreach span $spans {
+                if {$x >= [lindex $span 0] && $x <= [lindex $span 1]} {
+                    set piece $rail_y/[lindex $span 0]
+                }
+            }
+        }
+        dict set piece_of $box $piece
+        dict incr piece_count $piece
+    }
+    foreach box $bases {
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set piece [dict get $piece_of $box]
+        foreach edge $pin_edges {
+            lassign $edge left right bottom top
+            if {$x >= $left && $x <= $right && $y >= $bottom - $dbu && $y <= $top + $dbu} {
+                if {$piece ne "" && [dict get $piece_count $piece] > 1} {
+                    dict incr piece_count $piece -1
+                    lappend rail_windows [list $net_name [expr {$x - $stack_reach}] [expr {$x + $stack_reach}] \
+                        [expr {[$box yMin] - $bar_reach}] [expr {[$box yMax] + $bar_reach}]]
+                }
+                break
+            }
+        }
+    }
+}
+# windows by micron of height, so each shape meets only its neighbours
+set window_rows [dict create]
+foreach window $rail_windows {
+    dict lappend window_rows [expr {[lindex $window 3] / $dbu}] $window
+}
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && ([[$box getTechLayer] getName] in {M1 M2} || [$box dx] > $dbu)} {
+                continue
+            }
+            set row [expr {[$box yMin] / $dbu}]
+            set gone 0
+            foreach near [list [expr {$row - 1}] $row] {
+                if {$gone || ![dict exists $window_rows $near]} {
+                    continue
+                }
+                foreach window [dict get $window_rows $near] {
+                    lassign $window window_net left right bottom top
+                    if {$window_net eq $net_name && [$box xMin] >= $left && [$box xMax] <= $right &&
+                        [$box yMin] >= $bottom && [$box yMax] <= $top} {
+                        odb::dbSBox_destroy $box
+                        set gone 1
+                        break
+                    }
+                }
+            }
+        }
+    }
+}
+puts "rail stacks removed beside pin edges [llength $rail_windows]"
+
 write_db  $out_dir/$design_top.odb
 write_def $out_dir/$design_top.def

@@ -24,4 +24,7 @@ R04   backend_first_pass         global route   -19.1     -0.18     +1.0      0 
 R05   backend_first_pass         detailed route n/a       n/a       n/a       0         1,747     29,223
 R06   backend_first_pass         detailed route n/a       n/a       n/a       0         68        29,223
 R07   committed_placement        placement      +31.0     0         +18.7     0         n/a       28,002
+R08   grid_stacks                clock tree     +7.7      0         +0.8      n/a       n/a       n/a
+R09   grid_stacks                global route   +6.9      0         +10.0     0         n/a       n/a
+R10   grid_stacks                detailed route n/a       n/a       n/a       0         16        n/a
 ===== ========================== ============== ========= ========= ========= ========= ========= ===========

@@ -486,6 +486,20 @@ package ftx_reference_model;
       flit_sequence = number;
 
       if (in_replay) begin
+        // a request during a replay restarts it from the partner's ack_seq
+        if (toggle_pending && number == (toggle_ack + 1) % SEQUENCES) begin
+          toggle_pending = 0;
+          replays_started++;
+          replay_next    = number;
+        end else if (toggle_pending) begin
+          new_flits_since_toggle++;
+          if (new_flits_since_toggle > replay_limit_new_flits) begin
+            $sformat(text, "%0d replayed flits after a request during the replay without a restart",
+                     new_flits_since_toggle);
+            fail("model", text);
+            toggle_pending = 0;
+          end
+        end
         if (number != replay_next) begin
           $sformat(text, "replay carries flit %0d where flit %0d was due", number, replay_next);
           fail("model", text);

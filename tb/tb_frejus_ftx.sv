@@ -395,6 +395,12 @@ module tb_frejus_ftx;
   int          latency_least = 1000;
   int          latency_count;
   int          latency_histogram [40];
+  bit          age_boundary_check;
+  bit          burst_writes_on;
+  bit          first_half_full;
+  longint      slot_accept_edges [slot_t];
+  int          aged_second_least = 1000;
+  int          aged_second_halves;
   longint      slot_serial;
   longint      writes_accepted [3];
   longint      slots_accepted [3];
@@ -476,6 +482,8 @@ module tb_frejus_ftx;
           slots_accepted[q]++;
           if (link_rst_n === 1'b1)
             model.write_slot(q, slot);
+          if (age_boundary_check)
+            slot_accept_edges[slot] = full_edges_upto($realtime);
           if (probe_arm[q]) begin
             probe_slot[q]   = slot;
             probe_edges[q]  = full_edges_upto($realtime);
@@ -637,6 +645,31 @@ module tb_frejus_ftx;
       end
     end
 
+    // A flit that still carries .cache slots started before a CONFIG write
+    // that disables .cache took effect, so the same write's lower age limit
+    // can't apply to it either: a non-full second half after a full first
+    // half waits until its oldest slot is 15 cycles old.
+    if (age_boundary_check && !model.flit_is_replay) begin
+      if (!last)
+        first_half_full = model.half_full;
+      else if (first_half_full && !model.half_full && model.half_slots.size() > 0
+               && model.flit_slots[CACHE] > 0) begin
+        longint oldest = full_edges_upto(take_ns);
+        int     cycles;
+        foreach (model.half_slots[i])
+          if (slot_accept_edges.exists(model.half_slots[i].data)
+              && slot_accept_edges[model.half_slots[i].data] < oldest)
+            oldest = slot_accept_edges[model.half_slots[i].data];
+        cycles = int'(full_edges_upto(take_ns) - oldest);
+        aged_second_halves++;
+        if (cycles < aged_second_least)
+          aged_second_least = cycles;
+        if (cycles < 15)
+          error($sformatf("flit %0d with .cache slots sent a non-full second half whose oldest slot was written %0d cycles before, under an age limit of 15",
+                          model.flit_sequence, cycles));
+      end
+    end
+
     if (throughput_queue >= 0 && !model.flit_is_replay)
       throughput_slots += model.half_queue_slots[throughput_queue];
 
@@ -780,6 +813,7 @@ module tb_frejus_ftx;
   int             ack_stride_count;
   ack_return_t    ack_returns [$];
   bit             replay_toggle;
+  int             replay_restarts;
   bit             awaiting_replay;
   bit             partner_running;
   bit             late_restart;
@@ -955,6 +989,26 @@ module tb_frejus_ftx;
     awaiting_replay = 1;
     replay_toggle   = ~replay_toggle;
     model.replay_requested(ack_target);
+  endtask
+
+  // a second toggle once the replay's first flit is in, with flits still to come
+  task automatic request_replay_restart();
+    int tries = 0;
+    while (!(model.in_replay && !awaiting_replay && !model.toggle_pending
+             && sequence_ahead(model.replay_end, model.replay_next) >= 4) && tries < 2000) begin
+      @(port_edge);
+      tries++;
+    end
+    if (tries >= 2000) begin
+      error("no replay in progress for a restart request");
+      return;
+    end
+    ack_returns.delete();
+    rx_last_good    = ack_target;
+    awaiting_replay = 1;
+    replay_toggle   = ~replay_toggle;
+    model.replay_requested(ack_target);
+    replay_restarts++;
   endtask
 
   initial begin : partner_agent
@@ -1480,6 +1534,20 @@ module tb_frejus_ftx;
     print_latency_histogram();
     if (latency_count < 6 || latency_least < 16)
       error($sformatf("a lone slot left after %0d link cycles with an age limit of 15", latency_least));
+
+    // a limit of 0 is taken as 1
+    begin_scenario("latency_age_zero", "CONFIG.age_limit of 0 sends a lone slot as a limit of 1 does");
+    ring_write(ADDRESS_CONFIG, 16'h8007);
+    ring_cycles(CONFIG_SETTLE_RING);
+    latency_worst = 0;
+    latency_count = 0;
+    for (int sample = 0; sample < 6; sample++) begin
+      link_cycles($urandom_range(60, 30));
+      probe_latency(sample % 3, 200);
+    end
+    print_latency_histogram();
+    if (latency_count < 6 || latency_worst > IDLE_LATENCY_LIMIT)
+      error($sformatf("a lone slot left after %0d link cycles with an age limit of 0", latency_worst));
     ring_write(ADDRESS_CONFIG, CONFIG_RESET);
     ring_cycles(CONFIG_SETTLE_RING);
     latency_worst = worst_backlogged;
@@ -1648,7 +1716,7 @@ module tb_frejus_ftx;
     if (model.replays_started != 1)
       error($sformatf("%0d replays after one request", model.replays_started));
 
-    begin_scenario("replay_wrap", "replay toggles with acks during replay, past the sequence wrap");
+    begin_scenario("replay_wrap", "replay toggles, some repeated during the replay, with acks during replay, past the sequence wrap");
     model.replay_limit_bound = 128;
     ring_write(ADDRESS_CONFIG, 16'h0047);
     ack_stride = 2;
@@ -1656,7 +1724,11 @@ module tb_frejus_ftx;
       link_cycles($urandom_range(160, 60));
       ack_stride = $urandom_range(6, 1);
       request_replay();
+      if (model.replays_started % 3 == 1)
+        request_replay_restart();
     end
+    if (replay_restarts < 3)
+      error($sformatf("only %0d replays restarted by a request during a replay", replay_restarts));
 
     begin_scenario("replay_window", "128 flits unacknowledged stop new flits, then a replay of all 128");
     ack_hold = 1;
@@ -1973,6 +2045,43 @@ module tb_frejus_ftx;
     end
     ring_cycles(CONFIG_SETTLE_RING);
 
+    begin_scenario("ring_age_boundary", "one CONFIG write of age limit 1 and .cache off is taken by a flit all at once");
+    set_writers(WRITE_OFF, WRITE_OFF, WRITE_OFF);
+    single_queue_check = 0;
+    ring_write(ADDRESS_CONFIG, 16'h80F7);
+    ring_cycles(CONFIG_SETTLE_RING);
+    wait_drained(2000);
+    age_boundary_check = 1;
+    burst_writes_on    = 1;
+    fork
+      while (burst_writes_on) begin
+        set_writers(WRITE_FULL, WRITE_OFF, WRITE_FULL);
+        #(2.0 * fabric_period_ns);
+        set_writers(WRITE_OFF, WRITE_OFF, WRITE_OFF);
+        link_cycles($urandom_range(45, 30));
+      end
+    join_none
+    for (int attempt = 0; attempt < 40; attempt++) begin
+      #(random_ns(0.0, 20.0));
+      ring_write(ADDRESS_CONFIG, 16'h8013);
+      #(random_ns(20.0, 60.0));
+      ring_write(ADDRESS_CONFIG, 16'h80F7);
+      ring_cycles(6);
+    end
+    burst_writes_on = 0;
+    wait_drained(2000);
+    age_boundary_check = 0;
+    slot_accept_edges.delete();
+    $display("NOTE %0d non-full second halves after full first halves with .cache slots, oldest slot at least %0d cycles old",
+             aged_second_halves, aged_second_least);
+    if (aged_second_halves < 16)
+      error($sformatf("only %0d non-full second halves after full first halves with .cache slots", aged_second_halves));
+
+    ring_write(ADDRESS_CONFIG, 16'h8041);
+    ring_cycles(CONFIG_SETTLE_RING);
+    set_writers(WRITE_BACKLOG, WRITE_BACKLOG, WRITE_BACKLOG);
+    single_queue_check = 1;
+
     begin_scenario("ring_reset_traffic", "a ring reset under traffic keeps the settings in use");
     forbidden_queue[MEM]   = 1;
     forbidden_queue[CACHE] = 1;
@@ -2241,7 +2350,7 @@ module tb_frejus_ftx;
       credit_return_enable[q] = 1;
     end
     $display("RUN %s period %0.4f ns fabric %0.4f ns seed %0d", test_name, period_ns, fabric_period_ns, seed);
-    watchdog_ns    = 20000.0;
+    watchdog_ns    = (test_name == "ring") ? 30000.0 : 20000.0;
     clocks_started = 1;
 
     case (test_name)

@@ -1,0 +1,650 @@
+// ============================================================================
+// tb_rate_change.sv
+// Netlist run of rate changes under sustained load
+// ============================================================================
+
+`timescale 1ns / 1fs
+
+`include "link_root.svh"
+
+module tb_rate_change;
+
+  import ftx_reference_model::*;
+
+  // ==========================================================================
+  // Settings
+  // ==========================================================================
+
+  localparam real PERIOD_NS          = 0.7407;
+  localparam real HALF_SKEW_NS       = 0.070;
+  localparam real FABRIC_PERIOD_NS   = 0.8;
+  localparam real RING_PERIOD_NS     = 10.0;
+  localparam real SCAN_PERIOD_NS     = 10.0;
+  localparam real STROBE_NS          = 0.005;
+  localparam real CLOCK_START_NS     = 0.5;
+  localparam real MIN_PULSE_NS       = PERIOD_NS / 2.0;
+  localparam real PULSE_TOLERANCE_NS = 0.000002;
+  localparam int  RATE_GAP_LIMIT     = 48;
+  localparam int  PHY_ANSWER_LIMIT   = 16;
+  localparam int  CREDIT_AHEAD       = 1800;
+  localparam int  CHANGES_DEFAULT    = 100;
+
+  int     changes_each_way;
+  int     seed;
+  string  fault;
+  int     late_answer_cycles;
+  bit     clocks_started;
+  bit     checks_armed;
+  bit     writers_on;
+  bit     verbose;
+
+  // ==========================================================================
+  // Ports
+  // ==========================================================================
+
+  logic          clk_link_full = 0;
+  logic          clk_link_half = 0;
+  logic          clk_fabric    = 0;
+  logic          clk_ring      = 0;
+  logic          clk_scan      = 0;
+  logic          link_rst_n    = 1;
+  logic          fab_rst_n     = 1;
+  logic          ring_rst_n    = 1;
+
+  logic          fab_valid [3];
+  logic [2:0]    fab_count [3];
+  logic [511:0]  fab_data  [3];
+  wire           fab_io_ready;
+  wire           fab_mem_ready;
+  wire           fab_cache_ready;
+
+  wire           phy_valid;
+  logic          phy_ready     = 0;
+  wire [1023:0]  phy_data;
+  wire           phy_last;
+  logic          phy_rate_half = 0;
+  wire           phy_rate_active;
+  logic          phy_rate_ack  = 0;
+
+  logic [11:0]   crd_bus [3];
+  logic [9:0]    ack_seq       = 10'h3FF;
+  logic          ack_replay    = 0;
+  wire           ring_out_valid;
+  wire [15:0]    ring_out_data;
+  wire [15:0]    scan_out;
+
+  frejus_ftx dut (
+    .clk_link_full   (clk_link_full),
+    .clk_link_half   (clk_link_half),
+    .clk_fabric      (clk_fabric),
+    .clk_ring        (clk_ring),
+    .clk_scan        (clk_scan),
+    .link_rst_n      (link_rst_n),
+    .fab_rst_n       (fab_rst_n),
+    .ring_rst_n      (ring_rst_n),
+    .fab_io_valid    (fab_valid[IO]),
+    .fab_io_ready    (fab_io_ready),
+    .fab_io_count    (fab_count[IO]),
+    .fab_io_data     (fab_data[IO]),
+    .fab_mem_valid   (fab_valid[MEM]),
+    .fab_mem_ready   (fab_mem_ready),
+    .fab_mem_count   (fab_count[MEM]),
+    .fab_mem_data    (fab_data[MEM]),
+    .fab_cache_valid (fab_valid[CACHE]),
+    .fab_cache_ready (fab_cache_ready),
+    .fab_cache_count (fab_count[CACHE][1:0]),
+    .fab_cache_data  (fab_data[CACHE][255:0]),
+    .phy_valid       (phy_valid),
+    .phy_ready       (phy_ready),
+    .phy_data        (phy_data),
+    .phy_last        (phy_last),
+    .phy_rate_half   (phy_rate_half),
+    .phy_rate_active (phy_rate_active),
+    .phy_rate_ack    (phy_rate_ack),
+    .crd_io          (crd_bus[IO]),
+    .crd_mem         (crd_bus[MEM]),
+    .crd_cache       (crd_bus[CACHE]),
+    .ack_seq         (ack_seq),
+    .ack_replay      (ack_replay),
+    .ring_in_valid   (1'b0),
+    .ring_in_data    (16'h0000),
+    .ring_out_valid  (ring_out_valid),
+    .ring_out_data   (ring_out_data),
+    .scan_mode       (1'b0),
+    .scan_en         (1'b0),
+    .scan_in         (16'h0000),
+    .scan_out        (scan_out)
+  );
+
+  flit_checker model;
+
+  function automatic void error(string message);
+    fail("rate_change", message);
+  endfunction
+
+  function automatic real random_ns(real low, real high);
+    return low + (high - low) * real'($urandom_range(1000000, 0)) / 1000000.0;
+  endfunction
+
+  task automatic wait_until(real time_ns);
+    if (time_ns > $realtime)
+      #(time_ns - $realtime);
+  endtask
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  event full_strobe;
+  event half_strobe;
+  event fab_strobe;
+
+  // clk_link_full and clk_link_half come from one PLL, the half 70 ps later
+  initial begin : full_clock
+    longint k;
+    real    rise;
+    k = 0;
+    wait (clocks_started);
+    forever begin
+      rise = CLOCK_START_NS + k * PERIOD_NS;
+      wait_until(rise - STROBE_NS);
+      -> full_strobe;
+      wait_until(rise);
+      clk_link_full = 1;
+      wait_until(rise + PERIOD_NS / 2.0);
+      clk_link_full = 0;
+      k++;
+    end
+  end
+
+  initial begin : half_clock
+    longint k;
+    real    rise;
+    k = 0;
+    wait (clocks_started);
+    forever begin
+      rise = CLOCK_START_NS + HALF_SKEW_NS + 2 * k * PERIOD_NS;
+      wait_until(rise - STROBE_NS);
+      -> half_strobe;
+      wait_until(rise);
+      clk_link_half = 1;
+      wait_until(rise + PERIOD_NS);
+      clk_link_half = 0;
+      k++;
+    end
+  end
+
+  real fabric_phase_ns;
+
+  initial begin : fabric_clock
+    longint k;
+    real    rise;
+    k = 0;
+    wait (clocks_started);
+    forever begin
+      rise = fabric_phase_ns + k * FABRIC_PERIOD_NS;
+      wait_until(rise - STROBE_NS);
+      -> fab_strobe;
+      wait_until(rise);
+      clk_fabric = 1;
+      wait_until(rise + FABRIC_PERIOD_NS / 2.0);
+      clk_fabric = 0;
+      k++;
+    end
+  end
+
+  initial begin : ring_clock
+    wait (clocks_started);
+    #(3.3);
+    forever begin
+      clk_ring = 1;
+      #(RING_PERIOD_NS / 2.0);
+      clk_ring = 0;
+      #(RING_PERIOD_NS / 2.0);
+    end
+  end
+
+  initial begin : scan_clock
+    wait (clocks_started);
+    #(6.1);
+    forever begin
+      clk_scan = 1;
+      #(SCAN_PERIOD_NS / 2.0);
+      clk_scan = 0;
+      #(SCAN_PERIOD_NS / 2.0);
+    end
+  end
+
+  // ==========================================================================
+  // Muxed link clock monitor
+  // ==========================================================================
+
+  // The net at the link clock root, named by link_root.svh, is read by its
+  // hierarchical name: no port shows the muxed clock.
+  wire     link_root = `LINK_ROOT ;
+  realtime root_edge_ns = -1.0;
+  real     root_high_least = 1.0e9;
+  real     root_low_least  = 1.0e9;
+  real     root_stop_most;
+  longint  root_pulses;
+  int      root_short_pulses;
+
+  always @(link_root) begin
+    real width = $realtime - root_edge_ns;
+    if (checks_armed && root_edge_ns >= 0.0 && !$isunknown(link_root)) begin
+      if (link_root === 1'b0) begin
+        root_pulses++;
+        if (width < root_high_least)
+          root_high_least = width;
+      end else begin
+        if (width < root_low_least)
+          root_low_least = width;
+        if (writers_on && width > root_stop_most)
+          root_stop_most = width;
+      end
+      if (width < MIN_PULSE_NS - PULSE_TOLERANCE_NS) begin
+        root_short_pulses++;
+        error($sformatf("link clock root %0s for %0.1f ps, shorter than a %0.2f ps high phase",
+                        link_root ? "low" : "high", width * 1000.0, MIN_PULSE_NS * 1000.0));
+      end
+    end
+    root_edge_ns = $realtime;
+  end
+
+  // ==========================================================================
+  // Transaction layer
+  // ==========================================================================
+
+  longint slot_serial;
+  longint slots_written [3];
+
+  function automatic int queue_max(int queue);
+    return (queue == CACHE) ? 2 : 4;
+  endfunction
+
+  function automatic slot_t make_slot(int queue);
+    logic [63:0] hash;
+    slot_serial++;
+    hash = 64'(slot_serial) * 64'h9E3779B97F4A7C15 ^ 64'(seed);
+    return {4'hC, 2'(queue), 2'b10, 8'(seed), 32'(slot_serial), hash, 16'(hash[47:32] ^ 16'hA5A5)};
+  endfunction
+
+  function automatic logic fab_ready(int queue);
+    case (queue)
+      IO:      return fab_io_ready;
+      MEM:     return fab_mem_ready;
+      default: return fab_cache_ready;
+    endcase
+  endfunction
+
+  // every queue backlogged, writes of random size
+  initial begin : fabric_agent
+    for (int q = 0; q < QUEUES; q++) begin
+      fab_valid[q] = 1'b0;
+      fab_count[q] = 3'd0;
+      fab_data[q]  = '0;
+    end
+    wait (clocks_started);
+    forever begin
+      logic ready_sampled [3];
+      @(fab_strobe);
+      for (int q = 0; q < QUEUES; q++)
+        ready_sampled[q] = fab_ready(q);
+      #(STROBE_NS);
+      for (int q = 0; q < QUEUES; q++)
+        if (fab_valid[q] === 1'b1 && ready_sampled[q] === 1'b1 && link_rst_n && fab_rst_n)
+          for (int j = 0; j < fab_count[q]; j++) begin
+            model.write_slot(q, fab_data[q][128 * j +: 128]);
+            slots_written[q]++;
+          end
+      #(0.1);
+      for (int q = 0; q < QUEUES; q++) begin
+        fab_valid[q] = writers_on;
+        fab_count[q] = 3'($urandom_range(queue_max(q), 1));
+        for (int j = 0; j < 4; j++)
+          fab_data[q][128 * j +: 128] = make_slot(q);
+      end
+    end
+  end
+
+  // ==========================================================================
+  // PHY
+  // ==========================================================================
+
+  int      pattern_position;
+  bit      phy_port_half;
+  bit      phy_switching;
+  bit      answer_slowest;
+  bit      corrupt_armed;
+  logic    active_seen;
+  bit      gap_pending;
+  realtime last_take_ns = -1.0;
+  realtime gap_last_take_ns;
+  real     gap_worst;
+  real     gap_sum;
+  int      gap_count;
+  int      changes_to_half;
+  int      changes_to_full;
+  longint  halves_taken;
+
+  // the partner's view of what it has received
+  longint  partner_limit [3];
+  int      ack_target;
+  int      rx_last_good;
+
+  typedef struct {
+    longint due;
+    int     queue;
+    int     count;
+  } credit_return_t;
+
+  typedef struct {
+    longint due;
+    int     value;
+  } ack_return_t;
+
+  credit_return_t credit_returns [$];
+  ack_return_t    ack_returns [$];
+  longint         partner_cycles;
+
+  // 20 of every 27 cycles, the 7 idle ones spread out
+  function automatic bit next_ready();
+    bit value = ((pattern_position + 1) * 20 / 27) != (pattern_position * 20 / 27);
+    pattern_position = (pattern_position + 1) % 27;
+    return value;
+  endfunction
+
+  // The PHY moves its port to the new clock and confirms within 16 half-rate
+  // cycles of the new rate showing, at the limit every fourth change.
+  task automatic phy_switch(logic target);
+    real answer_ns;
+    real port_ns;
+    phy_switching = 1;
+    if (late_answer_cycles > 0)
+      answer_ns = late_answer_cycles * 2 * PERIOD_NS;
+    else if (answer_slowest)
+      answer_ns = PHY_ANSWER_LIMIT * 2 * PERIOD_NS - 0.2;
+    else
+      answer_ns = random_ns(0.5, PHY_ANSWER_LIMIT * 2 * PERIOD_NS - 0.2);
+    port_ns = random_ns(0.2, answer_ns - 0.1);
+    #(port_ns);
+    phy_port_half = target;
+    #(answer_ns - port_ns);
+    phy_rate_ack  = target;
+    phy_switching = 0;
+  endtask
+
+  task automatic take_half(logic [1023:0] data, logic last, realtime take_ns);
+    if (corrupt_armed && !last) begin
+      data[8 * 40 + 3] = ~data[8 * 40 + 3];
+      corrupt_armed    = 0;
+    end
+    model.accept_half(data, last);
+    halves_taken++;
+
+    for (int q = 0; q < QUEUES; q++)
+      if (!model.flit_is_replay && model.half_queue_slots[q] > 0) begin
+        credit_return_t entry;
+        entry.due   = partner_cycles + $urandom_range(40, 10);
+        entry.queue = q;
+        entry.count = model.half_queue_slots[q];
+        credit_returns.push_back(entry);
+      end
+
+    if (gap_pending) begin
+      real gap = (take_ns - gap_last_take_ns) / (2 * PERIOD_NS);
+      gap_pending = 0;
+      gap_sum += gap;
+      gap_count++;
+      if (gap > gap_worst)
+        gap_worst = gap;
+      if (gap > RATE_GAP_LIMIT)
+        error($sformatf("%0.1f half-rate cycles without a flit across rate change %0d", gap, gap_count));
+    end
+    last_take_ns = take_ns;
+
+    if (model.flit_complete && model.flit_sequence == (rx_last_good + 1) % SEQUENCES) begin
+      ack_return_t entry;
+      rx_last_good = model.flit_sequence;
+      entry.due    = partner_cycles + $urandom_range(40, 8);
+      entry.value  = model.flit_sequence;
+      ack_returns.push_back(entry);
+    end
+  endtask
+
+  // return levels launched on the PHY port's clock
+  task automatic partner_launch();
+    for (int i = 0; i < credit_returns.size(); i++)
+      if (credit_returns[i].due <= partner_cycles) begin
+        partner_limit[credit_returns[i].queue] += credit_returns[i].count;
+        credit_returns.delete(i);
+        i--;
+      end
+    while (ack_returns.size() > 0 && ack_returns[0].due <= partner_cycles) begin
+      ack_target = ack_returns[0].value;
+      void'(ack_returns.pop_front());
+    end
+    for (int q = 0; q < QUEUES; q++)
+      model.credit_limit[q] = partner_limit[q];
+    model.ack_latest = ack_target;
+    #(0.05);
+    for (int q = 0; q < QUEUES; q++)
+      crd_bus[q] = 12'(partner_limit[q]);
+    ack_seq = 10'(ack_target);
+  endtask
+
+  task automatic phy_edge(realtime strobe_ns, logic valid, logic [1023:0] data, logic last, logic active);
+    realtime take_ns = strobe_ns + STROBE_NS;
+
+    if (checks_armed && link_rst_n === 1'b1 && $isunknown({valid, active}))
+      error("a PHY control output is unknown after reset");
+    if (checks_armed && valid === 1'b1 && phy_ready === 1'b1)
+      take_half(data, last, take_ns);
+
+    if (checks_armed && !$isunknown(active) && active !== active_seen) begin
+      active_seen = active;
+      if (last_take_ns >= 0) begin
+        gap_pending      = 1;
+        gap_last_take_ns = last_take_ns;
+        if (active)
+          changes_to_half++;
+        else
+          changes_to_full++;
+      end
+    end
+    if (checks_armed && !phy_switching && !$isunknown(active) && active !== phy_port_half)
+      fork
+        phy_switch(active);
+      join_none
+  endtask
+
+  initial begin : phy_agent
+    active_seen = 1'b0;
+    for (int q = 0; q < QUEUES; q++)
+      crd_bus[q] = 12'd0;
+    wait (clocks_started);
+    forever begin
+      realtime       strobe_ns;
+      logic          valid;
+      logic [1023:0] data;
+      logic          last;
+      logic          active;
+      bit            half_port;
+      half_port = phy_port_half;
+      if (half_port)
+        @(half_strobe);
+      else
+        @(full_strobe);
+      strobe_ns = $realtime;
+      valid     = phy_valid;
+      data      = phy_data;
+      last      = phy_last;
+      active    = phy_rate_active;
+      #(STROBE_NS);
+      phy_edge(strobe_ns, valid, data, last, active);
+      partner_cycles++;
+      fork
+        partner_launch();
+      join_none
+      #(half_port ? 0.2 : 0.1);
+      phy_ready = next_ready();
+    end
+  end
+
+  // ==========================================================================
+  // Steps
+  // ==========================================================================
+
+  task automatic power_up();
+    longint first_limit [3];
+    #(0.1);
+    link_rst_n = 0;
+    fab_rst_n  = 0;
+    ring_rst_n = 0;
+    for (int q = 0; q < QUEUES; q++) begin
+      first_limit[q]   = CREDIT_AHEAD;
+      partner_limit[q] = CREDIT_AHEAD;
+      crd_bus[q]       = 12'(CREDIT_AHEAD);
+    end
+    ack_target   = SEQUENCES - 1;
+    rx_last_good = SEQUENCES - 1;
+    ack_seq      = 10'h3FF;
+    ack_replay   = 1'b0;
+    model.link_reset();
+    model.partner_restart(first_limit);
+    #(5.0);
+    checks_armed = 1;
+    #(75.0);
+    link_rst_n = 1;
+    fab_rst_n  = 1;
+    #(30.0);
+    ring_rst_n = 1;
+    #(30.0);
+  endtask
+
+  task automatic wait_rate(logic half_rate, int timeout_ns);
+    int waited = 0;
+    while (waited < timeout_ns && !(phy_rate_active === half_rate && phy_rate_ack === half_rate
+                                    && !phy_switching)) begin
+      #(1.0);
+      waited++;
+    end
+    if (waited >= timeout_ns)
+      error($sformatf("rate change to %0s did not complete in %0d ns",
+                      half_rate ? "half" : "full", timeout_ns));
+  endtask
+
+  task automatic wait_drained(int timeout_ns);
+    int waited = 0;
+    writers_on = 0;
+    while (waited < timeout_ns && (model.pending(IO) + model.pending(MEM) + model.pending(CACHE) > 0
+                                   || model.half_index != 0)) begin
+      #(10.0);
+      waited += 10;
+    end
+    #(40.0);
+    if (waited >= timeout_ns)
+      error($sformatf("written slots still pending %0d ns after the writes stopped", timeout_ns));
+  endtask
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+
+  initial begin : watchdog
+    wait (changes_each_way > 0);
+    #(2000.0 + changes_each_way * 2 * 600.0);
+    error("watchdog: the run did not finish");
+    $fatal(1, "RATE CHANGE FAIL: watchdog after %0d+%0d changes", changes_to_half, changes_to_full);
+  end
+
+  initial begin : main
+    longint flits_before;
+    $timeformat(-9, 3, " ns", 0);
+    model = new();
+    if (!self_test())
+      error("the reference model's self-test failed");
+    if (!$value$plusargs("changes=%d", changes_each_way))
+      changes_each_way = CHANGES_DEFAULT;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    verbose = $test$plusargs("verbose");
+    if (!$value$plusargs("fault=%s", fault))
+      fault = "none";
+    late_answer_cycles = (fault == "late_phy") ? 3 * PHY_ANSWER_LIMIT : 0;
+    void'($urandom(seed));
+    fabric_phase_ns          = random_ns(0.2, 1.0);
+    model.replay_limit_bound = 128;
+    $display("RUN rate_change changes %0d each way seed %0d fault %s link root %s",
+             changes_each_way, seed, fault, `LINK_ROOT_NAME);
+    clocks_started = 1;
+
+    power_up();
+    writers_on = 1;
+    #(400.0);
+    if (model.new_flits == 0)
+      error("no flit in the first 400 ns of load");
+
+    for (int i = 0; i < 2 * changes_each_way; i++) begin
+      logic target;
+      target = ~phy_rate_half;
+      #(random_ns(30.0, 90.0));
+      answer_slowest = (i % 4 == 3);
+      flits_before   = model.new_flits;
+      if (fault == "corrupt" && i == changes_each_way)
+        corrupt_armed = 1;
+      if (fault == "glitch" && i == changes_each_way)
+        fork
+          begin
+            wait (link_root === 1'b1);
+            #(0.05);
+            force `LINK_ROOT = 1'b0;
+            #(0.1);
+            release `LINK_ROOT ;
+          end
+        join_none
+      phy_rate_half = target;
+      wait_rate(target, 400);
+      if (verbose)
+        $display("NOTE change %0d to %0s done at %t, active %b ack %b, %0d+%0d seen, gap %0.1f",
+                 i, target ? "half" : "full", $realtime, phy_rate_active, phy_rate_ack,
+                 changes_to_half, changes_to_full, gap_worst);
+      if (phy_rate_active !== target)
+        break;
+    end
+    answer_slowest = 0;
+    #(200.0);
+    wait_drained(3000);
+    model.check_drained(1);
+
+    if (changes_to_half != changes_each_way || changes_to_full != changes_each_way)
+      error($sformatf("%0d changes to half and %0d to full, %0d each way requested",
+                      changes_to_half, changes_to_full, changes_each_way));
+    if (gap_count != 2 * changes_each_way)
+      error($sformatf("a flit gap was measured for %0d of %0d changes", gap_count, 2 * changes_each_way));
+    if (root_pulses == 0)
+      error("no pulse seen on the link clock root");
+
+    $display("FIGURE rate_changes_to_half %0d", changes_to_half);
+    $display("FIGURE rate_changes_to_full %0d", changes_to_full);
+    $display("FIGURE rate_gap_worst_half_cycles %0.1f", gap_worst);
+    $display("FIGURE rate_gap_mean_half_cycles %0.1f", (gap_count > 0) ? gap_sum / gap_count : 0.0);
+    $display("FIGURE link_root_high_least_ps %0.2f", root_high_least * 1000.0);
+    $display("FIGURE link_root_low_least_ps %0.2f", root_low_least * 1000.0);
+    $display("FIGURE link_root_stop_most_ns %0.2f", root_stop_most);
+    $display("FIGURE link_root_short_pulses %0d", root_short_pulses);
+    $display("FIGURE new_flits %0d", model.new_flits);
+    $display("FIGURE slots_sent %0d %0d %0d", model.sent[IO], model.sent[MEM], model.sent[CACHE]);
+    $display("FIGURE model_errors %0d", error_count);
+    if (error_count == 0 && model.new_flits > 0)
+      $display("RATE CHANGE PASS: %0d+%0d changes, %0d flits, gap at most %0.1f of %0d half-rate cycles, least pulse %0.2f ps",
+               changes_to_half, changes_to_full, model.new_flits, gap_worst, RATE_GAP_LIMIT,
+               (root_high_least < root_low_least ? root_high_least : root_low_least) * 1000.0);
+    else
+      $fatal(1, "RATE CHANGE FAIL: %0d errors, %0d+%0d changes, %0d flits, gap at most %0.1f of %0d half-rate cycles, %0d short pulses",
+               error_count, changes_to_half, changes_to_full, model.new_flits, gap_worst, RATE_GAP_LIMIT,
+               root_short_pulses);
+    $finish;
+  end
+
+endmodule

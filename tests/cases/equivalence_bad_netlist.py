@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ==============================================================================
 # equivalence_bad_netlist.py
-# Bad input: a netlist with one XOR gate made an XNOR
+# Bad input: a netlist whose phy_valid buffer inverts
 # ==============================================================================
 
 import re
@@ -10,11 +10,11 @@ import sys
 netlist_in, netlist_out = sys.argv[1:3]
 text = open(netlist_in).read()
 
-# the first XOR gate of the netlist
-match = re.search(r"\bXOR2x(\d+)_ASAP7_75t_(R|L|SL)(\s+\S+)", text)
+# The buffer and inverter of one drive share their pin names, A and Y.
+match = re.search(r"\bBUFx(\d+)\w*?_ASAP7_75t_(R|L|SL)(\s+\S+\s*\(\s*\.A\([^)]*\),\s*\.Y\(phy_valid\)\);)", text)
 if not match:
-    sys.exit(f"no XOR gate in {netlist_in}")
-replacement = f"XNOR2x{match.group(1)}_ASAP7_75t_{match.group(2)}{match.group(3)}"
+    sys.exit(f"no buffer drives phy_valid in {netlist_in}")
+replacement = f"INVx{match.group(1)}_ASAP7_75t_{match.group(2)}{match.group(3)}"
 text = text[:match.start()] + replacement + text[match.end():]
 open(netlist_out, "w").write(text)
-print(f"made {match.group(3).strip()} an XNOR")
+print(f"phy_valid now driven by {replacement.split()[0]}")

@@ -605,17 +605,19 @@ module ftx_slot_arbiter
     logic [AGE_BITS-1:0] first_age_step;
 
     // A limit of 0 counts as 1, which sends in the first eligible cycle.
-    // The limit is registered here like the queue enables.
+    // The limit loads with the queue enables, so a flit sees one setting.
     always_ff @(posedge clk) begin
         if (rst) begin
             limit        <= AGE_BITS'(1);
             limit_before <= '0;
-        end else if (age_limit == '0) begin
-            limit        <= AGE_BITS'(1);
-            limit_before <= '0;
-        end else begin
-            limit        <= age_limit;
-            limit_before <= age_limit - 1'b1;
+        end else if (settings_load) begin
+            if (age_limit == '0) begin
+                limit        <= AGE_BITS'(1);
+                limit_before <= '0;
+            end else begin
+                limit        <= age_limit;
+                limit_before <= age_limit - 1'b1;
+            end
         end
     end
 

@@ -275,3 +275,5 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+include scripts/checks.mk

@@ -18,7 +18,7 @@ export CHECK_SIMULATOR CHECK_SIMULATOR_NETLIST
 .PHONY: checks check-scan-shift check-reset-unknown check-slvt check-clock-tree check-equivalence \
         checks-bad-inputs
 
-checks: check-scan-shift check-reset-unknown check-slvt check-clock-tree check-equivalence
+checks: check-scan-shift check-reset-unknown check-slvt check-clock-tree check-equivalence check-rate-change
 
 # ------------------------------------------------------------------ netlist of the last stage
 
@@ -111,3 +111,11 @@ checks-bad-inputs:
 	    $(BAD)/gate_changed.v $(BUILD)/synth/stages $(BAD)/equivalence $(DESIGN_JSON); \
 	echo "checks_bad_inputs: $$failed_as_expected of 6 bad inputs failed their check"; \
 	[ $$failed_as_expected -eq 6 ]
+
+# ------------------------------------------------------------------ rate-change netlist run
+
+.PHONY: check-rate-change
+
+check-rate-change:
+	@$(call last_netlist,check_rate_change); \
+	$(CHECK_PIN) tests/rate_change/run_rate_change.sh $$netlist $(CHECK_BUILD)/rate_change

@@ -28,3 +28,17 @@ R08   grid_stacks                clock tree     +7.7      0         +0.8      n/
 R09   grid_stacks                global route   +6.9      0         +10.0     0         n/a       n/a
 R10   grid_stacks                detailed route n/a       n/a       n/a       0         16        n/a
 ===== ========================== ============== ========= ========= ========= ========= ========= ===========
+
+Verification runs
+=================
+
+The runs of the bench, mutants and the project's own checks that decided
+something are listed in the table below.
+
+===== ========================== ==================================================================
+Run   Record                     Result
+===== ========================== ==================================================================
+V01   verification               coverage 99.65% lines, 99.69% branches; mutants 27 of 30, 19 of 20
+V02   verification               rate-change netlist run, 100 changes each way: gap 26.0, pass
+V03   verification               own checks on the R09 database: insertion delay fails, rest pass
+===== ========================== ==================================================================

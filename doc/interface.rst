@@ -292,7 +292,7 @@ replays on its own once ``ack_seq`` has not changed for 2048 link cycles. The
 count restarts at each change of ``ack_seq`` and at the end of each replay, and
 holds during a rate change. Without it, flits lost just before the link goes
 quiet, or a replay whose first flit is lost, stop the link for good (see the
-Frejus-FTX Model Checking document). The RTL does not yet have this timeout.
+Frejus-FTX Model Checking document).
 
 Sampling
 --------

@@ -721,6 +721,7 @@ module frejus_ftx #(
         .start_allowed     (start_allowed),
         .advance           (advance),
         .rate_hold         (rate_hold),
+        .return_freeze     (return_freeze),
         .acked_seq         (acked_seq),
         .replay_level      (replay_level),
         .return_ready      (return_ready),

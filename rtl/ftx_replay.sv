@@ -15,6 +15,7 @@ module ftx_replay (
     // pipeline control
     input  logic          advance,
     input  logic          rate_hold,
+    input  logic          return_freeze,
 
     // return capture
     input  logic [9:0]    acked_seq,
@@ -81,6 +82,7 @@ module ftx_replay (
     logic replay_change;
     logic replay_pending;
     logic replay_go;
+    logic timeout_fire;
 
     assign replay_change = replay_level != replay_seen;
 
@@ -96,7 +98,7 @@ module ftx_replay (
     always_ff @(posedge clk) begin
         if (rst) begin
             replay_pending <= 1'b0;
-        end else if (replay_change) begin
+        end else if (replay_change || timeout_fire) begin
             replay_pending <= 1'b1;
         end else if (replay_go) begin
             replay_pending <= 1'b0;
@@ -104,6 +106,53 @@ module ftx_replay (
     end
 
     assign replaying = replay_pending || replay_active;
+
+    // ------------------------------------------------------------------------
+    // Replay timeout
+    // ------------------------------------------------------------------------
+
+    localparam logic [10:0] TIMEOUT_LAST = 11'd2047;
+
+    logic [9:0]  acked_last;
+    logic        ack_moved;
+    logic        timeout_clear;
+    logic        timeout_hold;
+    logic [10:0] timeout_count;
+    logic        timeout_at_last;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            acked_last <= 10'h3FF;
+        end else begin
+            acked_last <= acked_seq;
+        end
+    end
+
+    assign ack_moved = acked_seq != acked_last;
+
+    // With no flit unacknowledged the count stays at 0, and a replay restarts
+    // it at its end. The registered count lags a start by one cycle.
+    assign timeout_clear = ack_moved || replaying || (unacked[7:0] == 8'd0);
+    assign timeout_hold  = rate_hold || return_freeze;
+
+    always_ff @(posedge clk) begin
+        if (rst || timeout_clear) begin
+            timeout_count <= '0;
+        end else if (!timeout_hold) begin
+            timeout_count <= timeout_count + 11'd1;
+        end
+    end
+
+    // Terminal flag, set while the count holds its last value
+    always_ff @(posedge clk) begin
+        if (rst || timeout_clear) begin
+            timeout_at_last <= 1'b0;
+        end else if (!timeout_hold) begin
+            timeout_at_last <= timeout_count == TIMEOUT_LAST - 11'd1;
+        end
+    end
+
+    assign timeout_fire = timeout_at_last && !timeout_clear && !timeout_hold;
 
     // ------------------------------------------------------------------------
     // Start permission

@@ -142,7 +142,6 @@ module ftx_config (
     logic        link_request_sync;
     logic        link_take;
     logic [14:0] config_pending;
-    logic        config_pending_written;
     logic        config_pending_new;
     logic [99:0] link_snapshot;
 
@@ -162,9 +161,9 @@ module ftx_config (
 
     assign link_take = link_request_sync ^ link_acknowledge;
 
-    // The written flag forgets a value once the ring side has been reset,
-    // where the ring-side register returns to its reset value.
+    // Ring reset state, for the copy's reset
     logic ring_open_link;
+    logic link_copy_reset;
 
     ftx_sync #(
         .WIDTH (1)
@@ -173,14 +172,6 @@ module ftx_config (
         .d   (ring_port_open),
         .q   (ring_open_link)
     );
-
-    always_ff @(posedge clk_link) begin
-        if (!ring_open_link) begin
-            config_pending_written <= 1'b0;
-        end else if (link_take) begin
-            config_pending_written <= link_transfer_valid;
-        end
-    end
 
     always_ff @(posedge clk_link) begin
         if (link_take) begin
@@ -217,11 +208,14 @@ module ftx_config (
         end
     end
 
-    // In a link reset the copy follows the last round, which holds the
-    // written value if there is one, so it leaves the reset agreeing with the
-    // ring-side register.
+    // The copy returns to its reset value only while the link and ring
+    // domains are both in reset, since a link reset or a ring reset alone
+    // keeps it. Rounds carry a written value only, and each round repeats
+    // it, so a write taken during a link reset loads at once.
+    assign link_copy_reset = link_reset && !ring_open_link;
+
     always_ff @(posedge clk_link) begin
-        if (link_reset) begin
+        if (link_copy_reset) begin
             config_pending_new <= 1'b0;
         end else if (link_take && link_transfer_valid) begin
             config_pending_new <= 1'b1;
@@ -231,16 +225,10 @@ module ftx_config (
     end
 
     always_ff @(posedge clk_link) begin
-        if (link_reset) begin
-            if (config_pending_written) begin
-                queue_enable <= config_pending[2:0];
-                age_limit    <= pending_age_limit;
-                replay_limit <= pending_replay_limit;
-            end else begin
-                queue_enable <= CONFIG_RESET[2:0];
-                age_limit    <= CONFIG_RESET[7:4];
-                replay_limit <= CONFIG_RESET[15:8];
-            end
+        if (link_copy_reset) begin
+            queue_enable <= CONFIG_RESET[2:0];
+            age_limit    <= CONFIG_RESET[7:4];
+            replay_limit <= CONFIG_RESET[15:8];
         end else if (flit_boundary && config_pending_new) begin
             queue_enable <= config_pending[2:0];
             age_limit    <= pending_age_limit;
@@ -266,9 +254,7 @@ module ftx_config (
     // Ring to fabric handshake
     // ------------------------------------------------------------------------
 
-    // Rounds repeat as on the link side, and in a fabric reset the copy
-    // follows the last round, so the ports reopen with the written accept
-    // bits.
+    // Rounds repeat as on the link side
     logic       fab_request;
     logic [2:0] fab_transfer_config;
     logic       fab_transfer_valid;
@@ -276,8 +262,6 @@ module ftx_config (
     logic       fab_acknowledge_sync;
     logic       fab_request_sync;
     logic       fab_take;
-    logic [2:0] fab_pending;
-    logic       fab_pending_written;
 
     ftx_sync #(
         .WIDTH (1)
@@ -314,6 +298,7 @@ module ftx_config (
     assign fab_take = fab_request_sync ^ fab_acknowledge;
 
     logic ring_open_fab;
+    logic fab_copy_reset;
 
     ftx_sync #(
         .WIDTH (1)
@@ -323,29 +308,15 @@ module ftx_config (
         .q   (ring_open_fab)
     );
 
-    always_ff @(posedge clk_fab) begin
-        if (!ring_open_fab) begin
-            fab_pending_written <= 1'b0;
-        end else if (fab_take) begin
-            fab_pending_written <= fab_transfer_valid;
-        end
-    end
-
-    always_ff @(posedge clk_fab) begin
-        if (fab_take) begin
-            fab_pending <= fab_transfer_config;
-        end
-    end
+    // As on the link side, only a fabric reset that overlaps a ring reset
+    // returns the copy to its reset value.
+    assign fab_copy_reset = fab_reset && !ring_open_fab;
 
     // The three accept bits change together in one fabric cycle, which lies
     // between two writes because each write takes one cycle.
     always_ff @(posedge clk_fab) begin
-        if (fab_reset) begin
-            if (fab_pending_written) begin
-                accept_enable <= fab_pending;
-            end else begin
-                accept_enable <= FAB_CONFIG_RESET;
-            end
+        if (fab_copy_reset) begin
+            accept_enable <= FAB_CONFIG_RESET;
         end else if (fab_take && fab_transfer_valid) begin
             accept_enable <= fab_transfer_config;
         end

@@ -94,11 +94,12 @@ module ftx_replay (
         end
     end
 
-    // A change seen in the cycle of a start raises a new request.
+    // A change seen in the cycle of a start raises a new request. One seen
+    // while no flit is unacknowledged is dropped.
     always_ff @(posedge clk) begin
         if (rst) begin
             replay_pending <= 1'b0;
-        end else if (replay_change || timeout_fire) begin
+        end else if ((replay_change && unacked_count != 8'd0) || timeout_fire) begin
             replay_pending <= 1'b1;
         end else if (replay_go) begin
             replay_pending <= 1'b0;

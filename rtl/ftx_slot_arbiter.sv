@@ -129,10 +129,6 @@ module ftx_slot_arbiter
         end
     end
 
-    assign take_choice_io    = take_next[QUEUE_IO];
-    assign take_choice_mem   = take_next[QUEUE_MEM];
-    assign take_choice_cache = take_next[QUEUE_CACHE];
-
     assign take_io    = take[QUEUE_IO];
     assign take_mem   = take[QUEUE_MEM];
     assign take_cache = take[QUEUE_CACHE];
@@ -155,6 +151,10 @@ module ftx_slot_arbiter
 
     logic [QUEUES-1:0][TAKES-1:0]        take_exact;
     logic [QUEUES-1:0][TAKE_BITS-1:0]    take_next;
+
+    assign take_choice_io    = take_next[QUEUE_IO];
+    assign take_choice_mem   = take_next[QUEUE_MEM];
+    assign take_choice_cache = take_next[QUEUE_CACHE];
 
     // ------------------------------------------------------------------------
     // Counts by queue, outside the choice

@@ -205,17 +205,36 @@ $(BUILD)/%/stage.rpt: $(BUILD)/hash/%-report.sha
 
 # ------------------------------------------------------------------ hand-off views
 
+# Layout views come from one session, and each timing view from a session
+# of its own for one mode and corner. Every view reads the parasitics
+# extracted after the ECO.
+VIEW_MODES  := func_full func_half scan
+VIEW_LAYOUT := $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef $(VIEWS)/$(DESIGN)_pins.txt
+VIEW_SDC    := $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc)
+FINAL_SPEF  := $(BUILD)/final/$(DESIGN).spef
+LIBERTY_SDC := $(VIEWS)/liberty_sdc
+
+views: $(VIEW_LAYOUT) $(VIEW_SDC)
+
+$(VIEW_LAYOUT) &: $(BUILD)/hash/views.sha
+	$(call run_stage,$(VIEWS),views.log,env FLOW_IN=$(FINAL) FLOW_SPEF=$(FINAL_SPEF) FLOW_OUT=$(VIEWS) $(PIN) $(PNR_TOOL) flow/views.tcl)
+
+# constraints of each mode, port delays at the slow corner's mean arrival
+$(VIEWS)/$(DESIGN)_%.sdc: $(BUILD)/hash/views.sha
+	$(call run_stage,$(@D),sdc_$*.log,env FLOW_IN=$(FINAL) FLOW_SPEF=$(FINAL_SPEF) FLOW_SDC=constraints/$(DESIGN)_$*.sdc FLOW_CORNER=SS FLOW_OUT_FILE=$@ $(PIN) $(PNR_TOOL) flow/liberty.tcl)
+
 # Liberty is written from constraints without the driving cells, which a
-# timing view would count into every arc.
-$(VIEWS)/sdc/%.sdc: constraints/%.sdc
+# timing view would count into every arc. The mode's file sources the
+# common one from its own folder, so both are copied; a driving cell left
+# in either, a continued line for one, fails the copy.
+$(LIBERTY_SDC)/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
-	sed '/set_driving_cell/d' $< > $@
+	sed '/set_driving_cell/d' $< > $@.new
+	@if grep -n -E 'driving_cell|-lib_cell' $@.new; then echo "driving cell left in $@"; rm -f $@.new; exit 1; fi
+	@mv $@.new $@
 
-$(VIEWS)/$(DESIGN).lef: $(BUILD)/hash/views.sha
-	$(call run_stage,$(@D),views.log,env FLOW_IN=$(FINAL) FLOW_SPEF=$(BUILD)/final/$(DESIGN).spef FLOW_OUT=$(@D) $(PIN) $(PNR_TOOL) flow/views.tcl)
-
-$(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/hash/views.sha $(VIEWS)/sdc/$(DESIGN)_func_full.sdc $(VIEWS)/sdc/$(DESIGN)_common.sdc
-	$(call run_stage,$(@D),liberty_$*.log,env FLOW_IN=$(FINAL) FLOW_SPEF=$(BUILD)/final/$(DESIGN).spef FLOW_SDC=$(VIEWS)/sdc/$(DESIGN)_func_full.sdc FLOW_CORNER=$* FLOW_OUT_FILE=$@ $(PIN) $(PNR_TOOL) flow/liberty.tcl)
+$(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/hash/views.sha $(LIBERTY_SDC)/$(DESIGN)_func_full.sdc $(LIBERTY_SDC)/$(DESIGN)_common.sdc
+	$(call run_stage,$(@D),liberty_$*.log,env FLOW_IN=$(FINAL) FLOW_SPEF=$(FINAL_SPEF) FLOW_SDC=$(LIBERTY_SDC)/$(DESIGN)_func_full.sdc FLOW_CORNER=$* FLOW_OUT_FILE=$@ $(PIN) $(PNR_TOOL) flow/liberty.tcl)
 
 $(VIEWS)/$(DESIGN).gds: $(GDS)
 	@mkdir -p $(@D)

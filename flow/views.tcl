@@ -1,6 +1,6 @@
 # ==============================================================================
 # views.tcl
-# Abstract, netlist, parasitics and constraints for integration
+# Abstract, netlist, parasitics and pin order for integration
 # ==============================================================================
 
 set in_db    $::env(FLOW_IN)
@@ -12,35 +12,28 @@ set_thread_count $threads
 read_corner SS
 read_db $in_db
 
-# ------------------------------------------------------------------ abstract and netlist
+# ------------------------------------------------------------------ abstract, netlist and parasitics
 
 write_abstract_lef $out_dir/$design_top.lef
 write_verilog -remove_cells [concat $fill_cells $tap_cell] $out_dir/$design_top.v
+
+# A copy keeps the extraction's date, which would leave it older than this
+# run for make.
 file copy -force $in_spef $out_dir/$design_top.spef
-
-# ------------------------------------------------------------------ constraints by mode
-
-# Written after the tree, with the port delays taken at the measured mean
-# clock arrival, so that they read without the sign-off helper.
-set ::clock_tree_built 1
-foreach mode $modes {
-    read_sdc -mode $mode $sdc_dir/${design_top}_$mode.sdc
-}
-foreach mode $modes {
-    define_scene ${mode}_slow -mode $mode -liberty [corner_liberty SS]
-}
-foreach mode $modes {
-    write_sdc -mode $mode $out_dir/${design_top}_$mode.sdc
-}
+file mtime $out_dir/$design_top.spef [clock seconds]
 
 # ------------------------------------------------------------------ pin order
 
 # Ports of each edge in order along it: west to east on the north and south
-# edges, south to north on the east and west edges.
+# edges, south to north on the east and west edges. The supply pins are the
+# M9 straps over the whole block and belong to no edge.
 set block [ord::get_db_block]
 set die   [$block getDieArea]
 set edges [dict create north {} south {} east {} west {}]
 foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
     foreach bpin [$bterm getBPins] {
         set box [$bpin getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -52,8 +45,10 @@ foreach bterm [$block getBTerms] {
             dict lappend edges south [list $x [$bterm getName] [$layer getName]]
         } elseif {[$box xMax] >= [$die xMax]} {
             dict lappend edges east [list $y [$bterm getName] [$layer getName]]
-        } else {
+        } elseif {[$box xMin] <= [$die xMin]} {
             dict lappend edges west [list $y [$bterm getName] [$layer getName]]
+        } else {
+            error "views: port [$bterm getName] lies on no edge of the die"
         }
     }
 }

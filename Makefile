@@ -296,3 +296,24 @@ clean:
 FORCE:
 
 include scripts/checks.mk
+
+# ------------------------------------------------------------------ sign-off
+
+# Everything from nothing: every stage to the GDS and the views, the
+# project's own checks, then the whole sign-off, whose figures are recorded
+# in runs/signoff.csv. It needs about 36 GB and runs outside CI. The
+# configuration names the files of build/flow, so the build is put there.
+# A failed stage stops it, since nothing after it can be judged; a failed
+# check still lets the sign-off run, and fails the target at the end.
+SIGNOFF_BUILD  := build/flow
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_JOBS   ?= 4
+
+.PHONY: signoff
+
+signoff:
+	$(MAKE) clean BUILD=$(SIGNOFF_BUILD)
+	$(MAKE) views gds BUILD=$(SIGNOFF_BUILD)
+	$(MAKE) -k checks BUILD=$(SIGNOFF_BUILD) || touch $(SIGNOFF_BUILD)/checks.failed
+	$(PIN) signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record
+	@if [ -e $(SIGNOFF_BUILD)/checks.failed ]; then echo "the project's own checks failed, see above"; exit 1; fi

@@ -82,3 +82,44 @@ ring_*         5 ns in, out    5 ns in, out
 
 The resets, ``phy_rate_half`` and ``phy_rate_ack`` are asynchronous and are
 synchronized inside the block.
+
+Hand-off views
+==============
+
+The views are built by ``make views`` from the final layout and the
+parasitics extracted after the ECO, and are written to ``build/flow/views``.
+The table below lists them.
+
+====================== ====================================== ==========================================
+View                   File                                   Contents
+====================== ====================================== ==========================================
+Abstract               ``frejus_ftx.lef``                     Outline, signal pins on M4 to M7, supply
+                                                              pins on M9, obstructions
+Netlist                ``frejus_ftx.v``                       Routed netlist without fill and tap cells
+Parasitics             ``frejus_ftx.spef``                    Extracted after the ECO
+Timing                 ``frejus_ftx_SS.lib``,                 Full-rate mode, one corner each
+                       ``frejus_ftx_TT.lib``,
+                       ``frejus_ftx_FF.lib``
+Constraints            ``frejus_ftx_func_full.sdc``,          One file for each mode
+                       ``frejus_ftx_func_half.sdc``,
+                       ``frejus_ftx_scan.sdc``
+Pin order              ``frejus_ftx_pins.txt``                Signal ports of each edge in order
+Layout                 ``frejus_ftx.gds``                     Merged GDS with the cells' layouts
+====================== ====================================== ==========================================
+
+Each timing view is written in a session of its own, with one corner's
+libraries loaded, because a session with several corners gives every view
+the slow corner's clock-to-output delay. The timing views are written from
+the full-rate constraints without their driving cells, so their arcs start
+from an ideal input edge and the chip level adds its own drivers. Exceptions
+with ``-through`` or ``-to`` are left out of the timing views, which can make
+them tighter than the block. No half-rate timing view is built, so the
+half-rate mode is timed at the chip level with the netlist, the parasitics
+and ``frejus_ftx_func_half.sdc``.
+
+The constraint files give each port delay against the block's measured mean
+clock arrival as a ``-reference_pin``, so they read without the sign-off
+helper. The pin order lists the ports from west to east on the north and
+south edges and from south to north on the east and west edges, each with
+its position in micrometres and its layer. The macros have abstract views
+only, so their cells in the GDS are empty.

@@ -45,10 +45,9 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=half",
       "+test=rate",
       "+test=replay",
-      "+test=credit",
+      "+test=timeout",
       "+test=stall",
       "+test=single",
       "+test=ring",

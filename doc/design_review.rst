@@ -99,18 +99,18 @@ names the bench scenario that repeats it, where one exists.
 === ======== ============================================ ============================================ ==========================
 No. Severity Failing case                                 Fix                                          Covered by
 === ======== ============================================ ============================================ ==========================
-17  high     Flits lost just before the link goes quiet,  A replay timeout of 2048 link cycles while   acknowledge model; not yet
-             or a replay whose first flit is lost, leave  a flit is unacknowledged (interface          in RTL or bench (listed in
-             the block waiting for an acknowledge that    specification, Replay timeout).              ``signoff/pending``)
+17  high     Flits lost just before the link goes quiet,  A replay timeout of 2048 link cycles while   acknowledge model; bench
+             or a replay whose first flit is lost, leave  a flit is unacknowledged (interface          ``timeout``
+             the block waiting for an acknowledge that    specification, Replay timeout).
              never comes, so the link stops for good.
 18  medium   Two changes of ``ack_replay`` between two    The partner toggles once per error; the      acknowledge model; bench
-             samples, as across a rate change's frozen    replay timeout recovers a merged request.    ``rate`` (no merged toggle
-             samples, read as none.                                                                    yet)
+             samples, as across a rate change's frozen    replay timeout recovers a merged request.    ``timeout``
+             samples, read as none.
 19  high     The output register is overwritten when      One skid register, and ``advance`` is "skid  pipeline model; bench
              ready drops for one cycle with halves back   empty after this edge".                      ``stall``
              to back in flight.
 20  high     Credit debited when a slot leaves stage O    A debits at the take from the sent count     pipeline model; bench
-             overruns a limit of 2 with a stalled PHY.    and the limit captured at the last edge.     ``credit``
+             overruns a limit of 2 with a stalled PHY.    and the limit captured at the last edge.     ``stall``
 === ======== ============================================ ============================================ ==========================
 
 The first review's finding 12 is not yet met as planned. Macro clock pins set

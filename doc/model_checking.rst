@@ -396,7 +396,7 @@ drop only when a slot leaves O, A sees two credits each time. When the PHY
 takes the three halves, the third slot passes the partner's limit. The
 testbench sets a credit limit of two slots on one queue with several slots
 queued and the PHY stalled, and checks that the sent count never passes the
-limit (the ``credit`` run).
+limit (the credit scenarios of the ``stall`` run).
 
 Faults
 ======

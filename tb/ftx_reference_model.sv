@@ -279,6 +279,13 @@ package ftx_reference_model;
     int            replay_next;
     int            replay_end;
     int            replay_limit_new_flits = 6;
+    bit            flit_starts_replay;
+
+    // replays that the block starts on its own
+    bit            timeout_open;
+    longint        timeout_quiet;
+    bit            timeout_started;
+    longint        timeout_replays;
 
     // statistics
     longint        halves_accepted;
@@ -327,6 +334,7 @@ package ftx_reference_model;
       toggle_pending         = 0;
       in_replay              = 0;
       new_flits_since_toggle = 0;
+      timeout_open           = 0;
     endfunction
 
     // the pending slots of every queue may be discarded, as a prefix
@@ -474,6 +482,23 @@ package ftx_reference_model;
     endfunction
 
     // ------------------------------------------------------------ first half
+    // first flit of a replay, requested or on the timeout
+    function void begin_replay(int number);
+      string text;
+      in_replay          = 1;
+      flit_starts_replay = 1;
+      replays_started++;
+      replay_end         = next_sequence;
+      replay_next        = number;
+      flit_is_replay     = 1;
+      replayed_flits++;
+      if (!stored_valid[number]) begin
+        $sformat(text, "replay of flit %0d, which was never sent", number);
+        fail("model", text);
+        flit_is_replay = 0;
+      end
+    endfunction
+
     function void start_flit();
       logic [15:0] header;
       int          number;
@@ -483,14 +508,17 @@ package ftx_reference_model;
       number = header[13:4];
       if (header[15:14] != 0)
         fail("model", "flit header bits 15:14 are not zero");
-      flit_sequence = number;
+      flit_sequence      = number;
+      flit_starts_replay = 0;
+      timeout_started    = 0;
 
       if (in_replay) begin
         // a request during a replay restarts it from the partner's ack_seq
         if (toggle_pending && number == (toggle_ack + 1) % SEQUENCES) begin
           toggle_pending = 0;
           replays_started++;
-          replay_next    = number;
+          replay_next        = number;
+          flit_starts_replay = 1;
         end else if (toggle_pending) begin
           new_flits_since_toggle++;
           if (new_flits_since_toggle > replay_limit_new_flits) begin
@@ -521,24 +549,27 @@ package ftx_reference_model;
           fail("model", text);
         end
         toggle_pending = 0;
-        in_replay      = 1;
-        replays_started++;
-        replay_end     = next_sequence;
-        replay_next    = number;
-        flit_is_replay = 1;
-        replayed_flits++;
-        if (!stored_valid[number]) begin
-          $sformat(text, "replay of flit %0d, which was never sent", number);
+        begin_replay(number);
+        return;
+      end
+
+      // the bench opens the timeout once ack_seq has been still long enough
+      if (timeout_open && number != next_sequence) begin
+        if (number != (ack_latest + 1) % SEQUENCES) begin
+          $sformat(text, "replay on the timeout starts at flit %0d, but ack_seq was %0d", number, ack_latest);
           fail("model", text);
-          flit_is_replay = 0;
         end
+        timeout_open    = 0;
+        timeout_started = 1;
+        timeout_replays++;
+        begin_replay(number);
         return;
       end
 
       flit_is_replay = 0;
       if (number != next_sequence) begin
-        $sformat(text, "flit %0d sent where new flit %0d was due (repeated, lost or unrequested replay)",
-                 number, next_sequence);
+        $sformat(text, "flit %0d sent where new flit %0d was due (repeated, lost or unrequested replay, %0d link cycles after the last ack_seq change)",
+                 number, next_sequence, timeout_quiet);
         fail("model", text);
         next_sequence = number;
       end

@@ -32,6 +32,18 @@ module tb_frejus_ftx;
   localparam int  CREDIT_GENEROUS     = 1800;
   localparam int  LATENCY_SAMPLES     = 60;
 
+  // The replay timeout counts link cycles from the ack_seq sample. The first
+  // replayed half may then take the two sampling cycles, the slot path's
+  // 12 cycles to the port and one flit boundary (2 halves).
+  localparam int  REPLAY_TIMEOUT      = 2048;
+  localparam int  TIMEOUT_LATENCY     = 16;
+  localparam int  RATE_CONFIRM_CYCLES = 3;
+
+  // The block may count up to its synchronizer ahead of the bench where a
+  // rate change starts, and up to its pipeline ahead where a replay ends.
+  localparam int  TIMEOUT_FREEZE_SLACK = 6;
+  localparam int  TIMEOUT_END_SLACK    = 16;
+
   // A two-cycle refill loop at a depth of 8 gives a lone queue seven slots
   // (one half) every two cycles; a three-cycle loop gives 2.33.
   localparam real SINGLE_QUEUE_RATE   = 0.95 * 3.5;
@@ -147,6 +159,12 @@ module tb_frejus_ftx;
 
   // the partner's credit limits, read by the PHY's fairness check
   longint      partner_limit [3];
+
+  // flits that the partner loses, read by the PHY
+  int          lose_new_flits;
+  bit          lose_replay_first;
+  bit          flit_lost;
+  longint      lost_flits;
 
   function automatic logic fab_ready(int queue);
     case (queue)
@@ -538,6 +556,7 @@ module tb_frejus_ftx;
   real         phy_answer_min_ns = 1.0;
   real         phy_answer_max_ns = 12.0;
   bit          phy_answer_slowest;
+  real         phy_answer_late_ns;
   bit          offer_pending;
   logic [1023:0] offer_data;
   logic        offer_last;
@@ -595,7 +614,10 @@ module tb_frejus_ftx;
     real first_ns;
     real second_ns;
     phy_switching = 1;
-    if (phy_answer_slowest) begin
+    if (phy_answer_late_ns > 0.0) begin
+      first_ns  = 2.0;
+      second_ns = phy_answer_late_ns - 2.0;
+    end else if (phy_answer_slowest) begin
       first_ns  = 8.0;
       second_ns = PHY_ANSWER_LIMIT * 2 * period_ns - 8.0 - 2 * 2 * period_ns;
     end else begin
@@ -618,13 +640,28 @@ module tb_frejus_ftx;
     model.accept_half(data, last);
     halves_taken++;
 
+    // the partner loses both halves of a flit, and so neither acknowledges
+    // it nor sees a gap
+    if (!last) begin
+      flit_lost = 0;
+      if (!model.flit_is_replay && lose_new_flits > 0) begin
+        flit_lost = 1;
+        lose_new_flits--;
+      end else if (model.flit_starts_replay && lose_replay_first) begin
+        flit_lost         = 1;
+        lose_replay_first = 0;
+      end
+      if (model.timeout_started)
+        timeout_replay_seen();
+    end
+
     for (int q = 0; q < QUEUES; q++) begin
       if (model.half_queue_slots[q] > 0)
         queues_in_half |= 1 << q;
       if (forbidden_queue[q] && model.half_queue_slots[q] > 0 && !model.flit_is_replay)
         error($sformatf("queue %0d slots sent while its queue_enable bit is 0", q));
     end
-    if (!model.flit_is_replay)
+    if (!model.flit_is_replay && !flit_lost)
       partner_half_received();
 
     // latency probes
@@ -704,7 +741,12 @@ module tb_frejus_ftx;
     last_take_ns = take_ns;
 
     if (model.flit_complete) begin
-      partner_flit_received(model.flit_sequence);
+      if (flit_lost) begin
+        lost_flits++;
+        $display("NOTE flit %0d%s lost at the partner at %t", model.flit_sequence,
+                 model.flit_is_replay ? " (replayed)" : "", take_ns);
+      end else
+        partner_flit_received(model.flit_sequence);
       -> flit_done;
     end
   endtask
@@ -715,6 +757,7 @@ module tb_frejus_ftx;
     realtime take_ns  = strobe_ns + STROBE_NS;
 
     port_cycles++;
+    timeout_edge();
     if (checks_armed) begin
       if (valid === 1'b1 && link_rst_n === 1'b0)
         error("phy_valid is 1 while link_rst_n is low");
@@ -828,6 +871,8 @@ module tb_frejus_ftx;
   logic [46:0]    return_target;
   logic [46:0]    stale_bus;
   bit             stale_second;
+  longint         partner_accepted;
+  longint         partner_dropped;
 
   function automatic logic [46:0] start_values();
     return {1'b0, 10'h3FF, 12'(first_limit[CACHE]), 12'(first_limit[MEM]), 12'(first_limit[IO])};
@@ -843,6 +888,8 @@ module tb_frejus_ftx;
     replay_toggle      = 0;
     awaiting_replay    = 0;
     partner_running    = 1;
+    partner_accepted   = 0;
+    partner_dropped    = 0;
     partner_restart_ns = $realtime;
     model.partner_restart(first_limit);
   endfunction
@@ -957,9 +1004,13 @@ module tb_frejus_ftx;
       end
   endtask
 
+  // only the next flit is accepted: duplicates and gaps are dropped
   task automatic partner_flit_received(int number);
-    if (number != (rx_last_good + 1) % SEQUENCES)
+    if (number != (rx_last_good + 1) % SEQUENCES) begin
+      partner_dropped++;
       return;
+    end
+    partner_accepted++;
     rx_last_good    = number;
     awaiting_replay = 0;
     ack_stride_count++;
@@ -985,6 +1036,7 @@ module tb_frejus_ftx;
       return;
     end
     ack_returns.delete();
+    partner_accepted -= sequence_ahead(rx_last_good, ack_target);
     rx_last_good    = ack_target;
     awaiting_replay = 1;
     replay_toggle   = ~replay_toggle;
@@ -1004,11 +1056,28 @@ module tb_frejus_ftx;
       return;
     end
     ack_returns.delete();
+    partner_accepted -= sequence_ahead(rx_last_good, ack_target);
     rx_last_good    = ack_target;
     awaiting_replay = 1;
     replay_toggle   = ~replay_toggle;
     model.replay_requested(ack_target);
     replay_restarts++;
+  endtask
+
+  // Two changes of ack_replay while the PHY switches its port, inside the
+  // block's frozen samples, so that the block sees none
+  task automatic request_merged_in_freeze();
+    wait (phy_switching);
+    ack_returns.delete();
+    partner_accepted -= sequence_ahead(rx_last_good, ack_target);
+    rx_last_good    = ack_target;
+    awaiting_replay = 1;
+    replay_toggle   = ~replay_toggle;
+    repeat (3)
+      @(port_edge);
+    if (!phy_switching)
+      error("the PHY confirmed the rate before the second ack_replay change");
+    replay_toggle   = ~replay_toggle;
   endtask
 
   initial begin : partner_agent
@@ -1032,6 +1101,82 @@ module tb_frejus_ftx;
     for (int q = 0; q < QUEUES; q++)
       credit_return_enable[q] = 1;
   endfunction
+
+
+  // ==========================================================================
+  // Replay timeout
+  // ==========================================================================
+
+  // quiet_cycles counts from the last change of ack_seq, the lower bound of
+  // the timeout; unacked_cycles counts only while a flit is unacknowledged at
+  // the port as well, the upper bound. Both restart at the end of a replay
+  // and hold through a rate change.
+  bit          timeout_checks;
+  longint      quiet_cycles;
+  longint      unacked_cycles;
+  int          quiet_slack;
+  bit          quiet_overdue;
+  int          confirm_edges = RATE_CONFIRM_CYCLES;
+  logic [9:0]  ack_seen;
+  longint      timeout_least = 1 << 30;
+  longint      timeout_most;
+  int          timeout_samples;
+
+  // one link cycle of the count, at each edge of the PHY port before a take
+  task automatic timeout_edge();
+    bit busy   = model.in_replay || model.toggle_pending;
+    bit frozen = 0;
+
+    // samples are held from the start of a rate change until phy_rate_ack
+    // has confirmed the new rate through its synchronizer
+    if (phy_rate_half !== phy_rate_active || phy_rate_ack !== phy_rate_active || phy_switching) begin
+      frozen        = 1;
+      confirm_edges = 0;
+    end else if (confirm_edges < RATE_CONFIRM_CYCLES) begin
+      frozen = 1;
+      confirm_edges++;
+    end
+
+    if (return_bus[45:36] !== ack_seen || link_rst_n !== 1'b1 || !partner_running) begin
+      ack_seen       = return_bus[45:36];
+      quiet_cycles   = 0;
+      unacked_cycles = 0;
+      quiet_slack    = 0;
+      quiet_overdue  = 0;
+    end else if (busy) begin
+      quiet_cycles   = 0;
+      unacked_cycles = 0;
+      quiet_slack    = TIMEOUT_END_SLACK;
+      quiet_overdue  = 0;
+    end else if (frozen) begin
+      if (quiet_slack < TIMEOUT_FREEZE_SLACK)
+        quiet_slack = TIMEOUT_FREEZE_SLACK;
+    end else begin
+      quiet_cycles++;
+      if (model.unacknowledged(ack_target) > 0)
+        unacked_cycles++;
+    end
+    if (model.unacknowledged(ack_target) == 0)
+      unacked_cycles = 0;
+
+    model.timeout_quiet = quiet_cycles;
+    model.timeout_open  = !busy && quiet_cycles + quiet_slack >= REPLAY_TIMEOUT;
+    if (timeout_checks && !busy && !quiet_overdue && unacked_cycles > REPLAY_TIMEOUT + TIMEOUT_LATENCY) begin
+      quiet_overdue = 1;
+      error($sformatf("no replay %0d link cycles after the last ack_seq change with flit %0d unacknowledged since",
+                      unacked_cycles, (ack_target + 1) % SEQUENCES));
+    end
+  endtask
+
+  task automatic timeout_replay_seen();
+    timeout_samples++;
+    if (unacked_cycles < timeout_least)
+      timeout_least = unacked_cycles;
+    if (unacked_cycles > timeout_most)
+      timeout_most = unacked_cycles;
+    $display("NOTE replay on the timeout from flit %0d at %t, %0d link cycles after the last ack_seq change, %0d with a flit unacknowledged",
+             model.flit_sequence, $realtime, quiet_cycles, unacked_cycles);
+  endtask
 
   // ==========================================================================
   // Configuration ring
@@ -1383,6 +1528,35 @@ module tb_frejus_ftx;
     link_cycles(40);
   endtask
 
+  // knobs of the bench back to their values at the start of a run, between
+  // two runs that share one simulation
+  task automatic bench_defaults();
+    set_writers(WRITE_OFF, WRITE_OFF, WRITE_OFF);
+    ready_mode = READY_PATTERN;
+    for (int q = 0; q < QUEUES; q++) begin
+      first_limit[q]          = CREDIT_GENEROUS;
+      credit_return_enable[q] = 1;
+      crd_override[q]         = 0;
+      probe_arm[q]            = 0;
+      fairness_queue[q]       = 0;
+      forbidden_queue[q]      = 0;
+      sparse_pct[q]           = 30;
+    end
+    credit_latency_min       = 20;
+    credit_latency_max       = 60;
+    ack_override             = 0;
+    ack_hold                 = 0;
+    ack_stride               = 1;
+    return_skew              = 0;
+    late_restart             = 0;
+    single_queue_check       = 0;
+    fill_enable              = 0;
+    gap_enable               = 0;
+    phy_answer_slowest       = 0;
+    model.fairness_enable    = 0;
+    model.replay_limit_bound = 128;
+  endtask
+
   task automatic set_generous_credit();
     set_credit_mode(10, 40);
     for (int q = 0; q < QUEUES; q++)
@@ -1685,7 +1859,7 @@ module tb_frejus_ftx;
   endtask
 
   // ==========================================================================
-  // Scenarios: replay and credit
+  // Scenarios: replay
   // ==========================================================================
 
   task automatic run_replay();
@@ -1763,6 +1937,184 @@ module tb_frejus_ftx;
     $display("NOTE %0d new flits, %0d replays, %0d flits replayed", model.new_flits, model.replays_started,
              model.replayed_flits);
   endtask
+
+  // ==========================================================================
+  // Scenarios: replay timeout
+  // ==========================================================================
+
+  task automatic wait_timeout_replay(longint replays_before);
+    int cycles = 0;
+    while (model.timeout_replays == replays_before && cycles < 3 * REPLAY_TIMEOUT) begin
+      link_cycles(10);
+      cycles += 10;
+    end
+    if (model.timeout_replays == replays_before)
+      error($sformatf("no replay on the timeout in %0d link cycles", cycles));
+  endtask
+
+  task automatic wait_acknowledged(int timeout_cycles);
+    int cycles = 0;
+    while ((model.unacknowledged(ack_target) > 0 || model.in_replay || model.half_index != 0)
+           && cycles < timeout_cycles) begin
+      link_cycles(10);
+      cycles += 10;
+    end
+    if (model.unacknowledged(ack_target) > 0)
+      error($sformatf("%0d flits still unacknowledged after %0d link cycles", model.unacknowledged(ack_target),
+                      timeout_cycles));
+  endtask
+
+  // a replay after the first replays_before has started and ended
+  task automatic wait_replay_end(longint replays_before, int timeout_cycles);
+    int cycles = 0;
+    while ((model.replays_started == replays_before || model.in_replay) && cycles < timeout_cycles) begin
+      link_cycles(1);
+      cycles++;
+    end
+    if (cycles >= timeout_cycles)
+      error($sformatf("replay not started and ended in %0d link cycles", timeout_cycles));
+  endtask
+
+  task automatic wait_port_idle(int timeout_cycles);
+    int cycles = 0;
+    while ((model.pending(IO) + model.pending(MEM) + model.pending(CACHE) > 0 || model.half_index != 0)
+           && cycles < timeout_cycles) begin
+      link_cycles(1);
+      cycles++;
+    end
+    link_cycles(30);
+  endtask
+
+  task automatic run_timeout();
+    logic [15:0] value;
+    longint      count_before;
+    longint      lost_before;
+    begin_scenario("timeout_lost_tail", "the partner loses the last flits before the link goes quiet; the block replays them on its own");
+    power_up(80.0, 80.0, 110.0);
+    set_generous_credit();
+    ready_mode     = READY_ALWAYS;
+    timeout_checks = 1;
+    set_writers(WRITE_SPARSE, WRITE_SPARSE, WRITE_SPARSE);
+    link_cycles(300);
+    set_writers(WRITE_FULL, WRITE_FULL, WRITE_FULL);
+    link_cycles(100);
+    count_before   = model.timeout_replays;
+    lost_before    = lost_flits;
+    lose_new_flits = 1000;
+    set_writers(WRITE_OFF, WRITE_OFF, WRITE_OFF);
+    wait_port_idle(400);
+    lose_new_flits = 0;
+    if (lost_flits == lost_before)
+      error("no flit was lost before the link went quiet");
+    wait_timeout_replay(count_before);
+    wait_acknowledged(2000);
+
+    begin_scenario("timeout_lost_last", "one slot into an idle link, its flit lost: replayed on the timeout");
+    link_cycles(100);
+    count_before   = model.timeout_replays;
+    lost_before    = lost_flits;
+    lose_new_flits = 1;
+    probe_arm[MEM] = 1;
+    while (probe_arm[MEM])
+      link_cycles(1);
+    wait_port_idle(400);
+    lose_new_flits = 0;
+    if (lost_flits != lost_before + 1)
+      error($sformatf("%0d flits lost where the one flit of a lone slot was", lost_flits - lost_before));
+    wait_timeout_replay(count_before);
+    wait_acknowledged(2000);
+
+    begin_scenario("timeout_lost_replay", "a replay request is taken and the first replayed flit is lost; the timeout replays again");
+    set_writers(WRITE_BACKLOG, WRITE_BACKLOG, WRITE_BACKLOG);
+    link_cycles(200);
+    count_before      = model.replays_started;
+    lost_before       = lost_flits;
+    lose_replay_first = 1;
+    request_replay();
+    wait_replay_end(count_before, 2000);
+    if (lost_flits != lost_before + 1)
+      error("the first flit of the requested replay was not lost");
+    count_before = model.timeout_replays;
+    link_cycles(400);
+    set_writers(WRITE_OFF, WRITE_OFF, WRITE_OFF);
+    if (model.unacknowledged(ack_target) != 128)
+      error($sformatf("%0d flits unacknowledged with the partner waiting, where the limit is 128",
+                      model.unacknowledged(ack_target)));
+    wait_timeout_replay(count_before);
+    wait_acknowledged(2000);
+    if (awaiting_replay)
+      error("the partner still waits for the flit of its replay request");
+    wait_drained(3000);
+
+    begin_scenario("timeout_ack_moves", "ack_seq moves by one flit every 1900 to 2040 link cycles: the count restarts and no replay starts");
+    ack_hold = 1;
+    set_writers(WRITE_BACKLOG, WRITE_OFF, WRITE_OFF);
+    link_cycles(80);
+    set_writers(WRITE_OFF, WRITE_OFF, WRITE_OFF);
+    wait_port_idle(400);
+    if (sequence_ahead(rx_last_good, ack_target) < 8)
+      error($sformatf("only %0d flits held unacknowledged", sequence_ahead(rx_last_good, ack_target)));
+    count_before = model.timeout_replays;
+    for (int step = 0; step < 6; step++) begin
+      if (step > 0)
+        link_cycles($urandom_range(2040, 1900));
+      ack_target = (ack_target + 1) % SEQUENCES;
+    end
+    if (model.timeout_replays != count_before)
+      error("a replay started on the timeout while ack_seq kept changing");
+
+    begin_scenario("timeout_rate_hold", "a change to half rate with a late PHY inside the count: the count holds through it");
+    link_cycles(900);
+    phy_answer_late_ns = 160.0 * 2 * period_ns;
+    phy_rate_half      = 1;
+    wait_rate(1, 1000);
+    phy_answer_late_ns = 0.0;
+    wait_timeout_replay(count_before);
+    wait_replay_end(model.replays_started - 1, 2000);
+    ack_hold = 0;
+    wait_acknowledged(2000);
+
+    begin_scenario("timeout_merged", "two ack_replay changes inside a rate change's frozen samples read as none; the timeout recovers");
+    set_writers(WRITE_BACKLOG, WRITE_BACKLOG, WRITE_BACKLOG);
+    link_cycles(200);
+    count_before       = model.timeout_replays;
+    phy_answer_late_ns = 100.0 * 2 * period_ns;
+    phy_rate_half      = 0;
+    request_merged_in_freeze();
+    wait_rate(0, 1000);
+    phy_answer_late_ns = 0.0;
+    link_cycles(400);
+    set_writers(WRITE_OFF, WRITE_OFF, WRITE_OFF);
+    if (model.replays_started != model.timeout_replays + 1)
+      error("a replay started on the merged ack_replay changes");
+    wait_timeout_replay(count_before);
+    wait_acknowledged(3000);
+    if (awaiting_replay)
+      error("the partner still waits for the flit after the merged requests");
+
+    begin_scenario("timeout_drain", "drain, every flit accepted once in order");
+    set_writers(WRITE_SPARSE, WRITE_SPARSE, WRITE_SPARSE);
+    link_cycles(300);
+    wait_drained(3000);
+    wait_acknowledged(2000);
+    model.check_drained(1);
+    if (partner_accepted != model.new_flits_since_reset())
+      error($sformatf("the partner accepted %0d flits of %0d sent", partner_accepted, model.new_flits_since_reset()));
+    if (model.timeout_replays != 5)
+      error($sformatf("%0d replays on the timeout, where 5 were due", model.timeout_replays));
+    ring_cycles(SNAPSHOT_AGE_LIMIT + 2);
+    ring_read(ADDRESS_REPLAYS, value);
+    if (value != 16'(model.replays_started))
+      error($sformatf("REPLAYS reads %0d after %0d replays, %0d of them on the timeout", value,
+                      model.replays_started, model.timeout_replays));
+    $display("FIGURE timeout_replay_cycles %0d", timeout_most);
+    $display("NOTE %0d replays on the timeout, %0d to %0d link cycles after the count started; %0d flits lost, %0d dropped by the partner",
+             model.timeout_replays, timeout_least, timeout_most, lost_flits, partner_dropped);
+  endtask
+
+  // ==========================================================================
+  // Scenarios: credit
+  // ==========================================================================
 
   task automatic wait_sent(int queue, longint count, int timeout_cycles);
     int cycles = 0;
@@ -2350,17 +2702,24 @@ module tb_frejus_ftx;
       credit_return_enable[q] = 1;
     end
     $display("RUN %s period %0.4f ns fabric %0.4f ns seed %0d", test_name, period_ns, fabric_period_ns, seed);
-    watchdog_ns    = (test_name == "ring") ? 30000.0 : 20000.0;
+    watchdog_ns    = (test_name == "timeout") ? 45000.0 : (test_name == "ring") ? 30000.0 : 20000.0;
     clocks_started = 1;
 
     case (test_name)
       "workload":    run_workload();
       "latency":     run_latency();
-      "half":        run_half();
-      "rate":        run_rate();
+      "rate": begin
+        run_half();
+        bench_defaults();
+        run_rate();
+      end
       "replay":      run_replay();
-      "credit":      run_credit();
-      "stall":       run_stall();
+      "timeout":     run_timeout();
+      "stall": begin
+        run_credit();
+        bench_defaults();
+        run_stall();
+      end
       "single":      run_single();
       "ring":        run_ring();
       "reset_each":  run_reset_each();

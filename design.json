@@ -52,6 +52,7 @@
       "+test=single",
       "+test=ring",
       "+test=reset_each",
+      "+test=retention",
       "+test=reset_cross +verilator+rand+reset+2 +verilator+seed+3 +seed=3",
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+1 +seed=1"
     ]

@@ -414,6 +414,8 @@ module tb_frejus_ftx;
   int          latency_count;
   int          latency_histogram [40];
   bit          age_boundary_check;
+  bit          closed_queue [3];
+  string       closed_reported [3];
   bit          burst_writes_on;
   bit          first_half_full;
   longint      slot_accept_edges [slot_t];
@@ -487,6 +489,10 @@ module tb_frejus_ftx;
       end
       if (checks_armed && $isunknown(ready_sampled[q]) && fab_rst_n === 1'b1)
         error($sformatf("fab ready of queue %0d is unknown", q));
+      if (checks_armed && closed_queue[q] && ready_sampled[q] === 1'b1 && closed_reported[q] != scenario) begin
+        closed_reported[q] = scenario;
+        error($sformatf("fab ready of queue %0d is 1 with its accept_enable bit written 0", q));
+      end
       transfer = fab_valid[q] && ready_sampled[q] === 1'b1 && !(fab_rst_fall_ns > strobe_ns);
       if (!transfer)
         continue;
@@ -1540,6 +1546,7 @@ module tb_frejus_ftx;
       probe_arm[q]            = 0;
       fairness_queue[q]       = 0;
       forbidden_queue[q]      = 0;
+      closed_queue[q]         = 0;
       sparse_pct[q]           = 30;
     end
     credit_latency_min       = 20;
@@ -2556,6 +2563,82 @@ module tb_frejus_ftx;
     model.check_drained(1);
   endtask
 
+  // the written settings rule: a port held closed, a queue not sent
+  task automatic settings_rule(string after, int closed, int unsent);
+    longint writes_before [3];
+    for (int q = 0; q < QUEUES; q++)
+      writes_before[q] = writes_accepted[q];
+    link_cycles(300);
+    for (int q = 0; q < QUEUES; q++)
+      if (q != closed && q != unsent && writes_accepted[q] == writes_before[q])
+        error($sformatf("fab port of queue %0d took no write in 300 link cycles after %s", q, after));
+    if (model.sent[3 - closed - unsent] == 0)
+      error($sformatf("queue %0d sent nothing after %s", 3 - closed - unsent, after));
+  endtask
+
+  task automatic run_retention();
+    logic [15:0] value;
+    begin_scenario("retention_ring_first", "FAB_CONFIG 0006 and CONFIG 8043 written, then a ring reset: both still rule, the ring reads reset values");
+    power_up(80.0, 80.0, 110.0);
+    set_generous_credit();
+    ready_mode = READY_PATTERN;
+    set_writers(WRITE_SPARSE, WRITE_SPARSE, WRITE_SPARSE);
+    ring_write(ADDRESS_FAB_CONFIG, 16'h0006);
+    ring_write(ADDRESS_CONFIG, 16'h8043);
+    ring_cycles(CONFIG_SETTLE_RING);
+    ring_read(ADDRESS_FAB_CONFIG, value);
+    closed_queue[IO]       = 1;
+    forbidden_queue[CACHE] = 1;
+    settings_rule("the writes", IO, CACHE);
+    pulse_reset(2, RING_RESET_MIN_NS + 20.0);
+    ring_cycles(RING_RELEASE_EDGES + 1);
+    ring_read(ADDRESS_FAB_CONFIG, value);
+    ring_read(ADDRESS_CONFIG, value);
+    settings_rule("the ring reset", IO, CACHE);
+
+    begin_scenario("retention_ring_fabric", "then a fabric reset: the fabric copy of FAB_CONFIG is unchanged, so I/O stays closed");
+    pulse_reset(1, FABRIC_RESET_MIN_NS + 16.0);
+    settings_rule("the fabric reset after a ring reset", IO, CACHE);
+    ring_read(ADDRESS_FAB_CONFIG, value);
+
+    begin_scenario("retention_ring_link", "then a link reset: the link copy of CONFIG and the fabric copy of FAB_CONFIG are unchanged");
+    pulse_reset(0, LINK_RESET_MIN_NS + 16.0);
+    settings_rule("the link reset after ring and fabric resets", IO, CACHE);
+    ring_read(ADDRESS_FAB_CONFIG, value);
+    ring_read(ADDRESS_CONFIG, value);
+
+    begin_scenario("retention_fabric_first", "FAB_CONFIG 0005 and CONFIG 8046 written, then a fabric reset and a ring reset");
+    closed_queue[IO]       = 0;
+    forbidden_queue[CACHE] = 0;
+    ring_write(ADDRESS_FAB_CONFIG, 16'h0005);
+    ring_write(ADDRESS_CONFIG, 16'h8046);
+    ring_cycles(CONFIG_SETTLE_RING);
+    closed_queue[MEM]   = 1;
+    forbidden_queue[IO] = 1;
+    settings_rule("the second writes", MEM, IO);
+    pulse_reset(1, FABRIC_RESET_MIN_NS + 16.0);
+    settings_rule("the fabric reset", MEM, IO);
+    ring_read(ADDRESS_FAB_CONFIG, value);
+    ring_read(ADDRESS_CONFIG, value);
+
+    begin_scenario("retention_fabric_ring", "then a ring reset: the settings in use are unchanged, the ring reads reset values");
+    pulse_reset(2, RING_RESET_MIN_NS + 20.0);
+    ring_cycles(RING_RELEASE_EDGES + 1);
+    ring_read(ADDRESS_FAB_CONFIG, value);
+    ring_read(ADDRESS_CONFIG, value);
+    settings_rule("the ring reset after a fabric reset", MEM, IO);
+
+    begin_scenario("retention_drain", "reset values written again, drain");
+    closed_queue[MEM]   = 0;
+    forbidden_queue[IO] = 0;
+    ring_write(ADDRESS_FAB_CONFIG, FAB_CONFIG_RESET);
+    ring_write(ADDRESS_CONFIG, CONFIG_RESET);
+    ring_cycles(CONFIG_SETTLE_RING);
+    link_cycles(200);
+    wait_drained(4000);
+    model.check_drained(1);
+  endtask
+
   task automatic run_reset_cross();
     begin_scenario("reset_cross_fabric_edge", "link_rst_n alone asserted 10 ps before clk_fabric edges");
     power_up(LINK_RESET_MIN_NS, FABRIC_RESET_MIN_NS, RING_RESET_MIN_NS);
@@ -2723,6 +2806,7 @@ module tb_frejus_ftx;
       "single":      run_single();
       "ring":        run_ring();
       "reset_each":  run_reset_each();
+      "retention":   run_retention();
       "reset_cross": run_reset_cross();
       "reset_min":   run_reset_min();
       default:       error($sformatf("unknown run %s", test_name));

@@ -76,6 +76,7 @@ set ram_height     [um [$ram_master getHeight]]
 
 # channels and keep-outs
 set lane_channel   8.0
+set channel_density 40
 set pair_gap       3.0
 set group_gap      6.0
 set replay_channel 8.0
@@ -231,6 +232,35 @@ foreach {queue lanes} {io 4 mem 4 cache 2} {
     }
     set x [expr {$x + $group_gap}]
 }
+
+# Over the queue RAMs only M6 runs across, so every net between cells in
+# different gaps of the row crosses a RAM on M6. With the gaps filled, M6
+# over the row's middle was 90 to 100% used and the pin escapes there
+# broke (16 router markers at three RAMs). The gaps between pairs and
+# groups, which have no pins, take no cells; the lane channels take
+# cells up to a share of their area, and the rest goes below the row.
+proc macro_box {pattern} {
+    set box [[[ord::get_db_block] findInst [find_macro $pattern]] getBBox]
+    return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+proc block_cells {x0 x1 y0 y1 density} {
+    set blockage [create_blockage -region [list $x0 $y0 $x1 $y1]]
+    if {$density > 0} {
+        $blockage setMaxDensity $density
+    }
+    $blockage setSoft
+}
+set previous_right {}
+foreach {queue lane centre} $lane_centres {
+    lassign [macro_box *u_queue_${queue}_ram_${lane}_0*] low_left row_bottom low_right row_top
+    lassign [macro_box *u_queue_${queue}_ram_${lane}_1*] high_left - high_right -
+    if {$previous_right ne ""} {
+        block_cells $previous_right $low_left $row_bottom $row_top 0
+    }
+    block_cells $low_right $high_left $row_bottom $row_top $channel_density
+    set previous_right $high_right
+}
+puts $report [format "queue row blockages   lane channels at %d%%, gaps closed" $channel_density]
 
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {

@@ -22,6 +22,33 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # ------------------------------------------------------------------ global route
 
+# M6 is the only horizontal layer over the queue RAMs, and the read and
+# write data of the outer lanes run over the row on it to the window
+# and ingress logic in the middle. Planned to its last track there, it
+# left no room for the pin escapes at the RAM edges in the middle of
+# each group, where the detailed router left its markers.
+set row_box {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match u_queue_* [$inst getName]]} {
+        set box [$inst getBBox]
+        set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {$row_box eq ""} {
+            set row_box $corners
+        } else {
+            set row_box [list [expr {min([lindex $row_box 0], [lindex $corners 0])}] \
+                              [expr {min([lindex $row_box 1], [lindex $corners 1])}] \
+                              [expr {max([lindex $row_box 2], [lindex $corners 2])}] \
+                              [expr {max([lindex $row_box 3], [lindex $corners 3])}]]
+        }
+    }
+}
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set row_region {}
+foreach value $row_box {
+    lappend row_region [expr {$value / double($dbu)}]
+}
+set_global_routing_region_adjustment $row_region -layer M6 -adjustment 0.15
+
 # No overflow is accepted: the route stops with an error and leaves its
 # guides and congestion report for the map.
 global_route \

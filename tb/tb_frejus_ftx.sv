@@ -399,10 +399,11 @@ module tb_frejus_ftx;
   // Transaction layer
   // ==========================================================================
 
-  typedef enum int {WRITE_OFF, WRITE_BACKLOG, WRITE_SPARSE, WRITE_ONE, WRITE_FULL, WRITE_ODD} write_mode_t;
+  typedef enum int {WRITE_OFF, WRITE_BACKLOG, WRITE_SPARSE, WRITE_ONE, WRITE_FULL, WRITE_ODD, WRITE_BUDGET} write_mode_t;
 
   write_mode_t write_mode [3];
   int          sparse_pct [3];
+  int          write_budget [3];
   bit          probe_arm [3];
   bit          probe_offered [3];
   bit          probe_active [3];
@@ -466,6 +467,11 @@ module tb_frejus_ftx;
             offer_write(q, $urandom_range(queue_max(q), 1));
           else
             fab_valid[q] = 1'b0;
+        WRITE_BUDGET:
+          if (write_budget[q] > 0)
+            offer_write(q, (write_budget[q] < queue_max(q)) ? write_budget[q] : queue_max(q));
+          else
+            fab_valid[q] = 1'b0;
         WRITE_ODD:
           if ($urandom_range(99, 0) < sparse_pct[q])
             offer_write(q, (q == CACHE) ? $urandom_range(3, 0) : $urandom_range(7, 0));
@@ -500,6 +506,8 @@ module tb_frejus_ftx;
         int count = fab_count[q];
         if (count > queue_max(q))
           count = queue_max(q);
+        if (write_mode[q] == WRITE_BUDGET)
+          write_budget[q] -= count;
         writes_accepted[q]++;
         for (int j = 0; j < count; j++) begin
           slot_t slot = fab_data[q][128 * j +: 128];
@@ -2191,6 +2199,38 @@ module tb_frejus_ftx;
     wait_drained(4000);
     model.check_drained(1);
     $display("NOTE slots sent per queue %0d %0d %0d", model.sent[IO], model.sent[MEM], model.sent[CACHE]);
+
+    // The credit covers part of a full window while more slots wait in the
+    // lanes, so that a part-full half is taken in the edge where the lanes
+    // refill the positions it frees. Each round ends with no credit left.
+    begin_scenario("credit_window", "credit for 1 to 7 slots of a full window, 0 to 3 more slots in the lanes");
+    for (int q = 0; q < QUEUES; q++) begin
+      first_limit[q]          = 0;
+      credit_return_enable[q] = 0;
+    end
+    power_up(80.0, 80.0, 110.0);
+    ready_mode = READY_ALWAYS;
+    for (int queue = 0; queue < QUEUES; queue++) begin
+      write_mode[queue] = WRITE_BUDGET;
+      for (int credit = 1; credit <= 7; credit++)
+        for (int waiting = 0; waiting <= ((queue == CACHE) ? 2 : 3); waiting++) begin
+          write_budget[queue] = WINDOW_DEPTH + waiting;
+          link_cycles(40);
+          grant_credit(queue, credit);
+          link_cycles(20);
+          write_budget[queue] = WINDOW_DEPTH;
+          link_cycles(20);
+          grant_credit(queue, 2 * WINDOW_DEPTH + waiting - credit);
+          link_cycles(40);
+          if (model.sent[queue] != partner_limit[queue] || model.pending(queue) != 0)
+            error($sformatf("queue %0d sent %0d slots of a limit of %0d with %0d left, credit %0d, %0d waiting",
+                            queue, model.sent[queue], partner_limit[queue], model.pending(queue), credit, waiting));
+        end
+      write_mode[queue] = WRITE_OFF;
+    end
+    set_generous_credit();
+    wait_drained(2000);
+    model.check_drained(1);
   endtask
 
   // ==========================================================================

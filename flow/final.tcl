@@ -57,6 +57,12 @@ if {$open_rows > 0} {
     error "final: $open_rows of $row_count rows are not filled"
 }
 
+# The soft blockages over the queue RAM row served placement alone, and
+# DEF has no form for one that is both soft and partial.
+foreach blockage [$block getBlockages] {
+    odb::dbBlockage_destroy $blockage
+}
+
 write_db  $out_dir/$design_top.odb
 write_def $out_dir/$design_top.def
 write_verilog $out_dir/$design_top.v

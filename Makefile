@@ -38,6 +38,7 @@ GDS         := $(BUILD)/final/$(DESIGN).gds
 VIEWS       := $(BUILD)/views
 PICTURE     := doc/images/$(DESIGN)_placed.png
 ROUTED_PICTURE := doc/images/$(DESIGN)_routed.png
+CONGESTION_PICTURE := doc/images/$(DESIGN)_congestion.png
 CORNERS     := SS TT FF
 LIBERTY     := $(foreach corner,$(CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)
 VIEW_FILES  := $(VIEWS)/$(DESIGN).lef $(LIBERTY) $(VIEWS)/$(DESIGN).gds
@@ -274,7 +275,7 @@ check-floorplan: $(PLACE)
 model:
 	$(MAKE) -C model
 
-picture: $(PICTURE) $(ROUTED_PICTURE)
+picture: $(PICTURE) $(ROUTED_PICTURE) $(CONGESTION_PICTURE)
 
 # Pictures are drawn at full detail and averaged down to half the width,
 # which keeps each file small.
@@ -289,6 +290,11 @@ $(ROUTED_PICTURE): $(FINAL)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/final/$(DESIGN).def PICTURE_PNG=$(BUILD)/final/picture.png \
 	    PICTURE_LAYERS="M6 M7" $(PIN) $(PICTURE_TOOL) scripts/layout_picture.tcl > $(BUILD)/final/picture.log 2>&1
 	python3 scripts/layout_picture.py --shrink $(BUILD)/final/picture.png $@ 2
+
+# The congestion map of the global route, drawn by its stage
+$(CONGESTION_PICTURE): $(GROUTE)
+	@mkdir -p $(@D)
+	cp $(BUILD)/groute/congestion.png $@
 
 clean:
 	rm -rf $(BUILD)

@@ -21,6 +21,23 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 set report [open $out_dir/cts.rpt w]
 
+# ------------------------------------------------------------------ link root
+
+# The rate mux and the link test mux go next to the link pins, so that
+# neither leg needs a buffer ahead of its gate. Where the placer left them,
+# 60 um east of the pins, the full leg took two buffers and 158 ps from
+# the pin to the link root.
+set link_pin_box [[[$block findBTerm clk_link_full] getBPins] getBBox]
+set core_box     [$block getCoreArea]
+set link_root_x  [expr {([$link_pin_box xMin] + [$link_pin_box xMax]) / 2}]
+set link_root_y  [expr {[$core_box yMin] + 2000}]
+foreach inst [$block getInsts] {
+    if {[string match u_rate_mux.* [$inst getName]] || [string match u_link_test_mux.* [$inst getName]]} {
+        $inst setLocation $link_root_x $link_root_y
+    }
+}
+detailed_placement
+
 # ------------------------------------------------------------------ trees
 
 # One tree from each clock source: the link tree starts at both link pins
@@ -28,9 +45,9 @@ set report [open $out_dir/cts.rpt w]
 # below the mux. The macros are sinks like the registers and get a leaf
 # buffer each.
 clock_tree_synthesis \
-    -buf_list  $clock_buffers \
-    -root_buf  $clock_root_buffer \
-    -max_skew  $clock_max_skew
+    -buf_list $clock_buffers \
+    -root_buf $clock_root_buffer \
+    -max_skew $clock_max_skew
 
 set ::clock_tree_built 1
 read_sdc -mode func_full $sdc_file
@@ -38,12 +55,14 @@ estimate_parasitics -placement
 
 # ------------------------------------------------------------------ macro clocks
 
-# The macros stay sinks of the tree, balanced with the registers. Their
-# clocks were first set about 30 ps early, by feeding each macro's leaf
-# buffer from a higher net: on estimated wires that met the aim, but on
-# the global routes the macros came 60 to 90 ps before the registers and
-# broke the 60 ps skew, so the 50 ps of hold at their inputs is padded by
-# the hold repair instead.
+# The macros stay sinks of the tree, balanced with the registers. Fed
+# from the net above their leaf buffer's parent, the macro clocks came
+# from 29 ps early to 17 ps late against the link registers' mean on the
+# global routes, and from 44 ps early to 13 ps late against the fabric
+# registers'. The fabric port budgets count from that mean, so setup at
+# the fabric inputs into the queue RAMs fell to -91 ps. The 50 ps of hold
+# at the macro inputs is padded by the hold repair instead.
+
 # mean and latest late arrival at a clock's registers
 proc register_arrivals {clock} {
     set sum    0.0

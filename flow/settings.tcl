@@ -116,8 +116,10 @@ set ordered_buses {phy_data fab_io_data fab_mem_data fab_cache_data}
 
 # Super-low-threshold buffers: on low-threshold ones the link tree came to
 # 366 ps at placement, too near its 380 ps for the wires still to come.
-# Clock wires are priced on M5, where the tree is routed.
-set clock_buffers      {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+# Only the two strongest, since the tree builder strung BUFx4 and BUFx8
+# along the long ring trunk. Clock wires are priced on M5, where the tree
+# is routed.
+set clock_buffers      {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_root_buffer  BUFx16f_ASAP7_75t_SL
 set clock_wire_layer   M5
 set clock_max_skew     25.0

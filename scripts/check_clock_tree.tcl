@@ -137,10 +137,15 @@ dict for {domain settings} $domains {
     set low_pin    ""
     set high_pin   ""
     set macros     0
+    set register_sum    0.0
+    set register_count  0
+    set macro_low       1e9
+    set macro_high      -1e9
     foreach name $sinks {
         set pin [get_pins $name]
         dict set measured_pins $name $domain
-        if {[[[[$block findITerm $name] getInst] getMaster] isBlock]} {
+        set is_macro [[[[$block findITerm $name] getInst] getMaster] isBlock]
+        if {$is_macro} {
             incr macros
         }
         set depth [buffer_depth $name $root]
@@ -155,6 +160,13 @@ dict for {domain settings} $domains {
             continue
         }
         set insertion [expr {$arrival - $source}]
+        if {$is_macro} {
+            set macro_low  [expr {min($macro_low, $insertion)}]
+            set macro_high [expr {max($macro_high, $insertion)}]
+        } else {
+            set register_sum [expr {$register_sum + $insertion}]
+            incr register_count
+        }
         if {$insertion < $low} {
             set low     $insertion
             set low_pin $name
@@ -184,6 +196,17 @@ dict for {domain settings} $domains {
         [format "%.1f ps at %s, at most %.0f" $high $high_pin $insertion_limit_ps]
     check "$domain skew" [expr {$high - $low <= $skew_limit_ps}] \
         [format "%.1f ps, %.1f at %s to %.1f, at most %.0f" [expr {$high - $low}] $low $low_pin $high $skew_limit_ps]
+
+    # The macros' place against their registers is a figure, not a limit:
+    # the skew limit above already holds every macro pin.
+    if {$register_count > 0 && $macros > 0 && $macro_high >= $macro_low} {
+        set register_mean [expr {$register_sum / $register_count}]
+        puts [format "figure %-10s %-24s registers mean %.1f, macros %.1f to %.1f, early by %.1f to %.1f ps" \
+            $mode "$domain macros" $register_mean $macro_low $macro_high \
+            [expr {$register_mean - $macro_high}] [expr {$register_mean - $macro_low}]]
+    } elseif {$register_count > 0} {
+        puts [format "figure %-10s %-24s registers mean %.1f" $mode "$domain registers" [expr {$register_sum / $register_count}]]
+    }
 }
 
 # ------------------------------------------------------------------ macro pins

@@ -33,13 +33,18 @@ source [file dirname [info script]]/scan_stitch.tcl
 
 # ------------------------------------------------------------------ port buffers
 
-# Every switching port gets a buffer of its own. The scan controls are
-# held by case analysis in the functional constraints, which the port
-# buffering passes over, so they are buffered by name.
+# Every switching port gets a buffer of its own. The scan controls, and
+# the scan outputs that scan_mode holds at 0, are under case analysis in
+# the functional constraints, which the port buffering passes over, so
+# they are buffered by name.
 buffer_ports -inputs -outputs
 foreach port {scan_en scan_mode} {
     insert_buffer -buffer_cell $port_buffer -net [get_nets -of_objects [get_ports $port]] \
         -buffer_name ${port}_port_buffer -net_name ${port}_port_net
+}
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+    insert_buffer -buffer_cell $port_buffer -net [get_nets -of_objects [get_ports "scan_out\[$chain\]"]] \
+        -buffer_name scan_out_${chain}_port_buffer -net_name scan_out_${chain}_port_net
 }
 
 # ------------------------------------------------------------------ timing-driven placement

@@ -43,6 +43,11 @@ reason = "the link domain's reset state reaches the fabric port only through a s
 
 [[crossing]]
 scheme = "synchroniser"
+from   = ["u_reset_ctrl.u_ring_reset_sync.stage_second*"]
+reason = "the ring domain's reset state reaches the link and fabric copies of the settings only through a synchronizer in each of their clocks; a copy returns to its reset value only while its own reset and this one overlap"
+
+[[crossing]]
+scheme = "synchroniser"
 from   = ["u_reset_ctrl.flush_request*", "u_reset_ctrl.flush_ack*"]
 reason = "four-phase queue flush handshake between the fabric and link sides, each level synchronized in the receiving clock"
 

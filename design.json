@@ -39,7 +39,7 @@
   "bench": {
     "top": "tb_frejus_ftx",
     "files": ["tb/ftx_reference_model.sv", "tb/tb_frejus_ftx.sv"],
-    "inc": [],
+    "inc": ["tb"],
     "data": [],
     "seconds": 40,
     "plusargs": [

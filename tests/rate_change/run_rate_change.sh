@@ -71,7 +71,7 @@ root_net=$(awk -v instance="$root_instance" -v pin="$root_pin" '
 # ---------------------------------------------------------------- run
 
 start=$(date +%s)
-timeout 1800 $CHECK_SIMULATOR ${CHECK_SIMULATOR_NETLIST:-} -f "$out/files.f" +incdir+"$out" --top-module tb_rate_change "$@" > "$out/run.log" 2>&1
+timeout 1800 $CHECK_SIMULATOR ${CHECK_SIMULATOR_NETLIST:-} -f "$out/files.f" +incdir+"$out" +incdir+tb --top-module tb_rate_change "$@" > "$out/run.log" 2>&1
 status=$?
 seconds=$(( $(date +%s) - start ))
 grep -E '^(FIGURE|ERROR)' "$out/run.log" | head -40

@@ -11,110 +11,23 @@ module tb_rate_change;
 
   import ftx_reference_model::*;
 
+  `include "ftx_bench_support.svh"
+
   // ==========================================================================
   // Settings
   // ==========================================================================
 
-  localparam real PERIOD_NS          = 0.7407;
-  localparam real HALF_SKEW_NS       = 0.070;
-  localparam real FABRIC_PERIOD_NS   = 0.8;
-  localparam real RING_PERIOD_NS     = 10.0;
-  localparam real SCAN_PERIOD_NS     = 10.0;
-  localparam real STROBE_NS          = 0.005;
-  localparam real CLOCK_START_NS     = 0.5;
-  localparam real MIN_PULSE_NS       = PERIOD_NS / 2.0;
+  localparam real MIN_PULSE_NS       = LINK_PERIOD_NS / 2.0;
   localparam real PULSE_TOLERANCE_NS = 0.000002;
-  localparam int  RATE_GAP_LIMIT     = 48;
-  localparam int  PHY_ANSWER_LIMIT   = 16;
   localparam int  CREDIT_AHEAD       = 1800;
   localparam int  CHANGES_DEFAULT    = 100;
 
   int     changes_each_way;
-  int     seed;
   string  fault;
   int     late_answer_cycles;
-  bit     clocks_started;
   bit     checks_armed;
   bit     writers_on;
   bit     verbose;
-
-  // ==========================================================================
-  // Ports
-  // ==========================================================================
-
-  logic          clk_link_full = 0;
-  logic          clk_link_half = 0;
-  logic          clk_fabric    = 0;
-  logic          clk_ring      = 0;
-  logic          clk_scan      = 0;
-  logic          link_rst_n    = 1;
-  logic          fab_rst_n     = 1;
-  logic          ring_rst_n    = 1;
-
-  logic          fab_valid [3];
-  logic [2:0]    fab_count [3];
-  logic [511:0]  fab_data  [3];
-  wire           fab_io_ready;
-  wire           fab_mem_ready;
-  wire           fab_cache_ready;
-
-  wire           phy_valid;
-  logic          phy_ready     = 0;
-  wire [1023:0]  phy_data;
-  wire           phy_last;
-  logic          phy_rate_half = 0;
-  wire           phy_rate_active;
-  logic          phy_rate_ack  = 0;
-
-  logic [11:0]   crd_bus [3];
-  logic [9:0]    ack_seq       = 10'h3FF;
-  logic          ack_replay    = 0;
-  wire           ring_out_valid;
-  wire [15:0]    ring_out_data;
-  wire [15:0]    scan_out;
-
-  frejus_ftx dut (
-    .clk_link_full   (clk_link_full),
-    .clk_link_half   (clk_link_half),
-    .clk_fabric      (clk_fabric),
-    .clk_ring        (clk_ring),
-    .clk_scan        (clk_scan),
-    .link_rst_n      (link_rst_n),
-    .fab_rst_n       (fab_rst_n),
-    .ring_rst_n      (ring_rst_n),
-    .fab_io_valid    (fab_valid[IO]),
-    .fab_io_ready    (fab_io_ready),
-    .fab_io_count    (fab_count[IO]),
-    .fab_io_data     (fab_data[IO]),
-    .fab_mem_valid   (fab_valid[MEM]),
-    .fab_mem_ready   (fab_mem_ready),
-    .fab_mem_count   (fab_count[MEM]),
-    .fab_mem_data    (fab_data[MEM]),
-    .fab_cache_valid (fab_valid[CACHE]),
-    .fab_cache_ready (fab_cache_ready),
-    .fab_cache_count (fab_count[CACHE][1:0]),
-    .fab_cache_data  (fab_data[CACHE][255:0]),
-    .phy_valid       (phy_valid),
-    .phy_ready       (phy_ready),
-    .phy_data        (phy_data),
-    .phy_last        (phy_last),
-    .phy_rate_half   (phy_rate_half),
-    .phy_rate_active (phy_rate_active),
-    .phy_rate_ack    (phy_rate_ack),
-    .crd_io          (crd_bus[IO]),
-    .crd_mem         (crd_bus[MEM]),
-    .crd_cache       (crd_bus[CACHE]),
-    .ack_seq         (ack_seq),
-    .ack_replay      (ack_replay),
-    .ring_in_valid   (1'b0),
-    .ring_in_data    (16'h0000),
-    .ring_out_valid  (ring_out_valid),
-    .ring_out_data   (ring_out_data),
-    .scan_mode       (1'b0),
-    .scan_en         (1'b0),
-    .scan_in         (16'h0000),
-    .scan_out        (scan_out)
-  );
 
   flit_checker model;
 
@@ -122,57 +35,11 @@ module tb_rate_change;
     fail("rate_change", message);
   endfunction
 
-  function automatic real random_ns(real low, real high);
-    return low + (high - low) * real'($urandom_range(1000000, 0)) / 1000000.0;
-  endfunction
-
-  task automatic wait_until(real time_ns);
-    if (time_ns > $realtime)
-      #(time_ns - $realtime);
-  endtask
-
   // ==========================================================================
   // Clocks
   // ==========================================================================
 
-  event full_strobe;
-  event half_strobe;
   event fab_strobe;
-
-  // clk_link_full and clk_link_half come from one PLL, the half 70 ps later
-  initial begin : full_clock
-    longint k;
-    real    rise;
-    k = 0;
-    wait (clocks_started);
-    forever begin
-      rise = CLOCK_START_NS + k * PERIOD_NS;
-      wait_until(rise - STROBE_NS);
-      -> full_strobe;
-      wait_until(rise);
-      clk_link_full = 1;
-      wait_until(rise + PERIOD_NS / 2.0);
-      clk_link_full = 0;
-      k++;
-    end
-  end
-
-  initial begin : half_clock
-    longint k;
-    real    rise;
-    k = 0;
-    wait (clocks_started);
-    forever begin
-      rise = CLOCK_START_NS + HALF_SKEW_NS + 2 * k * PERIOD_NS;
-      wait_until(rise - STROBE_NS);
-      -> half_strobe;
-      wait_until(rise);
-      clk_link_half = 1;
-      wait_until(rise + PERIOD_NS);
-      clk_link_half = 0;
-      k++;
-    end
-  end
 
   real fabric_phase_ns;
 
@@ -255,27 +122,7 @@ module tb_rate_change;
   // Transaction layer
   // ==========================================================================
 
-  longint slot_serial;
   longint slots_written [3];
-
-  function automatic int queue_max(int queue);
-    return (queue == CACHE) ? 2 : 4;
-  endfunction
-
-  function automatic slot_t make_slot(int queue);
-    logic [63:0] hash;
-    slot_serial++;
-    hash = 64'(slot_serial) * 64'h9E3779B97F4A7C15 ^ 64'(seed);
-    return {4'hC, 2'(queue), 2'b10, 8'(seed), 32'(slot_serial), hash, 16'(hash[47:32] ^ 16'hA5A5)};
-  endfunction
-
-  function automatic logic fab_ready(int queue);
-    case (queue)
-      IO:      return fab_io_ready;
-      MEM:     return fab_mem_ready;
-      default: return fab_cache_ready;
-    endcase
-  endfunction
 
   // every queue backlogged, writes of random size
   initial begin : fabric_agent
@@ -302,7 +149,7 @@ module tb_rate_change;
         fab_valid[q] = writers_on;
         fab_count[q] = 3'($urandom_range(queue_max(q), 1));
         for (int j = 0; j < 4; j++)
-          fab_data[q][128 * j +: 128] = make_slot(q);
+          fab_data[q][128 * j +: 128] = make_slot(q, 4'hC);
       end
     end
   end
@@ -311,8 +158,6 @@ module tb_rate_change;
   // PHY
   // ==========================================================================
 
-  int      pattern_position;
-  bit      phy_port_half;
   bit      phy_switching;
   bit      answer_slowest;
   bit      corrupt_armed;
@@ -332,27 +177,9 @@ module tb_rate_change;
   int      ack_target;
   int      rx_last_good;
 
-  typedef struct {
-    longint due;
-    int     queue;
-    int     count;
-  } credit_return_t;
-
-  typedef struct {
-    longint due;
-    int     value;
-  } ack_return_t;
-
   credit_return_t credit_returns [$];
   ack_return_t    ack_returns [$];
   longint         partner_cycles;
-
-  // 20 of every 27 cycles, the 7 idle ones spread out
-  function automatic bit next_ready();
-    bit value = ((pattern_position + 1) * 20 / 27) != (pattern_position * 20 / 27);
-    pattern_position = (pattern_position + 1) % 27;
-    return value;
-  endfunction
 
   // The PHY moves its port to the new clock and confirms within 16 half-rate
   // cycles of the new rate showing, at the limit every fourth change.
@@ -361,11 +188,11 @@ module tb_rate_change;
     real port_ns;
     phy_switching = 1;
     if (late_answer_cycles > 0)
-      answer_ns = late_answer_cycles * 2 * PERIOD_NS;
+      answer_ns = late_answer_cycles * 2 * period_ns;
     else if (answer_slowest)
-      answer_ns = PHY_ANSWER_LIMIT * 2 * PERIOD_NS - 0.2;
+      answer_ns = PHY_ANSWER_LIMIT * 2 * period_ns - 0.2;
     else
-      answer_ns = random_ns(0.5, PHY_ANSWER_LIMIT * 2 * PERIOD_NS - 0.2);
+      answer_ns = random_ns(0.5, PHY_ANSWER_LIMIT * 2 * period_ns - 0.2);
     port_ns = random_ns(0.2, answer_ns - 0.1);
     #(port_ns);
     phy_port_half = target;
@@ -392,7 +219,7 @@ module tb_rate_change;
       end
 
     if (gap_pending) begin
-      real gap = (take_ns - gap_last_take_ns) / (2 * PERIOD_NS);
+      real gap = (take_ns - gap_last_take_ns) / (2 * period_ns);
       gap_pending = 0;
       gap_sum += gap;
       gap_count++;
@@ -428,9 +255,7 @@ module tb_rate_change;
       model.credit_limit[q] = partner_limit[q];
     model.ack_latest = ack_target;
     #(0.05);
-    for (int q = 0; q < QUEUES; q++)
-      crd_bus[q] = 12'(partner_limit[q]);
-    ack_seq = 10'(ack_target);
+    return_bus = {1'b0, 10'(ack_target), 12'(partner_limit[CACHE]), 12'(partner_limit[MEM]), 12'(partner_limit[IO])};
   endtask
 
   task automatic phy_edge(realtime strobe_ns, logic valid, logic [1023:0] data, logic last, logic active);
@@ -460,8 +285,7 @@ module tb_rate_change;
 
   initial begin : phy_agent
     active_seen = 1'b0;
-    for (int q = 0; q < QUEUES; q++)
-      crd_bus[q] = 12'd0;
+    return_bus  = {1'b0, 10'h3FF, 36'd0};
     wait (clocks_started);
     forever begin
       realtime       strobe_ns;
@@ -470,24 +294,14 @@ module tb_rate_change;
       logic          last;
       logic          active;
       bit            half_port;
-      half_port = phy_port_half;
-      if (half_port)
-        @(half_strobe);
-      else
-        @(full_strobe);
-      strobe_ns = $realtime;
-      valid     = phy_valid;
-      data      = phy_data;
-      last      = phy_last;
-      active    = phy_rate_active;
-      #(STROBE_NS);
+      phy_port_sample(strobe_ns, valid, data, last, active, half_port);
       phy_edge(strobe_ns, valid, data, last, active);
       partner_cycles++;
       fork
         partner_launch();
       join_none
       #(half_port ? 0.2 : 0.1);
-      phy_ready = next_ready();
+      phy_ready = ready_pattern();
     end
   end
 
@@ -504,12 +318,10 @@ module tb_rate_change;
     for (int q = 0; q < QUEUES; q++) begin
       first_limit[q]   = CREDIT_AHEAD;
       partner_limit[q] = CREDIT_AHEAD;
-      crd_bus[q]       = 12'(CREDIT_AHEAD);
     end
     ack_target   = SEQUENCES - 1;
     rx_last_good = SEQUENCES - 1;
-    ack_seq      = 10'h3FF;
-    ack_replay   = 1'b0;
+    return_bus   = {1'b0, 10'h3FF, {3{12'(CREDIT_AHEAD)}}};
     model.link_reset();
     model.partner_restart(first_limit);
     #(5.0);

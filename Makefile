@@ -279,9 +279,12 @@ picture: $(PICTURE) $(ROUTED_PICTURE) $(CONGESTION_PICTURE)
 
 # Pictures are drawn at full detail and averaged down to half the width,
 # which keeps each file small.
+# The picture tool's DEF reader refuses a soft partial blockage, so the
+# placed DEF is drawn without its blockages.
 $(PICTURE): $(PLACE)
 	@mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/place/$(DESIGN).def PICTURE_PNG=$(BUILD)/place/picture.png \
+	sed '/^BLOCKAGES/,/^END BLOCKAGES/d' $(BUILD)/place/$(DESIGN).def > $(BUILD)/place/picture.def
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/place/picture.def PICTURE_PNG=$(BUILD)/place/picture.png \
 	    $(PIN) $(PICTURE_TOOL) scripts/layout_picture.tcl > $(BUILD)/place/picture.log 2>&1
 	python3 scripts/layout_picture.py --shrink $(BUILD)/place/picture.png $@ 2
 

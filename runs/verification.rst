@@ -57,3 +57,71 @@ func_half   447.7 ps, 24.2   208.0 ps, 13.3 415.8 ps, 13.4
 
 Each figure pair is the insertion delay and the skew. Each check was seen to
 fail on a bad input with ``make checks-bad-inputs``.
+
+Replay timeout, settings retention and survivors
+================================================
+
+Run V04 ran ``signoff run --only design,bench`` and then ``--only
+coverage,mutants`` on the RTL of commit 2632b08, which adds the replay timeout
+and keeps the written settings through a ring reset. The bench gained the
+``timeout`` and ``retention`` runs. To stay within twelve runs, the half-rate
+scenarios now run in the ``rate`` run and the credit scenarios in the
+``stall`` run, with the bench's settings restored between the two parts.
+
+The ``timeout`` run has the scenarios in the table below. Every replay that
+starts without a request is checked against the count of link cycles since the
+last change of ``ack_seq``, held while a rate change freezes the samples and
+restarted at the end of each replay. It may not start before 2048 cycles and
+must start within 2048 plus 16 (two sampling cycles, the slot path's 12 cycles
+to the port and one flit boundary) once a flit has been unacknowledged for all
+of them.
+
+=================== ============================================================ ===========
+Scenario            Case                                                         Cycles
+=================== ============================================================ ===========
+timeout_lost_tail   the partner loses the last 21 flits before the link is quiet 2055
+timeout_lost_last   one slot into an idle link, its only flit lost               2046
+timeout_lost_replay a requested replay whose first flit is lost                  2051
+timeout_ack_moves   ``ack_seq`` moves every 1900 to 2040 cycles, six times       no replay
+timeout_rate_hold   a change to half rate with the PHY answering after 160
+                    half-rate cycles, 900 cycles into the count                  2052
+timeout_merged      two ``ack_replay`` changes while the PHY switches its port   2055
+=================== ============================================================ ===========
+
+The cycles of the lone flit count from the port's first half, while the block
+numbers the flit a few cycles earlier. At the end every new flit has been
+accepted once and in order by the partner, and ``REPLAYS`` counts the
+requested and the self-started replays. The ``retention`` run writes
+FAB_CONFIG 0006 and CONFIG 8043, then applies a ring, a fabric and a link reset,
+and writes 0005 and 8046 before a fabric and then a ring reset. The closed
+port's ready stays 0, the disabled queue sends nothing, and the ring reads the
+reset values after each ring reset. Both runs fail on the RTL of commit
+f85aeac: the timeout run finds no replay 2065 cycles after the last
+acknowledge, and the retention run finds the I/O port open after the fabric
+reset and .cache slots sent after the link reset.
+
+The mutant figures are given in the table below.
+
+==================================== ========= ========= ============ =========
+Bench                                Lines     Branches  All mutants  Control
+==================================== ========= ========= ============ =========
+timeout and retention runs added     99.65%    99.69%    28 of 30     19 of 20
+with the credit-window scenarios     99.65%    99.69%    29 of 30     19 of 20
+==================================== ========= ========= ============ =========
+
+Survivor 30 of run V01, now number 31, is bit 2 of the I/O free count plus the
+take stuck at 0. It changes the count only where a take of 5 slots meets 2
+lane reads in one edge with at most 2 window positions free, which needs slots still in flight or uncovered
+by credit. The credit-window scenarios of the ``stall`` run give a queue credit
+for 1 to 7 slots of a full window with 0 to 3 more slots in its lanes, and the
+reference model then finds the slots that the corrupted count overwrites.
+Survivor 8 of run V01 no longer exists: the retention change removed the
+register that it mutated, and the ``retention`` run catches the mutant of the
+new accept-enable load. Survivor 6 is equivalent. The comparison
+``occupancy < 128`` on eight bits is decided by bit 7 alone, so bit 5 at its
+input changes the result for no value. Control survivor 94 loads the link
+copy of CONFIG without waiting for a flit boundary. The arbiter loads its
+queue enables and age limit only between flits, and the replay limit is read
+only where a new flit starts, so the mutant at most moves a CONFIG write by
+part of a flit, which the specification leaves open. No proof of this was
+made.

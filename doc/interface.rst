@@ -289,8 +289,10 @@ Replay timeout
 
 While a flit is unacknowledged and no replay is requested or running, the block
 replays on its own once ``ack_seq`` has not changed for 2048 link cycles. The
-count restarts at each change of ``ack_seq`` and at the end of each replay, and
-holds during a rate change. Without it, flits lost just before the link goes
+count restarts at each change of ``ack_seq`` that the block takes and at the end
+of each replay, stays at 0 while no flit is unacknowledged, and holds during a
+rate change. A change of ``ack_seq`` outside the outstanding flits, which is
+ignored, does not restart it. Without it, flits lost just before the link goes
 quiet, or a replay whose first flit is lost, stop the link for good (see the
 Frejus-FTX Model Checking document).
 

@@ -57,8 +57,6 @@ foreach inst [$block getInsts] {
 
 # ------------------------------------------------------------------ outline
 
-set utilization    $core_utilization
-set aspect         $core_aspect
 set row_height     0.270
 set site_width     0.054
 set core_margin    1.08
@@ -92,21 +90,17 @@ set replay_pair_width [expr {2 * $ram_width + $replay_channel}]
 set least_width    [expr {$queue_row_width + 2 * ($edge_gap + $replay_pair_width + $queue_to_replay)}]
 set least_height   [expr {$edge_gap + $ram_height + $macro_halo + $pin_band}]
 
-# Taps take a share that depends on the outline, so the area is solved twice.
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-for {set pass 0} {$pass < 2} {incr pass} {
-    set core_width  [expr {sqrt($core_area * $aspect)}]
-    set core_height [expr {sqrt($core_area / $aspect)}]
-    set rows        [expr {$core_height / $row_height}]
-    set taps        [expr {$rows * ($core_width / $tap_distance + 6)}]
-    set core_area   [expr {($cell_area + $macro_area + $taps * $tap_area) / $utilization}]
-}
-set core_width  [expr {max(sqrt($core_area * $aspect), $least_width)}]
-set core_height [expr {max($core_area / $core_width, $least_height)}]
-set rows        [expr {int(ceil($core_height / $row_height))}]
-set sites       [expr {int(ceil($core_width / $site_width))}]
+# The outline is fixed since RTL freeze. It was solved from the measured
+# area of the frozen RTL at 63% utilization and 4.5 to 1, then widened to
+# the narrowest strip that holds the macro rows.
+set sites       8359
+set rows        366
 set core_width  [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
+if {$core_width < $least_width || $core_height < $least_height} {
+    error "floorplan: the fixed outline is smaller than the macro rows need"
+}
+set taps        [expr {$rows * ($core_width / $tap_distance + 6)}]
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
 

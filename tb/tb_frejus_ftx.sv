@@ -1690,10 +1690,46 @@ module tb_frejus_ftx;
   // Scenarios: replay
   // ==========================================================================
 
+  // One ack_replay change with no flit unacknowledged, held for a snapshot
+  // age and more. An empty replay holds STATUS.replaying for only a few link
+  // cycles, which a snapshot seldom catches, so REPLAYS is the firm check.
+  task automatic replay_change_dropped(string which);
+    logic [15:0] value;
+    longint      halves_before  = halves_taken;
+    longint      replays_before = model.replays_started;
+
+    if (model.unacknowledged(ack_target) != 0 || model.in_replay || model.toggle_pending)
+      error($sformatf("%s ack_replay change made with %0d flits unacknowledged", which,
+                      model.unacknowledged(ack_target)));
+    replay_toggle = ~replay_toggle;
+
+    for (int i = 0; i < 12; i++) begin
+      ring_read(ADDRESS_STATUS, value);
+      if (value[3])
+        error($sformatf("STATUS.replaying reads 1 after the %s ack_replay change with no flit unacknowledged", which));
+    end
+    ring_cycles(SNAPSHOT_AGE_LIMIT + 2);
+
+    ring_read(ADDRESS_REPLAYS, value);
+    if (value != 16'(replays_before))
+      error($sformatf("REPLAYS reads %0d after the %s ack_replay change with no flit unacknowledged, %0d before",
+                      value, which, 16'(replays_before)));
+    ring_read(ADDRESS_UNACKED, value);
+    if (value != 16'h0000)
+      error($sformatf("UNACKED reads %0d after the %s ack_replay change, where no flit is sent", value, which));
+    if (halves_taken != halves_before)
+      error($sformatf("%0d halves sent after the %s ack_replay change with no flit unacknowledged",
+                      halves_taken - halves_before, which));
+    if (model.replays_started != replays_before)
+      error($sformatf("%0d replays seen after the %s ack_replay change with no flit unacknowledged",
+                      model.replays_started - replays_before, which));
+  endtask
+
   task automatic run_replay();
     logic [15:0] value;
     int          limit_flits;
     longint      flits_before;
+    longint      replays_before;
     begin_scenario("replay_limit_config", "CONFIG.replay_limit of 8 stops new flits at 8 unacknowledged");
     for (int q = 0; q < QUEUES; q++)
       first_limit[q] = 0;
@@ -1762,6 +1798,44 @@ module tb_frejus_ftx;
     ring_read(ADDRESS_REPLAYS, value);
     if (value != 16'(model.replays_started))
       error($sformatf("REPLAYS reads %0d after %0d replays", value, model.replays_started));
+
+    begin_scenario("replay_dropped", "ack_replay changes with every flit acknowledged are dropped, then traffic and a replay");
+
+    // a few flits acknowledged one by one, so that the last ack_seq covers all
+    ack_stride = 1;
+    set_writers(WRITE_SPARSE, WRITE_SPARSE, WRITE_SPARSE);
+    link_cycles(100);
+    wait_drained(3000);
+    wait_acknowledged(2000);
+    link_cycles(20);
+    ring_cycles(SNAPSHOT_AGE_LIMIT + 2);
+    ring_read(ADDRESS_UNACKED, value);
+    if (value != 16'h0000)
+      error($sformatf("UNACKED reads %0d with every flit acknowledged", value));
+    replay_change_dropped("first");
+    link_cycles(300);
+    replay_change_dropped("second");
+
+    // traffic and one requested replay after the dropped changes
+    flits_before   = model.new_flits;
+    replays_before = model.replays_started;
+    set_writers(WRITE_BACKLOG, WRITE_BACKLOG, WRITE_BACKLOG);
+    link_cycles(300);
+    if (model.new_flits - flits_before < 50)
+      error($sformatf("%0d new flits in 300 link cycles after the dropped ack_replay changes",
+                      model.new_flits - flits_before));
+    request_replay();
+    wait_replay_end(replays_before, 2000);
+    if (model.replays_started != replays_before + 1)
+      error($sformatf("%0d replays after one request that followed the dropped changes",
+                      model.replays_started - replays_before));
+    wait_drained(3000);
+    model.check_drained(1);
+    ring_cycles(SNAPSHOT_AGE_LIMIT + 2);
+    ring_read(ADDRESS_REPLAYS, value);
+    if (value != 16'(model.replays_started))
+      error($sformatf("REPLAYS reads %0d after %0d replays and two dropped ack_replay changes", value,
+                      model.replays_started));
     $display("NOTE %0d new flits, %0d replays, %0d flits replayed", model.new_flits, model.replays_started,
              model.replayed_flits);
   endtask

@@ -53,8 +53,27 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+
+# The scan controls are held by case analysis in every mode, so their nets
+# carry no slew and repair_design passes over them, while the sign-off's
+# slew check reads them (24 pins over 320 ps in run S02, on the select of
+# the link test mux). They are freed in each mode for this repair alone.
+set scan_controls [get_ports {scan_mode scan_en}]
+foreach mode $modes {
+    set_mode $mode
+    unset_case_analysis $scan_controls
+}
+repair_design
+foreach mode $modes {
+    set_mode $mode
+    set_case_analysis [expr {$mode eq "scan" ? 1 : 0}] $scan_controls
+}
+
+# The sign-off read setup 4 ps below this session on the routes of R14, so
+# the last setup repair keeps twice the flow's margin.
+set eco_setup_margin [expr {2 * $setup_margin}]
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin
 
 # Cells that the repair left as they were are locked while the rows are
 # legalized, so that only new and resized cells move.

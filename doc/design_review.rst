@@ -113,7 +113,10 @@ No. Severity Failing case                                 Fix                   
              overruns a limit of 2 with a stalled PHY.    and the limit captured at the last edge.     ``stall``
 === ======== ============================================ ============================================ ==========================
 
-The first review's finding 12 is not yet met as planned. Macro clock pins set
+The first review's finding 12 is not met as planned. Macro clock pins set
 30 ps early on placement estimates came out 60 to 90 ps early on global routes
-(run R04), so the macros are balanced with the registers for now and hold
-repair pads their inputs.
+(run R04). Fed one level higher in the tree in a later trial, they came 44 ps
+early to 17 ps late, and setup of the fabric inputs into the queue RAMs fell
+to -91 ps. The macros are therefore balanced with the registers, and hold
+repair pads their inputs; those hold buffers leave one fabric input 0.27 ps
+short of setup in run S03 (record First Routed Layouts and Sign-off).

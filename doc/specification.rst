@@ -237,8 +237,15 @@ Outline
 
 At an estimated 12,300 um2 of standard cells and 16,790 um2 of macros (20 times
 8.36 x 33.6 um and 4 times 33.25 x 84.0 um), 63% utilization gives a core of
-about 46,200 um2, or 456 by 101 um at 4.5 to 1. The outline is fixed at RTL
-freeze from the measured area.
+about 46,200 um2, or 456 by 101 um at 4.5 to 1. The outline was fixed at RTL
+freeze from the measured area: 10,092 um2 of cells after synthesis, counted at
+their scan twins' area, gave a core of 451.386 by 98.820 um (8,359 sites by
+366 rows, aspect 4.57), which the macro row's least width of 451.36 um sets.
+The die adds a margin of 1.08 um on each side, 453.546 by 100.980 um.
+
+The gaps between RAM pairs and groups take no cells, and each lane channel
+takes cells up to 40% of its area, since over the RAMs only M6 runs across and
+the read and write data of the outer lanes use it.
 
 Macros
 ------

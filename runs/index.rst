@@ -27,7 +27,31 @@ R07   committed_placement        placement      +31.0     0         +18.7     0 
 R08   grid_stacks                clock tree     +7.7      0         +0.8      n/a       n/a       n/a
 R09   grid_stacks                global route   +6.9      0         +10.0     0         n/a       n/a
 R10   grid_stacks                detailed route n/a       n/a       n/a       0         16        n/a
+R11   queue_row_routing          detailed route +4.4      0         +11.0     0         39        n/a
+R12   queue_row_routing          detailed route +4.6      0         +9.3      0         0         28,933
+R13   first_signoff              GDS and views  +2.7      0         +14.4     0         0         29,017
+R14   first_signoff              GDS and views  +1.2      0         +13.8     0         0         29,170
+R15   first_signoff              GDS and views  +1.6      0         +13.8     0         0         29,168
 ===== ========================== ============== ========= ========= ========= ========= ========= ===========
+
+For R11 the figures are those of the global route, since its detailed route
+stopped on the markers; from R12 on they are extracted from the routed wires.
+
+Sign-off runs
+=============
+
+The runs of the whole sign-off command are listed in the table below.
+
+===== ========================== ====== =================================================================
+Run   Record                     Layout Result
+===== ========================== ====== =================================================================
+S01   first_signoff              R13    IR drop 19.97% fails; two unlisted crossings and 16 unbuffered
+                                        scan outputs, mended for R14; every other check passes
+S02   first_signoff              R14    slew on the scan-mode select and a 2.7 ps setup miss; IR drop 20%;
+                                        stopped before its last timing audits
+S03   first_signoff              R15    setup misses by 0.27 ps at one RAM input; IR drop 20.06%; every
+                                        other check passes
+===== ========================== ====== =================================================================
 
 Verification runs
 =================
@@ -41,4 +65,6 @@ Run   Record                     Result
 V01   verification               coverage 99.65% lines, 99.69% branches; mutants 27 of 30, 19 of 20
 V02   verification               rate-change netlist run, 100 changes each way: gap 26.0, pass
 V03   verification               own checks on the R09 database: insertion delay fails, rest pass
+V04   verification               timeout and retention runs; mutants 29 of 30, 19 of 20
+V05   first_signoff              own checks on the final database of R14: all pass
 ===== ========================== ==================================================================

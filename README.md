@@ -10,73 +10,98 @@ flit. Flits leave to the PHY as 1024-bit halves and stay in a replay buffer of
 four 256x256 macros until acknowledged. The queues are held in twenty
 two-clock 128x64 macros, which also form the fabric-to-link crossing.
 
-![Placed layout](doc/images/frejus_ftx_placed.png)
+![Routed layout](doc/images/frejus_ftx_routed.png)
 
-**Status: not signed off.** The RTL is complete at full size and passes all
-twelve testbench runs, with coverage and mutants above their bars. The layout
-is placed with scan and routes through the clock tree and global route; the
-detailed route still leaves 16 router markers, so no GDS exists yet and the
-sign-off command has not been run in full. Every open item is in
-`signoff/pending`.
+The placed layout is in `doc/images/frejus_ftx_placed.png` and the congestion
+map of the global route in `doc/images/frejus_ftx_congestion.png`, both drawn
+by `make picture` from run R15.
+
+**Status: not signed off.** The block is routed to GDS and the views build.
+The whole sign-off command was run on the routed layout in all three modes at
+the slow and fast corners (run S03, on the layout of run R15): every check
+passes but two, which stand in `signoff/pending` with their figures. The
+static IR drop is 20% against 3%, and one fabric input misses setup into a
+queue RAM by 0.27 ps. The RTL is frozen (below).
 
 ## Targets and results
 
 The figures below come from the runs named in the last column; records are in
-`runs/`. Bench figures are from `signoff run --only lock,design,bench` on the
-RTL of the commit that this README lands with. R07 is placement of commit
-8d6e641; R09 and R10 are the full flow of the same RTL with the grid of commit
-9046300.
+`runs/`. R15 is the layout of commit d080717 (RTL of commit 2632b08), built by
+`make views gds` at 8 threads; S03 is the whole sign-off command on it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| func_full WNS at placement (ideal clocks) | about -37 ps or better | +31.0 ps | R07 |
-| func_half WNS at placement | about -74 ps or better | +36.7 ps | R07 |
-| scan WNS at placement | 10 ns period | +498.3 ps | R07 |
-| func_full WNS after global route | 0 | +6.9 ps | R09 |
-| Hold WNS at FF after global route | 0 | +10.0 ps | R09 |
-| Global-route overflow | 0 | 0 | R07, R09 |
-| Router markers | 0 | 16 | R10 |
-| Cells as placed (no taps) | about 80,000 | 76,534 | R07 |
-| Link insertion delay, full / half | 380 ps | 462.6 / 447.7 ps (missed) | R09 |
-| Ring / fabric insertion delay | 380 ps | 415.8 (missed) / 208.0 ps | R09 |
-| Skew, link / fabric / ring | 60 ps | 24.2 / 13.3 / 13.4 ps | R09 |
-| Utilization, aspect | 63%, about 4.5:1 | 62.8%, 4.57 | R07 |
-| SLVT share | at most 32% | 13.8% placed, 22.0% after global route | R07, R09 |
+| Setup, every mode, slow corner (sign-off) | 0 | -0.27 ps, one endpoint into a queue RAM (open) | S03 |
+| Hold, every mode, fast corner (sign-off) | 0 | met | S03 |
+| func_full / func_half / scan setup WNS (flow, extracted) | 0 | +1.6 / +1.6 / +201.4 ps | R15 |
+| Hold WNS at FF, functional / scan (flow, extracted) | 0 | +13.8 / +5.4 ps | R15 |
+| Router markers, DRC, LVS | 0 | 0, pass, pass | R15, S03 |
+| Link insertion delay, full and half rate | 380 ps | 310.7 ps | R15, `check-clock-tree` |
+| Fabric / ring insertion delay | 380 ps | 219.9 / 338.6 ps | R15 |
+| Skew, link / fabric / ring, macros included | 60 ps | 20.5 / 13.0 / 7.2 ps | R15 |
+| Macro clock pins early | about 30 ps | balanced, -11 to +5 ps (open) | V05 |
+| Static IR drop, VDD / VSS | 3% | 20.06 / 19.80% (open) | S03 |
+| Power on the sustained workload | none | 264.9 mW (S01) | S01 |
+| Cells without taps and fillers | about 80,000 | 89,595 (61,936 synthesized) | R15 |
+| Utilization, aspect | 63%, about 4.5:1 | 65.9% routed (60.8% planned), 4.57 | R15 |
+| SLVT share | at most 32% | 21.0% | R15 |
 | Sustained fill (`bench_ready_fill_pct`) | 100% | 100% | bench |
 | Idle latency (`bench_idle_latency_cycles`) | at most 12 | 12 | bench |
 | One backlogged queue at depth 8 | about 4 slots a cycle | 3.5 | bench |
-| Rate-change gap, bench / netlist run | 48 half-rate cycles | 23.5 / 26.0 | bench, `check-rate-change` |
-| Shortest muxed-clock pulse, netlist run | 370.35 ps | 370.35 ps | `check-rate-change` |
-| Coverage, lines / branches | 90% | 99.65% / 99.69% | verification run |
-| Mutants, all / control | 26 of 30 / 14 of 20 | 27 / 19 | verification run |
-| Static IR drop, power, DRC, LVS | 3% each rail | not run | |
+| Replay timeout | 2048 link cycles | replay 2046 to 2055 cycles after the last acknowledge | bench `timeout` |
+| Rate-change gap, bench / netlist run | 48 half-rate cycles | 23.5 / 26.0 | bench, V05 |
+| Shortest muxed-clock pulse, netlist run | 370.35 ps | 370.35 ps | V05 |
+| Coverage, lines / branches | 90% | 99.65% / 99.69% | V04 |
+| Mutants, all / control | 26 of 30 / 14 of 20 | 29 / 19 | V04 |
 
-The coverage and mutant figures were taken on commit 9046300 with the bench
-of this landing. The window depth is 8, which comes nearest 80,000 cells as
-placed (runs/trial_placement.rst).
+## RTL freeze
+
+The RTL is frozen at commit 2632b08: the runs R13 to R15 and S01 to S03 called
+for no further RTL change. The outline is fixed with it, at a core of
+451.386 x 98.820 um (8,359 sites by 366 rows, die 453.546 x 100.980 um), which
+63% utilization at 4.5 to 1 gave from the frozen RTL's measured area, widened
+to the narrowest strip that holds the macro rows (aspect 4.57). From now on an
+RTL change needs a reason from a report, a review or a failing test.
 
 ## Closed and open
 
-Closed: the RTL of every unit, the testbench and reference model written from
-the interface specification, two protocol models, the constraints of the three
-modes (the early sign-off check passes on the placed DEF), the flow from
-synthesis through global route, 16 scan chains with a shift simulation through
-each, the four-state reset run, equivalence of the global-route netlist to the
-RTL, and the rate-change netlist run with 100 changes each way.
+Closed: the RTL of every unit with the replay timeout and the settings that
+outlive a ring reset; the testbench and reference model written from the
+interface specification; two protocol models; the constraints of the three
+modes; the flow from synthesis to GDS and the hand-off views (LEF, Liberty at
+SS, TT and FF each in a session of its own, netlist, SPEF, SDC by mode, pin
+order); 16 scan chains with a shift simulation through each; the four-state
+reset run; equivalence of the final netlist to the RTL; the rate-change
+netlist run with 100 changes each way; insertion delay and skew in every
+domain. In S03 every sign-off check passed but the two below.
 
-Open: 16 router markers at three queue RAMs, and after them the ECO, fill, GDS,
-views and the full sign-off run; link and ring insertion delay above 380 ps;
-the replay timeout that the acknowledge model showed missing; the macro clock
-pins set early (plan review finding 12); IR drop and power.
+Open, each in `signoff/pending`:
+
+- Static IR drop of 20% against 3%, with the grid fed at 40 um bump points
+  (an assumption of the project, since the specification names no bump
+  pitch). The drop is spread over the block (74% of the cells above 3%) and
+  worst at the queue RAMs, whose supply bars keep a stack to M9 on one bar in
+  four. The grid needs wider M8 and M9 straps and a stack on every RAM bar.
+- Setup misses by 0.27 ps on one fabric input into a queue RAM, through the
+  hold buffers that the RAMs' 50 ps input hold needs.
+- The macro clock pins are balanced with the registers, not 30 ps early (plan
+  review finding 12): an early write clock cost 91 ps of setup on the fabric
+  inputs in a trial.
+
+CI stops at any router marker even where `signoff/pending` would list it,
+which is stricter than the sign-off asks.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `scripts/ci.sh` | the test command that CI runs: sign-off of lock, design, bench and mutants, the flow through placement, the early sign-off on the placed DEF and the floorplan check |
+| `scripts/ci.sh` | the test command that CI runs: sign-off of lock, design, bench, coverage and mutants; the flow at full size through detailed route, ECO and fill; the floorplan check; equivalence of the final netlist; the early sign-off on the final DEF; the sign-off's placement, macro, grid, routing and slack checks |
 | `make place` | synthesis, floorplan, scan, power grid and placement, into `build/flow` |
 | `make route` | on to clock tree, global and detailed route |
-| `make views` | on to ECO, fill, GDS, LEF, Liberty, netlist, SPEF, SDC and pin orders |
+| `make final` | on to the ECO stage and fill |
+| `make views gds` | on to GDS, LEF, Liberty, netlist, SPEF, SDC and pin orders |
+| `make picture` | the placed and routed pictures and the congestion map in `doc/images` |
+| `make signoff` | everything from nothing, the project's checks and the whole sign-off command (about 40 GB, outside CI) |
 | `make checks` | the project's own checks: scan shift, four-state reset, SLVT share, insertion and skew, equivalence, rate-change netlist run |
 | `make model` | the protocol models (outside CI; needs the Debian package rumur) |
 

@@ -172,6 +172,18 @@ Skew, worst     20.5 ps         20.5 ps         20.5 ps
 The block had 89,595 cells without taps and fillers, at 65.9% utilization,
 with 21.0% SLVT cells.
 
+V06: the project's checks on R15
+================================
+
+``make checks`` on the final database of R15 passed every check again: scan
+shift through the same 16 chains, the four-state reset on the RTL, synthesized
+and final netlists, 21.0% SLVT cells of 89,595, equivalence of the final
+netlist to the RTL, the rate-change run (gap 26.0, pulse 370.35 ps), and the
+clock trees at 310.7 ps link, 219.9 ps fabric and 338.6 ps ring insertion with
+20.5, 13.0 and 7.2 ps of skew. The link macros' clocks arrived 11.8 ps late to
+0.8 ps early against the registers' mean, and the fabric macros' 2.0 ps late
+to 5.6 ps early.
+
 S03: whole sign-off on R15
 ==========================
 

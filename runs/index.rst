@@ -40,7 +40,10 @@ stopped on the markers; from R12 on they are extracted from the routed wires.
 Sign-off runs
 =============
 
-The runs of the whole sign-off command are listed in the table below.
+The runs of the whole sign-off command are listed in the table below. The
+file ``runs/signoff.csv`` is written by the command's ``--record`` option and
+holds the main figures of the last recorded run, S03, against which the
+command's record check compares later runs.
 
 ===== ========================== ====== =================================================================
 Run   Record                     Layout Result
@@ -67,4 +70,5 @@ V02   verification               rate-change netlist run, 100 changes each way: 
 V03   verification               own checks on the R09 database: insertion delay fails, rest pass
 V04   verification               timeout and retention runs; mutants 29 of 30, 19 of 20
 V05   first_signoff              own checks on the final database of R14: all pass
+V06   first_signoff              own checks on the final database of R15: all pass
 ===== ========================== ==================================================================

@@ -4,30 +4,106 @@ Sign-off Report Excerpts
 
 .. sectnum::
 
-The excerpts below are the closing lines of the sign-off command's runs on the
-RTL of the landing commit and on the placed DEF of run R07. The full command has
-not been run, because the detailed route still has router markers.
+The excerpts below are lines of the sign-off command's output. Lines longer than
+300 characters are cut and marked with dots.
 
-Function
-========
+Whole sign-off S03 on the layout of R15
+=======================================
 
-``signoff run signoff/frejus_ftx.toml --only lock,design,bench``::
+``signoff run signoff/frejus_ftx.toml -j 8 --record`` on commit d080717, with
+the pending list of commit bfd57fb. The one setup endpoint that misses was not
+on that list, so the verdict is FAIL; the list of the landing commit holds it,
+with the IR drop. The check lines in the order the command finished them::
 
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
     PASS  lock         2 of 2 items passed, 0 s
-    PASS  design       14 of 14 items passed, 12 s
-    PASS  bench        19 of 19 items passed, 30 s
-    figures: bench_ready_fill_pct=100 bench_idle_latency_cycles=12 bench_idle_latency_alone_cycles=11 bench_ready_fill_half_pct=100 bench_rate_change_gap_half_cycles=23.5 bench_single_queue0_slots_per_cycle=3.5 bench_single_queue1_slots_per_cycle=3.5 bench_single_queue2_slots_per_cycle=2.03
-    SIGNOFF PARTIAL frejus_ftx (not signed off): 3 passed; not run: coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 39 s
+    PASS  design       14 of 14 items passed, 42 s
+    PASS  structure    6 of 6 items passed, 59 s
+    PASS  placement    4 of 4 items passed, 65 s
+    PASS  grid         7 of 7 items passed, 181 s
+    PASS  bench        19 of 19 items passed, 215 s
+    PASS  crossings    17 of 17 items passed, 215 s
+    PASS  coverage     3 of 3 items passed, 369 s
+    PASS  equiv        6 of 6 items passed, 450 s
+    PASS  lvs          7 of 7 items passed, 659 s
+    PASS  rtl          7 of 7 items passed, 778 s
+    PASS  macros       11 of 11 items passed, 1037 s
+    PASS  electrical   19 of 19 items passed, 1043 s
+    PASS  parasitics   3 of 3 items passed, 1046 s
+    FAIL  slack        70 of 72 items passed, 1050 s
+            fail setup/func_full/SS: -0.000265 ns (at least 0), fab_mem_data[291] to u_queue_mem_ram_0_0.u_macro/wdata_in[35]; 1 of 22341 endpoints miss, by 0.000265 ns in all
+            fail setup/func_half/SS: -0.000265 ns (at least 0), fab_mem_data[291] to u_queue_mem_ram_0_0.u_macro/wdata_in[35]; 1 of 22341 endpoints miss, by 0.000265 ns in all
+    PASS  corners      14 of 14 items passed, 1051 s
+    PASS  power        7 of 7 items passed, 1418 s
+    OPEN  ir           0 of 2 items passed, 1714 s
+            fail drop/VDD: 20.057 % (at most 3), 126 mV at u_queue_io_ram_1_1.u_macro (134.86, 81.744) [open: static drop 19.97% on VDD and 19.77% on VSS against 3% (run S01), worst at the queue RAMs; 74% of the cells see more than 3% with the grid fed at 40 um bump points; the grid needs wider M8 and M ...
+            fail drop/VSS: 19.804 % (at most 3), 125 mV at u_queue_io_ram_3_0.u_macro (175.144, 81.36) [open: static drop 19.97% on VDD and 19.77% on VSS against 3% (run S01), worst at the queue RAMs; 74% of the cells see more than 3% with the grid fed at 40 um bump points; the grid needs wider M8 and M ...
+    PASS  routing      6 of 6 items passed, 2042 s
+    PASS  gatesim      24 of 24 items passed, 2104 s
+    PASS  drc          3 of 3 items passed, 2277 s
+    PASS  mutants      2 of 2 items passed, 2383 s
+    PASS  clocks       30 of 30 items passed, 3304 s
+    PASS  constrained  26 of 26 items passed, 3305 s
+    PASS  exceptions   3 of 3 items passed, 3305 s
+    PASS  sdc          33 of 33 items passed, 3311 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       22 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL frejus_ftx (not signed off): 26 passed; failed: slack; open: ir; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Early check on the placed DEF of R07
-====================================
+The figures that the run recorded in ``runs/signoff.csv``::
 
-``signoff run signoff/frejus_ftx.toml --early build/flow/place/frejus_ftx.def``::
+    bench_ready_fill_pct=100
+    bench_idle_latency_cycles=12
+    bench_idle_latency_alone_cycles=11
+    bench_ready_fill_half_pct=100
+    bench_rate_change_gap_half_cycles=23
+    bench_timeout_replay_cycles=2055
+    bench_single_queue0_slots_per_cycle=3.5
+    bench_single_queue1_slots_per_cycle=3.5
+    bench_single_queue2_slots_per_cycle=2.03
+    synth_cells=62135
+    die_area_um2=45799
+    core_area_um2=44606
+    cell_area_um2=12378
+    wire_length_um=1.172e+06
+    power_mw=267.28
+    period_ns=0.7407
+    setup_slack_ns=-0.000265
+    hold_slack_ns=0.004615
+    timed_endpoints=70212
+    exceptions=34
+    excepted_endpoints=1252
+    max_delays_ns=8.0221
 
-    PASS  lock         2 of 2 items passed, 0 s
-    PASS  placement    2 of 2 items passed, 13 s
-    PASS  exceptions   3 of 3 items passed, 276 s
-    PASS  constrained  26 of 26 items passed, 276 s
-    PASS  sdc          33 of 33 items passed, 278 s
-    figures: timed_endpoints=70101 exceptions=34 excepted_endpoints=1272 max_delays_ns=8.0221
-    SIGNOFF PARTIAL frejus_ftx (not signed off): 5 passed; not run: design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, m
+IR drop of S03
+==============
+
+The two items of the IR check, each with the pending row it matched (cut)::
+
+        fail drop/VDD: 20.057 % (at most 3), 126 mV at u_queue_io_ram_1_1.u_macro (134.86, 81.744)
+        fail drop/VSS: 19.804 % (at most 3), 125 mV at u_queue_io_ram_3_0.u_macro (175.144, 81.36)
+        note: static, with ideal supplies: VDD at the 48 points of power.sources; VSS at the 51 points of power.sources
+
+CI run on a clean clone
+=======================
+
+``.ci/run`` on a clean clone of commit a142209 with an empty home folder and
+the pending list of commit 1bb249c in its tree, with the flow pinned to cores
+8 to 14 while S03 ran on the others::
+
+    --- function passed (188 s)
+    --- flow passed (992 s)
+    --- floorplan passed (2 s)
+    --- equivalence passed (35 s)
+    --- early passed (514 s)
+    --- layout passed (724 s)
+    ci: 6 passed, 0 failed
+
+The clone's detailed route went through the same marker counts in each
+iteration as the layout of R15 (16,344 down to 0 in eleven), and its global
+route gave the same slack to 0.1 ps.

@@ -36,12 +36,12 @@ The figures below come from the runs named in the last column; records are in
 | func_full / func_half / scan setup WNS (flow, extracted) | 0 | +1.6 / +1.6 / +201.4 ps | R15 |
 | Hold WNS at FF, functional / scan (flow, extracted) | 0 | +13.8 / +5.4 ps | R15 |
 | Router markers, DRC, LVS | 0 | 0, pass, pass | R15, S03 |
-| Link insertion delay, full and half rate | 380 ps | 310.7 ps | R15, `check-clock-tree` |
+| Link insertion delay, full and half rate | 380 ps | 310.7 ps | R15, V06 |
 | Fabric / ring insertion delay | 380 ps | 219.9 / 338.6 ps | R15 |
 | Skew, link / fabric / ring, macros included | 60 ps | 20.5 / 13.0 / 7.2 ps | R15 |
-| Macro clock pins early | about 30 ps | balanced, -11 to +5 ps (open) | V05 |
+| Macro clock pins early | about 30 ps | balanced, -11.8 to +5.6 ps (open) | V06 |
 | Static IR drop, VDD / VSS | 3% | 20.06 / 19.80% (open) | S03 |
-| Power on the sustained workload | none | 264.9 mW (S01) | S01 |
+| Power on the sustained workload | none | 267.3 mW | S03 |
 | Cells without taps and fillers | about 80,000 | 89,595 (61,936 synthesized) | R15 |
 | Utilization, aspect | 63%, about 4.5:1 | 65.9% routed (60.8% planned), 4.57 | R15 |
 | SLVT share | at most 32% | 21.0% | R15 |
@@ -49,10 +49,10 @@ The figures below come from the runs named in the last column; records are in
 | Idle latency (`bench_idle_latency_cycles`) | at most 12 | 12 | bench |
 | One backlogged queue at depth 8 | about 4 slots a cycle | 3.5 | bench |
 | Replay timeout | 2048 link cycles | replay 2046 to 2055 cycles after the last acknowledge | bench `timeout` |
-| Rate-change gap, bench / netlist run | 48 half-rate cycles | 23.5 / 26.0 | bench, V05 |
-| Shortest muxed-clock pulse, netlist run | 370.35 ps | 370.35 ps | V05 |
-| Coverage, lines / branches | 90% | 99.65% / 99.69% | V04 |
-| Mutants, all / control | 26 of 30 / 14 of 20 | 29 / 19 | V04 |
+| Rate-change gap, bench / netlist run | 48 half-rate cycles | 23.5 / 26.0 | bench, V06 |
+| Shortest muxed-clock pulse, netlist run | 370.35 ps | 370.35 ps | V06 |
+| Coverage, lines / branches | 90% | 99.65% / 99.69% | S03 |
+| Mutants, all / control | 26 of 30 / 14 of 20 | 29 / 19 | S03 |
 
 ## RTL freeze
 

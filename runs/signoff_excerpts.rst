@@ -107,3 +107,14 @@ the pending list of commit 1bb249c in its tree, with the flow pinned to cores
 The clone's detailed route went through the same marker counts in each
 iteration as the layout of R15 (16,344 down to 0 in eleven), and its global
 route gave the same slack to 0.1 ps.
+
+The same command on a clean clone of commit 93a936e, with the flow on its
+default cores 0 to 7 and nothing else running, gave::
+
+    --- function passed (166 s)
+    --- flow passed (828 s)
+    --- floorplan passed (1 s)
+    --- equivalence passed (26 s)
+    --- early passed (419 s)
+    --- layout passed (627 s)
+    ci: 6 passed, 0 failed

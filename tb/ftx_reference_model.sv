@@ -484,13 +484,18 @@ package ftx_reference_model;
     // ------------------------------------------------------------ first half
     // first flit of a replay, requested or on the timeout
     function void begin_replay(int number);
-      string text;
       in_replay          = 1;
       flit_starts_replay = 1;
       replays_started++;
       replay_end         = next_sequence;
       replay_next        = number;
-      flit_is_replay     = 1;
+      take_replayed(number);
+    endfunction
+
+    // a replayed flit, which must have been sent before
+    function void take_replayed(int number);
+      string text;
+      flit_is_replay = 1;
       replayed_flits++;
       if (!stored_valid[number]) begin
         $sformat(text, "replay of flit %0d, which was never sent", number);
@@ -532,13 +537,7 @@ package ftx_reference_model;
           $sformat(text, "replay carries flit %0d where flit %0d was due", number, replay_next);
           fail("model", text);
         end
-        flit_is_replay = 1;
-        replayed_flits++;
-        if (!stored_valid[number]) begin
-          $sformat(text, "replay of flit %0d, which was never sent", number);
-          fail("model", text);
-          flit_is_replay = 0;
-        end
+        take_replayed(number);
         return;
       end
 

@@ -2503,6 +2503,22 @@ module tb_frejus_ftx;
       error($sformatf("queue %0d sent nothing after %s", 3 - closed - unsent, after));
   endtask
 
+  // FAB_CONFIG and CONFIG written over the ring and taken by their domains
+  task automatic write_settings(input logic [15:0] fab_value, input logic [15:0] config_value);
+    ring_write(ADDRESS_FAB_CONFIG, fab_value);
+    ring_write(ADDRESS_CONFIG, config_value);
+    ring_cycles(CONFIG_SETTLE_RING);
+  endtask
+
+  // a ring reset at its least length, then both settings read over the ring
+  task automatic ring_reset_and_read();
+    logic [15:0] value;
+    pulse_reset(2, RING_RESET_MIN_NS + 20.0);
+    ring_cycles(RING_RELEASE_EDGES + 1);
+    ring_read(ADDRESS_FAB_CONFIG, value);
+    ring_read(ADDRESS_CONFIG, value);
+  endtask
+
   task automatic run_retention();
     logic [15:0] value;
     begin_scenario("retention_ring_first", "FAB_CONFIG 0006 and CONFIG 8043 written, then a ring reset: both still rule, the ring reads reset values");
@@ -2510,17 +2526,12 @@ module tb_frejus_ftx;
     set_generous_credit();
     ready_mode = READY_PATTERN;
     set_writers(WRITE_SPARSE, WRITE_SPARSE, WRITE_SPARSE);
-    ring_write(ADDRESS_FAB_CONFIG, 16'h0006);
-    ring_write(ADDRESS_CONFIG, 16'h8043);
-    ring_cycles(CONFIG_SETTLE_RING);
+    write_settings(16'h0006, 16'h8043);
     ring_read(ADDRESS_FAB_CONFIG, value);
     closed_queue[IO]       = 1;
     forbidden_queue[CACHE] = 1;
     settings_rule("the writes", IO, CACHE);
-    pulse_reset(2, RING_RESET_MIN_NS + 20.0);
-    ring_cycles(RING_RELEASE_EDGES + 1);
-    ring_read(ADDRESS_FAB_CONFIG, value);
-    ring_read(ADDRESS_CONFIG, value);
+    ring_reset_and_read();
     settings_rule("the ring reset", IO, CACHE);
 
     begin_scenario("retention_ring_fabric", "then a fabric reset: the fabric copy of FAB_CONFIG is unchanged, so I/O stays closed");
@@ -2537,9 +2548,7 @@ module tb_frejus_ftx;
     begin_scenario("retention_fabric_first", "FAB_CONFIG 0005 and CONFIG 8046 written, then a fabric reset and a ring reset");
     closed_queue[IO]       = 0;
     forbidden_queue[CACHE] = 0;
-    ring_write(ADDRESS_FAB_CONFIG, 16'h0005);
-    ring_write(ADDRESS_CONFIG, 16'h8046);
-    ring_cycles(CONFIG_SETTLE_RING);
+    write_settings(16'h0005, 16'h8046);
     closed_queue[MEM]   = 1;
     forbidden_queue[IO] = 1;
     settings_rule("the second writes", MEM, IO);
@@ -2549,18 +2558,13 @@ module tb_frejus_ftx;
     ring_read(ADDRESS_CONFIG, value);
 
     begin_scenario("retention_fabric_ring", "then a ring reset: the settings in use are unchanged, the ring reads reset values");
-    pulse_reset(2, RING_RESET_MIN_NS + 20.0);
-    ring_cycles(RING_RELEASE_EDGES + 1);
-    ring_read(ADDRESS_FAB_CONFIG, value);
-    ring_read(ADDRESS_CONFIG, value);
+    ring_reset_and_read();
     settings_rule("the ring reset after a fabric reset", MEM, IO);
 
     begin_scenario("retention_drain", "reset values written again, drain");
     closed_queue[MEM]   = 0;
     forbidden_queue[IO] = 0;
-    ring_write(ADDRESS_FAB_CONFIG, FAB_CONFIG_RESET);
-    ring_write(ADDRESS_CONFIG, CONFIG_RESET);
-    ring_cycles(CONFIG_SETTLE_RING);
+    write_settings(FAB_CONFIG_RESET, CONFIG_RESET);
     link_cycles(200);
     wait_drained(4000);
     model.check_drained(1);

@@ -37,6 +37,21 @@ R15   first_signoff              GDS and views  +1.6      0         +13.8     0 
 For R11 the figures are those of the global route, since its detailed route
 stopped on the markers; from R12 on they are extracted from the routed wires.
 
+Clock-tree trials
+=================
+
+The trials of the clock-tree stage on the placement of R07 are listed in the
+table below, with the link and ring insertion delay on their global routes.
+
+===== ========================== ==================================================================
+Run   Record                     Result
+===== ========================== ==================================================================
+C01   clock_tree_trials          link muxes at the link pins: link 334.6 ps, ring 403.5 ps; kept
+C02   clock_tree_trials          60 um between buffers: deeper trees; stopped
+C03   clock_tree_trials          macros fed one level higher: setup -91.1 ps; not kept
+C04   clock_tree_trials          ring trunk repeaters: ring 376.6 ps, setup -34.5 ps; not kept
+===== ========================== ==================================================================
+
 Sign-off runs
 =============
 

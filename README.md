@@ -86,7 +86,7 @@ Open, each in `signoff/pending`:
   hold buffers that the RAMs' 50 ps input hold needs.
 - The macro clock pins are balanced with the registers, not 30 ps early (plan
   review finding 12): an early write clock cost 91 ps of setup on the fabric
-  inputs in a trial.
+  inputs in trial C03.
 
 CI stops at any router marker even where `signoff/pending` would list it,
 which is stricter than the sign-off asks.

@@ -132,3 +132,10 @@ min = 100.0
 [[goal]]
 figure = "bench_idle_latency_cycles"
 max = 12
+
+# outline fixed at RTL freeze: 453.546 x 100.980 um die (core 451.386 x
+# 98.820 um), from 63% utilization at about 4.5:1, widened to the macro rows
+[[goal]]
+figure = "die_area_um2"
+min = 45790.0
+max = 45810.0

@@ -10,3 +10,10 @@ CHECK_SIMULATOR_NETLIST = -nospecify
 
 # reference, job file and proof of a netlist against the RTL
 CHECK_EQUIVALENCE       = tools/equivalence.sh
+
+# Annotated netlist runs: $(1) SDF, $(2) min or max, $(3) the instance it
+# describes, $(4) macros timed at their pins, $(5) timing-check report.
+# The simulator only reports timing checks, so a synchronizer's first
+# stage keeps the value that it samples.
+CHECK_SIMULATOR_SDF     = -sdf $(2):$(3)=$(1) -sdf_macro $(4) -tchk_report $(5)
+CHECK_ANNOTATION        = tools/sim_annotation.sh

@@ -5,8 +5,9 @@
 # ============================================================================
 
 # usage: run_rate_change.sh NETLIST BUILD_FOLDER [+changes=N] [+seed=N] [+verbose]
-#        [+fault=late_phy|corrupt|glitch]
-# CHECK_SIMULATOR and CHECK_SIMULATOR_NETLIST come from the tools' make include.
+#        [+fault=late_phy|corrupt|glitch|enable_early|data_at_edge]
+# CHECK_SIMULATOR, CHECK_SIMULATOR_NETLIST and CHECK_ANNOTATION come from the
+# tools' make include, and RATE_CHANGE_TIMING from the make target of a corner.
 
 set -u
 cd "$(dirname "$0")/../.."
@@ -14,8 +15,6 @@ cd "$(dirname "$0")/../.."
 netlist=${1:-build/flow/synth/frejus_ftx.v}
 out=${2:-build/verify/rate_change}
 shift 2 2>/dev/null || shift $#
-root_instance=${RATE_CHANGE_ROOT:-u_link_test_mux.u_mux}
-root_pin=${RATE_CHANGE_ROOT_PIN:-Y}
 stdcell=$FLOW_HOME/platforms/asap7/verilog/stdcell
 
 fail() {
@@ -42,24 +41,11 @@ for flavour in $(grep -oE '_ASAP7_75t_[A-Z]+\b' "$netlist" | sort -u | sed 's/_A
     done
 done
 
-# ---------------------------------------------------------------- link clock root
+# ---------------------------------------------------------------- clock points
 
-# net on the output pin of the link test mux, the root of the muxed link clock
-root_net=$(awk -v instance="$root_instance" -v pin="$root_pin" '
-    index($0, "\\" instance " ") || $2 == instance { inside = 1 }
-    inside && index($0, "." pin "(") {
-        line = substr($0, index($0, "." pin "(") + length(pin) + 2)
-        sub(/\).*$/, "", line)
-        gsub(/^ +| +$/, "", line)
-        print line
-        exit
-    }
-    inside && /\);/ { inside = 0 }' "$netlist")
-[ -n "$root_net" ] || fail "no net on pin $root_pin of $root_instance in $netlist"
-{
-    echo "\`define LINK_ROOT dut.$root_net "
-    echo "\`define LINK_ROOT_NAME \"$root_net\""
-} > "$out/link_root.svh"
+# link root, the half leg's gated clock, and a leaf register of the link and
+# fabric trees
+python3 tests/rate_change/clock_points.py "$netlist" "$out/clock_points.svh" || exit 1
 
 {
     ls "$out"/cells/*.v tb/models/*.v
@@ -70,16 +56,55 @@ root_net=$(awk -v instance="$root_instance" -v pin="$root_pin" '
 
 # ---------------------------------------------------------------- run
 
+# RATE_CHANGE_TIMING holds the simulator's options for routed delays, from
+# the make include; without it the netlist runs with zero delay.
+timing=${RATE_CHANGE_TIMING:-}
+check_report=${RATE_CHANGE_CHECK_REPORT:-$out/timing_checks.txt}
+if [ -n "$timing" ]; then
+    [ -n "${CHECK_ANNOTATION:-}" ] || fail "CHECK_ANNOTATION names no annotation summary"
+    options="$timing"
+    set -- +annotated "$@"
+    rm -f "$check_report"
+else
+    options=${CHECK_SIMULATOR_NETLIST:-}
+fi
+
 start=$(date +%s)
-timeout 1800 $CHECK_SIMULATOR ${CHECK_SIMULATOR_NETLIST:-} -f "$out/files.f" +incdir+"$out" +incdir+tb --top-module tb_rate_change "$@" > "$out/run.log" 2>&1
+timeout ${RATE_CHANGE_TIMEOUT:-1800} $CHECK_SIMULATOR $options -f "$out/files.f" +incdir+"$out" +incdir+tb --top-module tb_rate_change "$@" > "$out/run.log" 2>&1
 status=$?
 seconds=$(( $(date +%s) - start ))
-grep -E '^(FIGURE|ERROR)' "$out/run.log" | head -40
-echo "netlist $netlist, link root $root_net, $seconds s, log $out/run.log"
+grep -E '^(FIGURE|ERROR)' "$out/run.log" | head -60
+echo "netlist $netlist, $seconds s, log $out/run.log"
 verdict=$(grep -oE 'RATE CHANGE (PASS|FAIL).*' "$out/run.log" | tail -1)
-if [ $status -eq 0 ] && [[ "$verdict" == "RATE CHANGE PASS"* ]]; then
-    echo "$verdict"
-    exit 0
+[ -n "$verdict" ] || verdict="RATE CHANGE FAIL: the run ended without a verdict, exit status $status"
+[ $status -eq 0 ] || [[ "$verdict" == *FAIL* ]] || verdict="RATE CHANGE FAIL: exit status $status after: $verdict"
+
+# ---------------------------------------------------------------- annotation and timing checks
+
+# Every cell, wire and macro must take its delays. Timing checks are only
+# reported: from the start of traffic, a violation fails the run unless it
+# is at the first stage of a synchronizer, which takes the crossing.
+if [ -n "$timing" ]; then
+    $CHECK_ANNOTATION "$out/run.log" "$check_report" > "$out/annotation.txt"
+    annotation_status=$?
+    grep -v '^violation ' "$out/annotation.txt"
+    traffic_ns=$(awk '$1 == "FIGURE" && $2 == "traffic_start_ns" { print $3 }' "$out/run.log")
+    if [ $annotation_status -ne 0 ]; then
+        verdict="RATE CHANGE FAIL: the delays were not all annotated; $verdict"
+    elif [ -z "$traffic_ns" ]; then
+        verdict="RATE CHANGE FAIL: the run gave no start of traffic; $verdict"
+    else
+        awk -v from="$traffic_ns" '$1 == "violation" && $2 >= from' "$out/annotation.txt" > "$out/violations.txt"
+        synchronizers=$(grep -c '_sync\.stage_first' "$out/violations.txt")
+        grep -v '_sync\.stage_first' "$out/violations.txt" > "$out/violations_unexpected.txt"
+        unexpected=$(wc -l < "$out/violations_unexpected.txt")
+        echo "FIGURE timing_violations synchronizers $synchronizers other $unexpected"
+        head -n 8 "$out/violations_unexpected.txt"
+        if [ "$unexpected" -gt 0 ]; then
+            verdict="RATE CHANGE FAIL: $unexpected timing-check violations outside the synchronizers' first stages; $verdict"
+        fi
+    fi
 fi
-echo "${verdict:-RATE CHANGE FAIL: the run ended without a verdict, exit status $status}"
-exit 1
+
+echo "$verdict"
+[[ "$verdict" == "RATE CHANGE PASS"* ]]

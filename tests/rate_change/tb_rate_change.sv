@@ -5,7 +5,7 @@
 
 `timescale 1ns / 1fs
 
-`include "link_root.svh"
+`include "clock_points.svh"
 
 module tb_rate_change;
 
@@ -22,16 +22,32 @@ module tb_rate_change;
   localparam int  CREDIT_AHEAD       = 1800;
   localparam int  CHANGES_DEFAULT    = 100;
 
+  // places and phases of the pulse figures
+  localparam int  ROOT   = 0;
+  localparam int  LEAF   = 1;
+  localparam int  FULL   = 0;
+  localparam int  HALF   = 1;
+  localparam int  CHANGE = 2;
+  localparam real LEAST_INSERTION_NS = 0.05;
+  localparam int  PULSES_PRINTED     = 4;
+  localparam real CHANGE_PULSE_TOLERANCE_NS = 0.001;
+
   int     changes_each_way;
   string  fault;
   int     late_answer_cycles;
   bit     checks_armed;
   bit     writers_on;
   bit     verbose;
+  bit     annotated;
+  int     rate_phase;
 
   flit_checker model;
 
+  // The bench's own checks count apart from the reference model's.
+  int bench_errors;
+
   function automatic void error(string message);
+    bench_errors++;
     fail("rate_change", message);
   endfunction
 
@@ -41,7 +57,8 @@ module tb_rate_change;
 
   event fab_strobe;
 
-  real fabric_phase_ns;
+  real     fabric_phase_ns;
+  realtime fabric_rise_ns = -1.0;
 
   initial begin : fabric_clock
     longint k;
@@ -53,6 +70,7 @@ module tb_rate_change;
       wait_until(rise - STROBE_NS);
       -> fab_strobe;
       wait_until(rise);
+      fabric_rise_ns = $realtime;
       clk_fabric = 1;
       wait_until(rise + FABRIC_PERIOD_NS / 2.0);
       clk_fabric = 0;
@@ -86,36 +104,124 @@ module tb_rate_change;
   // Muxed link clock monitor
   // ==========================================================================
 
-  // The net at the link clock root, named by link_root.svh, is read by its
-  // hierarchical name: no port shows the muxed clock.
+  // The link root net and the clock pin of the register that launches
+  // phy_valid, named by clock_points.svh, are read by their hierarchical
+  // names: no port shows the muxed clock. In an annotated run the leaf pin
+  // carries the tree's cell and wire delays.
   wire     link_root = `LINK_ROOT ;
+  wire     link_leaf = `LINK_LEAF ;
+  wire     fabric_leaf = `FABRIC_LEAF ;
   realtime root_edge_ns = -1.0;
-  real     root_high_least = 1.0e9;
-  real     root_low_least  = 1.0e9;
+  realtime edge_ns [2] = '{-1.0, -1.0};
+  real     high_least [2][3];
+  real     low_least [2][3];
   real     root_stop_most;
-  longint  root_pulses;
-  int      root_short_pulses;
+  longint  pulses [2];
+  int      short_pulses [2];
 
-  always @(link_root) begin
-    real width = $realtime - root_edge_ns;
-    if (checks_armed && root_edge_ns >= 0.0 && !$isunknown(link_root)) begin
-      if (link_root === 1'b0) begin
-        root_pulses++;
-        if (width < root_high_least)
-          root_high_least = width;
+  initial
+    foreach (high_least[place, phase]) begin
+      high_least[place][phase] = 1.0e9;
+      low_least[place][phase]  = 1.0e9;
+    end
+
+  function automatic string place_name(int place);
+    return (place == ROOT) ? "root" : "leaf";
+  endfunction
+
+  function automatic string phase_name(int phase);
+    case (phase)
+      FULL:    return "full";
+      HALF:    return "half";
+      default: return "change";
+    endcase
+  endfunction
+
+  function automatic real least_of(int place, bit high);
+    real least = 1.0e9;
+    for (int phase = FULL; phase <= CHANGE; phase++) begin
+      real width = high ? high_least[place][phase] : low_least[place][phase];
+      if (width < least)
+        least = width;
+    end
+    return least;
+  endfunction
+
+  // one edge at the root or the leaf; the pulse that it ends counts in the
+  // phase of the run at that edge
+  function automatic void clock_edge(int place, logic value);
+    real width = $realtime - edge_ns[place];
+    if (checks_armed && edge_ns[place] >= 0.0 && !$isunknown(value)) begin
+      if (value === 1'b0) begin
+        pulses[place]++;
+        if (width < high_least[place][rate_phase])
+          high_least[place][rate_phase] = width;
       end else begin
-        if (width < root_low_least)
-          root_low_least = width;
-        if (writers_on && width > root_stop_most)
+        if (width < low_least[place][rate_phase])
+          low_least[place][rate_phase] = width;
+        if (place == ROOT && writers_on && width > root_stop_most)
           root_stop_most = width;
       end
       if (width < MIN_PULSE_NS - PULSE_TOLERANCE_NS) begin
-        root_short_pulses++;
-        error($sformatf("link clock root %0s for %0.1f ps, shorter than a %0.2f ps high phase",
-                        link_root ? "low" : "high", width * 1000.0, MIN_PULSE_NS * 1000.0));
+        short_pulses[place]++;
+        if (short_pulses[place] <= PULSES_PRINTED)
+          error($sformatf("link clock %0s %0s for %0.2f ps in the %0s phase, shorter than a %0.2f ps high phase",
+                          place_name(place), value ? "low" : "high", width * 1000.0, phase_name(rate_phase),
+                          MIN_PULSE_NS * 1000.0));
       end
     end
-    root_edge_ns = $realtime;
+    edge_ns[place] = $realtime;
+    if (place == ROOT)
+      root_edge_ns = $realtime;
+  endfunction
+
+  always @(link_root)
+    clock_edge(ROOT, link_root);
+
+  always @(link_leaf)
+    clock_edge(LEAF, link_leaf);
+
+  // ==========================================================================
+  // Clock insertion
+  // ==========================================================================
+
+  // Delay from each clock pin of the block to the leaf register, in the
+  // steady phases only. The PHY and the transaction layer launch and sample
+  // their ports from the leaf's edge, as the port budgets count from the
+  // clock's arrival at the registers; in a zero-delay run both shifts are 0.
+  real link_insertion_least [2] = '{1.0e9, 1.0e9};
+  real link_insertion_most [2]  = '{-1.0, -1.0};
+  real fabric_insertion_least   = 1.0e9;
+  real fabric_insertion_most    = -1.0;
+  real link_insertion_ns        = -1.0;
+  real fabric_insertion_ns      = -1.0;
+  real link_shift_ns;
+  real fabric_shift_ns;
+
+  always @(posedge link_leaf) begin : link_insertion
+    realtime rise;
+    real     delay;
+    if (rate_phase != CHANGE) begin
+      rise  = (rate_phase == HALF) ? half_rise_ns : full_rise_ns;
+      delay = $realtime - rise;
+      if (rise >= 0.0) begin
+        link_insertion_ns = delay;
+        if (delay < link_insertion_least[rate_phase])
+          link_insertion_least[rate_phase] = delay;
+        if (delay > link_insertion_most[rate_phase])
+          link_insertion_most[rate_phase] = delay;
+      end
+    end
+  end
+
+  always @(posedge fabric_leaf) begin
+    if (fabric_rise_ns >= 0.0) begin
+      fabric_insertion_ns = $realtime - fabric_rise_ns;
+      if (fabric_insertion_ns < fabric_insertion_least)
+        fabric_insertion_least = fabric_insertion_ns;
+      if (fabric_insertion_ns > fabric_insertion_most)
+        fabric_insertion_most = fabric_insertion_ns;
+    end
   end
 
   // ==========================================================================
@@ -135,6 +241,8 @@ module tb_rate_change;
     forever begin
       logic ready_sampled [3];
       @(fab_strobe);
+      if (fabric_shift_ns > 0.0)
+        #(fabric_shift_ns);
       for (int q = 0; q < QUEUES; q++)
         ready_sampled[q] = fab_ready(q);
       #(STROBE_NS);
@@ -283,6 +391,25 @@ module tb_rate_change;
       join_none
   endtask
 
+  // the shared port sample, taken the link shift after each strobe
+  task automatic phy_port_sample_shifted(output realtime strobe_ns, output logic valid,
+                                         output logic [1023:0] data, output logic last,
+                                         output logic active, output bit half_port);
+    half_port = phy_port_half;
+    if (half_port)
+      @(half_strobe);
+    else
+      @(full_strobe);
+    if (link_shift_ns > 0.0)
+      #(link_shift_ns);
+    strobe_ns = $realtime;
+    valid     = phy_valid;
+    data      = phy_data;
+    last      = phy_last;
+    active    = phy_rate_active;
+    #(STROBE_NS);
+  endtask
+
   initial begin : phy_agent
     active_seen = 1'b0;
     return_bus  = {1'b0, 10'h3FF, 36'd0};
@@ -294,7 +421,7 @@ module tb_rate_change;
       logic          last;
       logic          active;
       bit            half_port;
-      phy_port_sample(strobe_ns, valid, data, last, active, half_port);
+      phy_port_sample_shifted(strobe_ns, valid, data, last, active, half_port);
       phy_edge(strobe_ns, valid, data, last, active);
       partner_cycles++;
       fork
@@ -327,11 +454,52 @@ module tb_rate_change;
     #(5.0);
     checks_armed = 1;
     #(75.0);
+    set_shifts();
     link_rst_n = 1;
     fab_rst_n  = 1;
     #(30.0);
     ring_rst_n = 1;
     #(30.0);
+  endtask
+
+  // port shifts from the insertion seen in reset, at full rate
+  task automatic set_shifts();
+    if (link_insertion_ns < 0.0 || fabric_insertion_ns < 0.0)
+      error("no clock edge at a leaf register during the reset");
+    link_shift_ns   = (link_insertion_ns > 0.0) ? link_insertion_ns : 0.0;
+    fabric_shift_ns = (fabric_insertion_ns > 0.0) ? fabric_insertion_ns : 0.0;
+    if (annotated && (link_shift_ns < LEAST_INSERTION_NS || fabric_shift_ns < LEAST_INSERTION_NS))
+      error($sformatf("annotated run with %0.1f ps link and %0.1f ps fabric insertion: the delays were not applied",
+                      link_shift_ns * 1000.0, fabric_shift_ns * 1000.0));
+    if (link_shift_ns > period_ns - 0.3 || fabric_shift_ns > FABRIC_PERIOD_NS - 0.2)
+      error($sformatf("insertion of %0.1f ps link and %0.1f ps fabric leaves the bench no time in the cycle",
+                      link_shift_ns * 1000.0, fabric_shift_ns * 1000.0));
+  endtask
+
+  // The half leg's gated clock is forced on in the middle of a high phase
+  // while the muxed clock is stopped, as an enable that opened without the
+  // clock gate's latch would.
+  task automatic force_enable_early();
+    while ($realtime - root_edge_ns < 1.0)
+      #(0.05);
+    @(posedge clk_link_half);
+    #(period_ns * 0.7);
+    force `HALF_GATE = 1'b1;
+    @(negedge clk_link_half);
+    release `HALF_GATE ;
+  endtask
+
+  // The leaf register's data pin is turned over from 3 ps before a
+  // full-rate edge to 3 ps after it, inside the register's setup and hold
+  // window, which only the annotated run's timing checks can see.
+  task automatic force_data_at_edge();
+    logic value;
+    @(posedge link_leaf);
+    #(period_ns - 0.003);
+    value = `LINK_LEAF_DATA ;
+    force `LINK_LEAF_DATA = ~value;
+    #(0.006);
+    release `LINK_LEAF_DATA ;
   endtask
 
   task automatic wait_rate(logic half_rate, int timeout_ns);
@@ -380,19 +548,21 @@ module tb_rate_change;
       changes_each_way = CHANGES_DEFAULT;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
-    verbose = $test$plusargs("verbose");
+    verbose   = $test$plusargs("verbose");
+    annotated = $test$plusargs("annotated");
     if (!$value$plusargs("fault=%s", fault))
       fault = "none";
     late_answer_cycles = (fault == "late_phy") ? 3 * PHY_ANSWER_LIMIT : 0;
     void'($urandom(seed));
     fabric_phase_ns          = random_ns(0.2, 1.0);
     model.replay_limit_bound = 128;
-    $display("RUN rate_change changes %0d each way seed %0d fault %s link root %s",
-             changes_each_way, seed, fault, `LINK_ROOT_NAME);
+    $display("RUN rate_change changes %0d each way seed %0d fault %s%0s link root %s leaf %s",
+             changes_each_way, seed, fault, annotated ? " annotated" : "", `LINK_ROOT_NAME, `LINK_LEAF_NAME);
     clocks_started = 1;
 
     power_up();
     writers_on = 1;
+    $display("FIGURE traffic_start_ns %0.3f", $realtime);
     #(400.0);
     if (model.new_flits == 0)
       error("no flit in the first 400 ns of load");
@@ -405,6 +575,14 @@ module tb_rate_change;
       flits_before   = model.new_flits;
       if (fault == "corrupt" && i == changes_each_way)
         corrupt_armed = 1;
+      if (fault == "data_at_edge" && i == 0)
+        fork
+          force_data_at_edge();
+        join_none
+      if (fault == "enable_early" && i == changes_each_way)
+        fork
+          force_enable_early();
+        join_none
       if (fault == "glitch" && i == changes_each_way)
         fork
           begin
@@ -415,8 +593,10 @@ module tb_rate_change;
             release `LINK_ROOT ;
           end
         join_none
+      rate_phase    = CHANGE;
       phy_rate_half = target;
       wait_rate(target, 400);
+      rate_phase    = target ? HALF : FULL;
       if (verbose)
         $display("NOTE change %0d to %0s done at %t, active %b ack %b, %0d+%0d seen, gap %0.1f",
                  i, target ? "half" : "full", $realtime, phy_rate_active, phy_rate_ack,
@@ -434,28 +614,54 @@ module tb_rate_change;
                       changes_to_half, changes_to_full, changes_each_way));
     if (gap_count != 2 * changes_each_way)
       error($sformatf("a flit gap was measured for %0d of %0d changes", gap_count, 2 * changes_each_way));
-    if (root_pulses == 0)
-      error("no pulse seen on the link clock root");
+    if (pulses[ROOT] == 0 || pulses[LEAF] == 0)
+      error("no pulse seen on the link clock root or leaf");
+    for (int place = ROOT; place <= LEAF; place++) begin
+      if (short_pulses[place] > PULSES_PRINTED)
+        error($sformatf("%0d pulses at the link clock %0s shorter than a %0.2f ps high phase, %0d printed",
+                        short_pulses[place], place_name(place), MIN_PULSE_NS * 1000.0, PULSES_PRINTED));
+      // The steady full-rate clock is the reference for the pulses that a
+      // change leaves, since the tree's rise and fall delays differ.
+      if (high_least[place][CHANGE] < high_least[place][FULL] - CHANGE_PULSE_TOLERANCE_NS
+          || low_least[place][CHANGE] < low_least[place][FULL] - CHANGE_PULSE_TOLERANCE_NS)
+        error($sformatf("a change left a pulse at the link clock %0s shorter than the steady full-rate clock's: high %0.2f against %0.2f ps, low %0.2f against %0.2f ps",
+                        place_name(place), high_least[place][CHANGE] * 1000.0, high_least[place][FULL] * 1000.0,
+                        low_least[place][CHANGE] * 1000.0, low_least[place][FULL] * 1000.0));
+    end
 
     $display("FIGURE rate_changes_to_half %0d", changes_to_half);
     $display("FIGURE rate_changes_to_full %0d", changes_to_full);
     $display("FIGURE rate_gap_worst_half_cycles %0.1f", gap_worst);
     $display("FIGURE rate_gap_mean_half_cycles %0.1f", (gap_count > 0) ? gap_sum / gap_count : 0.0);
-    $display("FIGURE link_root_high_least_ps %0.2f", root_high_least * 1000.0);
-    $display("FIGURE link_root_low_least_ps %0.2f", root_low_least * 1000.0);
+    $display("FIGURE link_root_high_least_ps %0.2f", least_of(ROOT, 1) * 1000.0);
+    $display("FIGURE link_root_low_least_ps %0.2f", least_of(ROOT, 0) * 1000.0);
+    $display("FIGURE link_leaf_high_least_ps %0.2f", least_of(LEAF, 1) * 1000.0);
+    $display("FIGURE link_leaf_low_least_ps %0.2f", least_of(LEAF, 0) * 1000.0);
+    for (int place = ROOT; place <= LEAF; place++)
+      for (int phase = FULL; phase <= CHANGE; phase++)
+        $display("FIGURE link_%0s_%0s_least_ps high %0.2f low %0.2f", place_name(place), phase_name(phase),
+                 high_least[place][phase] * 1000.0, low_least[place][phase] * 1000.0);
     $display("FIGURE link_root_stop_most_ns %0.2f", root_stop_most);
-    $display("FIGURE link_root_short_pulses %0d", root_short_pulses);
+    $display("FIGURE link_short_pulses root %0d leaf %0d", short_pulses[ROOT], short_pulses[LEAF]);
+    $display("FIGURE link_insertion_ps full %0.2f to %0.2f half %0.2f to %0.2f shift %0.2f",
+             link_insertion_least[FULL] * 1000.0, link_insertion_most[FULL] * 1000.0,
+             link_insertion_least[HALF] * 1000.0, link_insertion_most[HALF] * 1000.0, link_shift_ns * 1000.0);
+    $display("FIGURE fabric_insertion_ps %0.2f to %0.2f shift %0.2f",
+             fabric_insertion_least * 1000.0, fabric_insertion_most * 1000.0, fabric_shift_ns * 1000.0);
+    $display("FIGURE halves_checked %0d", halves_taken);
     $display("FIGURE new_flits %0d", model.new_flits);
     $display("FIGURE slots_sent %0d %0d %0d", model.sent[IO], model.sent[MEM], model.sent[CACHE]);
-    $display("FIGURE model_errors %0d", error_count);
+    $display("FIGURE model_errors %0d", error_count - bench_errors);
+    $display("FIGURE bench_errors %0d", bench_errors);
     if (error_count == 0 && model.new_flits > 0)
-      $display("RATE CHANGE PASS: %0d+%0d changes, %0d flits, gap at most %0.1f of %0d half-rate cycles, least pulse %0.2f ps",
-               changes_to_half, changes_to_full, model.new_flits, gap_worst, RATE_GAP_LIMIT,
-               (root_high_least < root_low_least ? root_high_least : root_low_least) * 1000.0);
+      $display("RATE CHANGE PASS: %0d+%0d changes, %0d flits, %0d halves, gap at most %0.1f of %0d half-rate cycles, least pulse %0.2f ps at the root and %0.2f ps at the leaf",
+               changes_to_half, changes_to_full, model.new_flits, halves_taken, gap_worst, RATE_GAP_LIMIT,
+               least_of(ROOT, 1) < least_of(ROOT, 0) ? least_of(ROOT, 1) * 1000.0 : least_of(ROOT, 0) * 1000.0,
+               least_of(LEAF, 1) < least_of(LEAF, 0) ? least_of(LEAF, 1) * 1000.0 : least_of(LEAF, 0) * 1000.0);
     else
       $fatal(1, "RATE CHANGE FAIL: %0d errors, %0d+%0d changes, %0d flits, gap at most %0.1f of %0d half-rate cycles, %0d short pulses",
                error_count, changes_to_half, changes_to_full, model.new_flits, gap_worst, RATE_GAP_LIMIT,
-               root_short_pulses);
+               short_pulses[ROOT] + short_pulses[LEAF]);
     $finish;
   end
 

@@ -40,8 +40,9 @@ PICTURE     := doc/images/$(DESIGN)_placed.png
 ROUTED_PICTURE := doc/images/$(DESIGN)_routed.png
 CONGESTION_PICTURE := doc/images/$(DESIGN)_congestion.png
 CORNERS     := SS TT FF
-LIBERTY     := $(foreach corner,$(CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)
-VIEW_FILES  := $(VIEWS)/$(DESIGN).lef $(LIBERTY) $(VIEWS)/$(DESIGN).gds
+LIBERTY_MODES := func_full func_half
+LIBERTY     := $(foreach mode,$(LIBERTY_MODES),$(foreach corner,$(CORNERS),$(VIEWS)/$(DESIGN)_$(mode)_$(corner).lib))
+VIEW_FILES  := $(VIEWS)/$(DESIGN).lef $(LIBERTY) $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).def $(VIEWS)/$(DESIGN).odb
 
 .PHONY: all flow synth floorplan scan grid place cts groute route eco final gds views \
         model picture check-floorplan clean FORCE
@@ -234,10 +235,22 @@ $(LIBERTY_SDC)/%.sdc: constraints/%.sdc
 	@if grep -n -E 'driving_cell|-lib_cell' $@.new; then echo "driving cell left in $@"; rm -f $@.new; exit 1; fi
 	@mv $@.new $@
 
-$(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/hash/views.sha $(LIBERTY_SDC)/$(DESIGN)_func_full.sdc $(LIBERTY_SDC)/$(DESIGN)_common.sdc
-	$(call run_stage,$(@D),liberty_$*.log,env FLOW_IN=$(FINAL) FLOW_SPEF=$(FINAL_SPEF) FLOW_SDC=$(LIBERTY_SDC)/$(DESIGN)_func_full.sdc FLOW_CORNER=$* FLOW_OUT_FILE=$@ $(PIN) $(PNR_TOOL) flow/liberty.tcl)
+# one view a mode and corner, the stem being MODE_CORNER
+view_corner = $(lastword $(subst _, ,$(1)))
+view_mode   = $(patsubst %_$(call view_corner,$(1)),%,$(1))
 
+$(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/hash/views.sha $(LIBERTY_SDC)/$(DESIGN)_common.sdc \
+        $(foreach mode,$(LIBERTY_MODES),$(LIBERTY_SDC)/$(DESIGN)_$(mode).sdc)
+	$(call run_stage,$(@D),liberty_$*.log,env FLOW_IN=$(FINAL) FLOW_SPEF=$(FINAL_SPEF) \
+	    FLOW_SDC=$(LIBERTY_SDC)/$(DESIGN)_$(call view_mode,$*).sdc FLOW_CORNER=$(call view_corner,$*) \
+	    FLOW_OUT_FILE=$@ $(PIN) $(PNR_TOOL) flow/liberty.tcl)
+
+# routed database, its DEF and the GDS, as the final stage wrote them
 $(VIEWS)/$(DESIGN).gds: $(GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/$(DESIGN).def $(VIEWS)/$(DESIGN).odb: $(VIEWS)/$(DESIGN).%: $(BUILD)/final/$(DESIGN).%
 	@mkdir -p $(@D)
 	cp $< $@
 

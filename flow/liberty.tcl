@@ -32,7 +32,7 @@ read_spef $in_spef
 # read without the sign-off helper.
 switch -- [file extension $out_file] {
     .lib {
-        write_timing_model -library_name ${design_top}_$corner -cell_name $design_top $out_file
+        write_timing_model -library_name [file rootname [file tail $out_file]] -cell_name $design_top $out_file
     }
     .sdc {
         write_sdc $out_file

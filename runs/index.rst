@@ -87,3 +87,16 @@ V04   verification               timeout and retention runs; mutants 29 of 30, 1
 V05   first_signoff              own checks on the final database of R14: all pass
 V06   first_signoff              own checks on the final database of R15: all pass
 ===== ========================== ==================================================================
+
+Hand-off views
+==============
+
+The runs that built the hand-off views and decided something are listed in the
+table below.
+
+===== ========================== ==================================================================
+Run   Record                     Result
+===== ========================== ==================================================================
+H01   handoff_views              Liberty of func_full and func_half at SS, TT, FF on the layout of
+                                 R15; each loads in sta and the half-rate views time to clk_link_half
+===== ========================== ==================================================================

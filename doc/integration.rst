@@ -304,7 +304,10 @@ clk_ring       both       301.9 to 317.5   238.5 to 251.1   203.4 to 216.0
 The minimum periods of the views are given in the table below (run H01). Each
 stands for the paths inside the block, as the view's writer sums them up. The
 block itself is closed at its own periods with 1.6 ps of setup slack (run R15),
-so a minimum period below the clock's period is no margin for the chip.
+so a minimum period below the clock's period is no margin for the chip. The
+half-rate figure is set by the rate mux's running-rate copy, which takes the
+half leg's enable on the falling edge of ``clk_link_half`` and so has half a
+period (run H01).
 
 ============== ========== ========= ========= ========= ==========
 Clock pin      View       SS        TT        FF        Period

@@ -43,12 +43,18 @@ module tb_rate_change;
 
   flit_checker model;
 
-  // The bench's own checks count apart from the reference model's.
+  // The bench's own checks count apart from the reference model's. The
+  // checks at the end of the run print past the model's print limit.
   int bench_errors;
 
-  function automatic void error(string message);
+  function automatic void error(string message, bit always_printed = 0);
     bench_errors++;
-    fail("rate_change", message);
+    if (always_printed && error_count >= error_print_limit) begin
+      error_count++;
+      $display("ERROR %t rate_change: %s", $realtime, message);
+    end else begin
+      fail("rate_change", message);
+    end
   endfunction
 
   // ==========================================================================
@@ -611,22 +617,22 @@ module tb_rate_change;
 
     if (changes_to_half != changes_each_way || changes_to_full != changes_each_way)
       error($sformatf("%0d changes to half and %0d to full, %0d each way requested",
-                      changes_to_half, changes_to_full, changes_each_way));
+                      changes_to_half, changes_to_full, changes_each_way), 1);
     if (gap_count != 2 * changes_each_way)
-      error($sformatf("a flit gap was measured for %0d of %0d changes", gap_count, 2 * changes_each_way));
+      error($sformatf("a flit gap was measured for %0d of %0d changes", gap_count, 2 * changes_each_way), 1);
     if (pulses[ROOT] == 0 || pulses[LEAF] == 0)
-      error("no pulse seen on the link clock root or leaf");
+      error("no pulse seen on the link clock root or leaf", 1);
     for (int place = ROOT; place <= LEAF; place++) begin
       if (short_pulses[place] > PULSES_PRINTED)
         error($sformatf("%0d pulses at the link clock %0s shorter than a %0.2f ps high phase, %0d printed",
-                        short_pulses[place], place_name(place), MIN_PULSE_NS * 1000.0, PULSES_PRINTED));
+                        short_pulses[place], place_name(place), MIN_PULSE_NS * 1000.0, PULSES_PRINTED), 1);
       // The steady full-rate clock is the reference for the pulses that a
       // change leaves, since the tree's rise and fall delays differ.
       if (high_least[place][CHANGE] < high_least[place][FULL] - CHANGE_PULSE_TOLERANCE_NS
           || low_least[place][CHANGE] < low_least[place][FULL] - CHANGE_PULSE_TOLERANCE_NS)
         error($sformatf("a change left a pulse at the link clock %0s shorter than the steady full-rate clock's: high %0.2f against %0.2f ps, low %0.2f against %0.2f ps",
                         place_name(place), high_least[place][CHANGE] * 1000.0, high_least[place][FULL] * 1000.0,
-                        low_least[place][CHANGE] * 1000.0, low_least[place][FULL] * 1000.0));
+                        low_least[place][CHANGE] * 1000.0, low_least[place][FULL] * 1000.0), 1);
     end
 
     $display("FIGURE rate_changes_to_half %0d", changes_to_half);

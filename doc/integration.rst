@@ -89,23 +89,29 @@ the reset of that port's domain, because a port closes at once on its own
 domain's reset. The transaction layer's write side is therefore reset by
 ``fab_rst_n``, and the PHY's receive side and the link partner's return side by
 ``link_rst_n``. The minimum lengths of the Frejus-FTX Interface Specification
-(section Resets) are given in the table below.
+(section Resets) are given in the table below, with the clocks that must run
+while each reset is low.
 
-============ ============= ===============================================
-Reset        Minimum low   Clears
-============ ============= ===============================================
-link_rst_n   64 ns         link logic, the three queues, replay buffer,
-                           sequence and credit counts, link status
-fab_rst_n    64 ns         fabric logic and the three queues
-ring_rst_n   100 ns        ring node and ring-side registers
-============ ============= ===============================================
+============ ============= ========================================= ======================================
+Reset        Minimum low   Clears                                    Clocks running
+============ ============= ========================================= ======================================
+link_rst_n   64 ns         link logic, the three queues, replay      clk_link_full, clk_link_half,
+                           buffer, sequence and credit counts, link  clk_fabric
+                           status
+fab_rst_n    64 ns         fabric logic and the three queues         clk_fabric, the link clock in use
+ring_rst_n   100 ns        ring node and ring-side registers         clk_ring, clk_fabric, the link clock
+                                                                     in use
+============ ============= ========================================= ======================================
 
-The lengths count edges of every domain that a reset reaches, so the link,
-fabric and ring clocks must run while any reset is low. Each leg of the rate
-mux has its own reset synchronizer on its own link clock pin, and a link reset
-selects the full-rate leg, so the link domain's reset is released only once
-the muxed clock runs. The resets may be asserted together and released in any
-order, and each port stays closed until every domain behind it has left reset.
+A minimum length counts edges of the slowest clock of the domains that the
+reset reaches. The link and fabric resets flush the queues, whose two ends lie
+in the two domains, and the copies of the settings in the link and fabric
+domains take the ring reset's state through synchronizers. Each leg of the
+rate mux has its own reset synchronizer on its own link clock pin, and a link
+reset selects the full-rate leg, so the link domain's reset is released only
+once the muxed clock runs. The resets may be asserted together and released in
+any order, and each port stays closed until every domain behind it has left
+reset.
 
 After ``link_rst_n`` the link partner's return side must drive its start values
 (``ack_seq`` = 3FF, ``ack_replay`` = 0 and its first credit limits), and the PHY

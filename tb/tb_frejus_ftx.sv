@@ -438,6 +438,11 @@ module tb_frejus_ftx;
   bit          single_queue_check;
   bit          forbidden_queue [3];
   int          half0_queues;
+  bit          switch_watch;
+  int          switch_old_queue;
+  int          switch_new_queue;
+  int          switch_old_halves;
+  bit          switch_seen_new;
   int          throughput_queue = -1;
   longint      throughput_slots;
 
@@ -564,6 +569,18 @@ module tb_frejus_ftx;
       fill_started = 1;
     if (nonfull_count_enable && !model.half_full)
       nonfull_halves++;
+
+    // one CONFIG write switches the enabled queue: the old queue's halves
+    // all come before the new queue's
+    if (switch_watch && !model.flit_is_replay) begin
+      if (queues_in_half == 1 << switch_old_queue) begin
+        if (switch_seen_new)
+          error($sformatf("queue %0d sent again after queue %0d took over", switch_old_queue, switch_new_queue));
+        else
+          switch_old_halves++;
+      end else if (queues_in_half == 1 << switch_new_queue)
+        switch_seen_new = 1;
+    end
 
     // one queue enabled at a time: a flit must not change queue between halves
     if (single_queue_check && !model.flit_is_replay) begin
@@ -2330,6 +2347,35 @@ module tb_frejus_ftx;
       ring_cycles(12);
     end
     ring_cycles(CONFIG_SETTLE_RING);
+
+    // Where the arbiter stops in a stall, between flits or inside one,
+    // depends on the stall's phase, so the stall starts 0 to 5 port cycles
+    // after a flit.
+    begin_scenario("ring_stall_boundary", "a CONFIG write that switches the queue lands in a PHY stall at each phase of a flit");
+    ready_mode = READY_ALWAYS;
+    link_cycles(60);
+    for (int stall = 0; stall < 6; stall++) begin
+      switch_old_queue = (stall % 2 == 0) ? IO : MEM;
+      switch_new_queue = (stall % 2 == 0) ? MEM : IO;
+      @(flit_done);
+      repeat (stall) @(port_edge);
+      ready_mode = READY_NEVER;
+      link_cycles(20);
+      ring_write(ADDRESS_CONFIG, (stall % 2 == 0) ? 16'h8042 : 16'h8041);
+      ring_cycles(CONFIG_SETTLE_RING);
+      switch_old_halves = 0;
+      switch_seen_new   = 0;
+      switch_watch      = 1;
+      ready_mode        = READY_ALWAYS;
+      link_cycles(60);
+      switch_watch = 0;
+      if (!switch_seen_new)
+        error($sformatf("queue %0d not sent within 60 cycles of a stall in which CONFIG enabled it alone",
+                        switch_new_queue));
+      $display("NOTE stall %0d: %0d halves of queue %0d after the stall, then queue %0d",
+               stall, switch_old_halves, switch_old_queue, switch_new_queue);
+    end
+    ready_mode = READY_PATTERN;
 
     begin_scenario("ring_age_boundary", "one CONFIG write of age limit 1 and .cache off is taken by a flit all at once");
     set_writers(WRITE_OFF, WRITE_OFF, WRITE_OFF);

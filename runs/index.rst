@@ -86,6 +86,9 @@ V03   verification               own checks on the R09 database: insertion delay
 V04   verification               timeout and retention runs; mutants 29 of 30, 19 of 20
 V05   first_signoff              own checks on the final database of R14: all pass
 V06   first_signoff              own checks on the final database of R15: all pass
+V07   verification               CONFIG write in a PHY stall; survivor 94 allowed by the
+                                 specification; mutants 29 of 30, 19 of 20
+V08   verification               protocol models: both pass, seven faults found
 ===== ========================== ==================================================================
 
 Hand-off views

@@ -125,3 +125,66 @@ queue enables and age limit only between flits, and the replay limit is read
 only where a new flit starts, so the mutant at most moves a CONFIG write by
 part of a flit, which the specification leaves open. No proof of this was
 made.
+
+CONFIG copy survivor
+====================
+
+Run V07 ran ``signoff run --only mutants`` on the RTL of commit 2632b08 with
+the bench of commit fc9dcc3, then ``--only bench,coverage,mutants`` with that
+bench and again with the bench of commit 336dc3e. Control survivor 94 sets the
+flit boundary to 1 where the link copy of CONFIG loads, so a write that reaches
+the link domain while the arbiter holds the first half of a flit enters the
+copy at once. The arbiter still takes the queue enables and age limit from the
+copy only between flits, and the replay limit counts only where a flit starts,
+so each flit keeps one setting.
+
+The ``ring`` run gained the ``ring_stall_boundary`` scenario to show what the
+survivor changes at the port. The I/O and .mem queues are backlogged with one
+of them enabled. The PHY holds ready low from 0 to 5 port cycles after a flit,
+a CONFIG write enables the other queue alone 20 cycles into the stall, and
+ready returns 64 ring cycles later. The bench checks that every half of the old
+queue comes before the first half of the new one, that the new queue is sent
+within 60 cycles of the release, and that no flit changes queue between its
+halves. The halves of the old queue sent after each stall are given in the
+table below, on the RTL and on a copy of it with the mutant written in.
+
+======================= ===== ===== ===== ===== ===== =====
+Stall start (cycles)    0     1     2     3     4     5
+======================= ===== ===== ===== ===== ===== =====
+RTL                     2     6     3     3     6     6
+mutant                  2     4     3     3     4     4
+======================= ===== ===== ===== ===== ===== =====
+
+Where the two differ, the mutant applies the write one whole flit earlier, and
+not by part of a flit as the record of V04 supposed. Both outputs meet the
+interface specification: the first flit with the new setting starts after the
+write, the change falls between two flits, and no flit mixes the two settings.
+The specification gives no time or number of flits within which a CONFIG write
+takes effect, because the transfer from the ring clock is asynchronous. A check
+that fails on the mutant would have to demand the RTL's extra flit, a rule that
+exists only in the RTL, so none was written and the survivor stays. It can be
+caught only once the specification states which flit first uses a written
+setting. The new checks were seen to fail on two bad inputs, the old and new
+queues exchanged in the check (156 errors) and a write that keeps the old queue
+(the new queue not sent within 60 cycles). The 60-cycle bound is the bench's
+own, with 54 cycles of margin over the halves seen.
+
+The figures are given in the table below. Every bench run passed both times,
+and the twelve runs took 5.3 s of simulation.
+
+==================================== ========= ========= ============ =========
+Bench                                Lines     Branches  All mutants  Control
+==================================== ========= ========= ============ =========
+commit fc9dcc3                       99.65%    99.69%    29 of 30     19 of 20
+with ``ring_stall_boundary``         99.65%    99.69%    29 of 30     19 of 20
+==================================== ========= ========= ============ =========
+
+Protocol models
+===============
+
+Run V08 ran ``make model`` with the checkers built outside the repository.
+Both models explored their whole state space without an error, the replay
+protocol in 6,979,904 states and 130 s and the slot pipeline in 82,361 states
+and 34 s, on two threads that shared their cores with bench builds. Each of the
+seven faults was found with its expected error, in counterexamples of 8 to 25
+steps. The whole target took 245 s.

@@ -66,10 +66,10 @@ clk_ring       west   100 MHz    10 ns     asynchronous
 clk_scan       west   100 MHz    10 ns     scan shift only
 ============== ====== ========== ========= ===============================================
 
-The rate mux (``ftx_clock_rate_mux``) is a glitch-free two-leg mux at the strip
-centre, fed by matched legs from the two south pins. Each leg is a clock gate
-whose enable is synchronized in that leg's own clock, and a leg turns on only
-after the other leg is seen off. Each leg has its own reset synchronizer on its
+The rate mux (``ftx_clock_rate_mux``) is a glitch-free two-leg mux placed beside
+the two link clock pins, which lie at the centre of the south edge. Each leg is a
+clock gate whose enable is synchronized in that leg's own clock, and a leg turns
+on only after the other leg is seen off. Each leg has its own reset synchronizer on its
 raw clock, so the mux starts the selected leg after power-up without waiting for
 the link domain. The mux output drives the one link tree, so every link-domain
 register runs at 675 MHz in the half mode. Insertion delay is counted from each
@@ -97,27 +97,6 @@ scan       both off       1           1         scan at every root, raw link clo
                                                 up to the rate mux
 ========== ============== =========== ========= ==================================
 
-Derived margins
----------------
-
-The time left inside the block by each port budget at the slow corner is given
-in the table below. It is the period less the external delay and the setup
-uncertainty.
-
-=================================================== =========== ===========
-Path                                                Full rate   Half rate
-=================================================== =========== ===========
-fab_ input to queue RAM or register, and to output  416 ps      416 ps
-phy_ input to first register, register to output    418 ps      837 ps
-crd_, ack_ input to first register                  318 ps      637 ps
-register to register, link                          718 ps      1437 ps
-=================================================== =========== ===========
-
-Every port other than the fabric data is registered next to its pins, and the
-fabric data writes the queue RAMs directly. A buffered M6 wire crosses the
-456 um strip in about 200 ps at the slow corner, so a path that crosses the
-strip gets its own pipeline register.
-
 Units
 =====
 
@@ -143,6 +122,11 @@ ftx_ring_node            ring     ring node                                     
 ftx_config               ring     registers and handshaked transfer to the other domains       1,500
 clocks, syncs, resets    all      rate mux, test muxes, clock gates, synchronizers             500
 ======================== ======== ============================================================ =======
+
+Synthesis of the frozen RTL gave 62,135 cells, and the routed layout of run R15
+holds 89,595 cells without taps and fillers. Most of the difference is hold
+buffers, of which the clock-tree, global-route and ECO stages of R15 inserted
+about 11,500, and the rest is port, repair and clock-tree buffers.
 
 Pipeline
 ========
@@ -186,13 +170,19 @@ takes, a busy queue's refill loop closes in two cycles, which gives four slots a
 cycle at a depth of 8 and two at a depth of 4. Three backlogged queues therefore
 supply up to 12 slots a cycle against the 7 that a half takes.
 
+The bench measured 3.5 slots a cycle from one backlogged I/O or .mem queue and
+2.03 from the .cache queue, which has two lanes, and every PHY-ready half full
+under the sustained workload at both rates (run S03).
+
 Idle-queue latency
 ------------------
 
 The idle-queue latency is counted in link edges in the table below, from the
 fabric edge F0 that accepts a slot into an empty queue. With the PHY always
 ready the slot leaves 8 to 9 cycles after F0. The 20-in-27 ready pattern can
-stretch A to O by two cycles, which leaves 11 against the limit of 12.
+stretch A to O by two cycles. The bench's latency run measured at most 12 cycles
+with the other queues backlogged and 11 with them idle (run S03), so the limit of
+12 is met with no cycle to spare.
 
 ====== ======================================================================
 Edge   Event
@@ -238,10 +228,13 @@ Outline
 At an estimated 12,300 um2 of standard cells and 16,790 um2 of macros (20 times
 8.36 x 33.6 um and 4 times 33.25 x 84.0 um), 63% utilization gives a core of
 about 46,200 um2, or 456 by 101 um at 4.5 to 1. The outline was fixed at RTL
-freeze from the measured area: 10,092 um2 of cells after synthesis, counted at
-their scan twins' area, gave a core of 451.386 by 98.820 um (8,359 sites by
-366 rows, aspect 4.57), which the macro row's least width of 451.36 um sets.
-The die adds a margin of 1.08 um on each side, 453.546 by 100.980 um.
+freeze from the measured area. The floorplan of run R15 counts 10,092 um2 of
+synthesized cells at their scan twins' area, 16,790 um2 of macros and 257 um2 of
+taps. At 63% these need 43,080 um2, or 440 by 98 um at 4.5 to 1, but the macro
+rows need at least 451.36 by 98.58 um. The core is therefore 451.386 by
+98.820 um (8,359 sites by 366 rows, aspect 4.57), planned at 60.8%, and the
+routed layout fills 65.9% of it (R15). The die adds a margin of 1.08 um on each
+side, 453.546 by 100.980 um.
 
 The gaps between RAM pairs and groups take no cells, and each lane channel
 takes cells up to 40% of its area, since over the RAMs only M6 runs across and
@@ -281,10 +274,289 @@ to 3% of the 0.63 V supply (18.9 mV) on each rail, taking 4 mW for each
 Clock trees
 -----------
 
-The link root is at the strip centre beside the rate mux, and the fabric root at
-the north centre. The clock pins of the macros are set about 30 ps early to meet
-their 50 ps hold, and the registers of each domain are held within about 30 ps,
-so that every sink, macros included, lies within the 60 ps skew.
+Each clock has one tree from its pin, built from BUFx12 and BUFx16f clock
+buffers. The link root, at the output of the link test mux, lies with the rate
+mux beside the two link clock pins at the centre of the south edge (x = 227 um),
+so that the trunk reaches both ends of the strip alike. The fabric root lies
+beside its pin at the centre of the north edge, and the ring root beside its pin
+at the north end of the west edge. The macros are sinks of the trees, balanced
+with the registers. The delays are budgeted in the section Clock budgets.
+
+Clock budgets
+=============
+
+Uncertainty and variation
+-------------------------
+
+The constraints apply the uncertainty in the table below in every mode. The
+setup uncertainty is 3% of the period and the hold uncertainty 8 ps. Periods are
+rounded down to 0.1 ps (1/1.35 GHz is 740.74 ps), and 3% of each rounded period
+is rounded to 0.1 ps. The link root clock ``clk_link``, which the constraints
+define at the output of the link test mux, takes the uncertainty of the clock
+that the mode selects. The fabric and ring clocks keep their pin names through
+their test muxes, so they keep their own uncertainty in both rate modes.
+
+===================== ========== ========================= =======
+Clock                 Period     Setup                     Hold
+===================== ========== ========================= =======
+clk_link_full         740.7 ps   22.2 ps                   8 ps
+clk_link_half         1481.4 ps  44.4 ps                   8 ps
+clk_fabric            800 ps     24.0 ps                   8 ps
+clk_ring, clk_scan    10 ns      300 ps                    8 ps
+clk_link              as mode    22.2 ps in func_full,     8 ps
+                                 44.4 ps in func_half,
+                                 300 ps in scan
+===================== ========== ========================= =======
+
+On-chip variation is 5% on every cell and net delay, late on the launch path and
+early on the capture path, and 10% on the macros' own delays, since the macros
+have a typical view only. On a clock path it applies to the part that launch and
+capture do not share. Two link registers that share only the root and the first
+trunk buffer see about 16 ps of it, 10% of the roughly 160 ps below that buffer.
+
+Register-to-register paths of the link domain have 718.5 ps at full rate and
+1437.0 ps at half rate, before skew and variation. A queue RAM read takes 240 ps
+of it (218 ps typical with the 10% derate), which leaves 478.5 ps from the read
+data to the window register, less the register's setup. A buffered M6 wire is
+estimated to cross the 456 um strip in about 200 ps at the slow corner, so every
+path that crosses the strip has its own pipeline register.
+
+Link tree
+---------
+
+The link insertion delay is counted at the slow corner with the 5% late derate,
+from the clock pin of the mode (``clk_link_full`` or ``clk_link_half``) through
+the rate mux and the link test mux to the latest register or macro clock pin of
+the link domain. The 70 ps by which ``clk_link_half`` arrives later is source
+latency outside the block, so the tree needs no balancing delay for it (plan
+review, finding 11). One tree below the test mux serves both rate modes, and the
+modes differ only in the leg.
+
+The budget of each stage against the limit of 380 ps is given in the table
+below, with the cells of that stage in run R15 and the delay that the stage takes
+there. The first row is measured. The final timing report of R15 gives 23.4 ps
+from ``clk_link_full`` to the leg gate at the early derate, or 25.8 ps late. The
+other rows are estimates from the kit's slow-corner tables at the loads extracted
+in R15, with the wire delay taken as the Elmore sum of the extracted resistance
+and capacitance, times the 5% late derate. No run reports the tree stage by
+stage.
+
+=================== ============================================ ======== ==================
+Stage               Cells in R15                                 Budget   R15
+=================== ============================================ ======== ==================
+Pin and root buffer the pin's input and a BUFx16f, which also    30 ps    25.8 ps (measured)
+                    feeds the leg's own flops
+Rate mux            leg clock gate (ICGx2 on the full leg,       40 ps    32.6 ps
+                    ICGx1 on the half leg), output OR2x2
+Test mux            AO22x2                                       30 ps    25.6 ps
+Trunk               4 or 5 levels of BUFx16f and BUFx12          200 ps   138 to 198 ps
+Clock gate          ICGx2 to ICGx8, ahead of 82% of the sinks    40 ps    17 to 37 ps
+Leaf                the gate's output net, or a BUFx16f or       40 ps    0 to 2 ps behind a
+                    BUFx12 leaf buffer for ungated registers              gate, 22 to 36 ps
+                    and the macros                                        as a buffer
+Total                                                            380 ps   282 to 306 ps
+=================== ============================================ ======== ==================
+
+The budget comes from the kit's tables at the slow corner. A BUFx16f or BUFx12
+drives 10 to 30 fF in 22 to 35 ps, and R15's trunk wires add 4 to 22 ps a level,
+so a level costs up to about 40 ps. From the root at the centre of the south edge
+the trunk must reach registers 225 um away at both ends of the strip and the
+queue RAMs 65 um to the north, which five levels cover, hence 200 ps. A clock
+gate or a leaf buffer drives its registers in 17 to 36 ps, budgeted at 40 ps
+each. The rate mux and the test mux are three small cells on short nets, 15 to
+25 ps each, which leaves no room for a buffer between a link pin and the mux. On
+the layouts of runs R08 and R09 the placer had left both muxes 60 um east of the
+pins, the full leg took two more buffers and 171 ps from the pin to the root on
+the global routes, and the tree came to 462.6 ps (run V03). The clock-tree stage
+has placed both muxes at the pins since run C01.
+
+In R15 the link sinks lie at 290.2 to 310.7 ps, the latest a macro clock pin, in
+both rate modes (final stage report of R15, confirmed by run V06). This is
+69.3 ps inside the limit. The estimates of the table sum to 282 to 306 ps, 1 to
+3% below the measured arrivals, because they leave out the slew that the wires
+add. In scan mode the tree is reached from ``clk_scan`` through the test mux at
+406.6 ps (R15). The limit applies to the functional modes only.
+
+Fabric and ring trees
+---------------------
+
+The fabric and ring trees are given in the table below, with their insertion
+delay in both functional modes (final stage report of R15).
+
+======= =================================== =================== =============== ======
+Tree    Below the test mux                  Sinks               Insertion, R15  Limit
+======= =================================== =================== =============== ======
+fabric  4 levels of BUFx16f and BUFx12, no  345 registers, 20   206.9 to        380 ps
+        clock gate                          RAM write clocks    219.9 ps
+ring    8 levels, then a clock gate ahead   199 registers, 196  331.4 to        380 ps
+        of 118 registers                    at x = 350 to 400   338.6 ps
+                                            um
+======= =================================== =================== =============== ======
+
+The fabric sinks lie at x = 67 to 382 um in the north half of the strip, within
+about 170 um of the root, so four levels reach them and the tree keeps 160.1 ps
+of margin. Most ring registers sit about 360 um east of the ring clock pin, so
+the ring trunk crosses the strip. The requirements give the ring
+no insertion limit, and the project's insertion check holds it to the same
+380 ps. On the placement of run R07 the ring came to 403.5 ps (run C01).
+Repeaters on its trunk brought it to 376.6 ps but cost setup on other paths for
+a cause that was not found (run C04), so they were not kept. The placement of
+R15 gives 338.6 ps without them, 41.4 ps inside.
+
+Skew
+----
+
+The skew limit is 60 ps in each domain, macros included, in both rate modes.
+The tree builder is given a target of 25 ps, which leaves 35 ps for the routing
+and variation that it does not see. In R15 the builder reckoned that routing
+might add 24.3 ps to the link tree, and the routed link tree came to 20.5 ps.
+The arrivals in each domain are given in the table below (final stage report of
+R15; run V06 measured the same skews).
+
+======= ==================== ==================== =======
+Domain  Registers            Macro clock pins     Skew
+======= ==================== ==================== =======
+link    290.2 to 309.7 ps    298.0 to 310.7 ps    20.5 ps
+fabric  206.9 to 219.9 ps    208.4 to 216.0 ps    13.0 ps
+ring    331.4 to 338.6 ps    none                 7.2 ps
+======= ==================== ==================== =======
+
+The plan divided the 60 ps between registers held within about 30 ps and macro
+clock pins about 30 ps early, so that the clock would meet the macros' 50 ps
+input hold (plan review, finding 12). Early macro clocks did not survive routing.
+Set 30 ps early on placement estimates, they came 60 to 90 ps early on the global
+routes (run R04). Fed one level higher in the tree, the queue RAMs came 44 ps
+early to 13 ps late against the fabric registers, and setup of the fabric inputs
+into the RAMs fell to -91.1 ps (run C03), because the fabric port budget counts
+from the registers' mean arrival. The macros are therefore balanced with the
+registers, and hold buffers at the RAM inputs meet the 50 ps hold. In R15 the
+link macros arrive 11.8 ps late to 0.8 ps early against the link registers'
+mean, and the fabric macros 2.0 ps late to 5.6 ps early (run V06). The early
+macro clocks of the plan stay open in the sign-off's pending list.
+
+Port budgets
+============
+
+External delays
+---------------
+
+Each port is constrained by an external delay that counts from the mean clock
+arrival at the registers of the port's domain. The constraints name the register
+nearest that mean as the reference, so the neighbour is taken to clock its
+registers through a tree balanced to the block's. The minimum external delay is
+0 on every port. The time left inside the block is the period less the external
+delay and the setup uncertainty, as the table below gives for the functional
+modes.
+
+================================= ========== =============== =============== ========================
+Ports                             Clock      External,       Inside,         Inside the block
+                                             full / half     full / half
+================================= ========== =============== =============== ========================
+fab_*_valid, fab_*_count,         clk_fabric 360 / 360 ps    416.0 / 416.0   input buffer, ingress
+fab_*_data in                                                ps              multiplexer, hold
+                                                                             buffers, queue RAM
+                                                                             write pins
+fab_*_ready out                   clk_fabric 360 / 360 ps    416.0 / 416.0   ready register and its
+                                                             ps              reset gate
+phy_ready in                      link       300 / 600 ps    418.5 / 837.0   load enable of the
+                                                             ps              1024-bit output
+                                                                             register, skid state
+phy_valid, phy_data, phy_last,    link       300 / 600 ps    418.5 / 837.0   output register, port
+phy_rate_active out                                          ps              gate
+crd_*, ack_* in                   link       400 / 800 ps    318.5 / 637.0   capture register
+                                                             ps
+ring_in_* in, ring_out_* out      clk_ring   5 / 5 ns        4.7 / 4.7 ns    ring node
+================================= ========== =============== =============== ========================
+
+In scan mode every timed port gets half the 10 ns scan period, 5 ns, which
+leaves 4.7 ns. In the functional modes ``scan_in`` and ``scan_out`` carry an
+external delay of 50 ps on the link root only to keep the chain heads and tails
+timed, since the scan pins are static there and ``scan_out`` holds 0.
+
+Reasons
+-------
+
+The budgets are the requirements' figures. Each leaves the block the share that
+the table gives, for the reasons below.
+
+- The fabric data writes the queue RAMs at the accepting edge, with no port
+  register, so that a slot into an idle queue leaves within 12 link cycles (plan
+  review, finding 1). Its 416 ps must hold the RAM's 50 ps setup, the clock
+  spread between the reference register and the RAM's write clock, and the hold
+  buffers that the RAM's 50 ps hold needs against a minimum external delay of 0.
+  On the worst fabric path of R15 the spread was 25.8 ps (reference register at
+  209.8 ps late, RAM clock at 184.0 ps early), which left 340.2 ps. The path
+  took 338.6 ps, 189 ps of it in five hold buffers, for a slack of +1.6 ps in
+  the flow's report. The sign-off's own analysis gives -0.27 ps on another such
+  input (run S03), which stays open.
+- ``phy_ready`` decides whether the 1024-bit output register loads, so it fans
+  out to the enable of every bit. The PHY outputs leave that register
+  directly, ``phy_valid`` through the port gate. The PHY budget is 40.5% of the period at either
+  rate. At half rate the PHY port runs on ``clk_link_half``, so the budget
+  doubles with the period and each side keeps its share.
+- The credit and acknowledge returns are levels taken into a register next to
+  the pins in every link cycle, with no logic ahead of it, so the block needs
+  least time there and leaves 54% of the period to the partner's side. The
+  half-rate budget doubles with the period as the PHY's does.
+- The ring runs at 100 MHz from node to node, and each side of a link between
+  nodes gets half the period. The node's own logic needs far less. The worst
+  ring input path of R15 has 3,776 ps of slack.
+
+In R15 the worst link-domain path of ``func_full`` has +10.6 ps of slack, so every
+PHY and return port path meets by at least that. In ``func_half`` the worst
+link-domain paths are return inputs, with 362.7 ps of slack.
+
+Asynchronous inputs
+-------------------
+
+The resets and the PHY's rate inputs are not timed against a clock. Each is
+bounded by a maximum delay from its pin, without clock latency and with no hold
+check, as the table below gives. The bound keeps the arrivals at all of an
+input's destinations within one period of the fastest clock that they meet.
+
+============================ ========== ============================================
+Input                        Bound      Destinations
+============================ ========== ============================================
+link_rst_n                   740.7 ps   clear of the link reset synchronizer and of
+                                        each rate-mux leg's, the PHY port gate
+phy_rate_half, phy_rate_ack  740.7 ps   two-flop synchronizers
+fab_rst_n                    800 ps     clear of the fabric reset synchronizer, the
+                                        fabric port gates
+ring_rst_n                   5 ns       clear of the ring reset synchronizer, the
+                                        ring output gate
+============================ ========== ============================================
+
+The link inputs are bounded by one full-rate period and ``fab_rst_n`` by one
+fabric period. ``ring_rst_n`` is bounded by half the ring period, because it also
+closes ``ring_out_valid``, whose 5 ns output budget takes the other half. In R15
+``link_rst_n`` reaches its synchronizer 348.4 ps after the pin.
+
+Crossings between clocks
+------------------------
+
+Every signal between asynchronous clocks enters a two-flop synchronizer or is a
+word held stable under a synchronized handshake. Each crossing is bounded by a
+maximum delay without clock latency, and the synchronizer's two stages take the
+place of the hold check. The bound is one period of the faster of the two
+clocks, so that the bits of a Gray pointer or of a held word arrive within one
+sampling period of each other. The bounds are given in the table below.
+
+========================= ========== ========== ============================================
+Between                   func_full  func_half  What crosses
+========================= ========== ========== ============================================
+clk_fabric and clk_link   740.7 ps   800 ps     Gray lane pointers, the queue flush
+                                                handshake, the link reset state
+clk_ring and clk_link     740.7 ps   1481.4 ps  settings and status handshakes
+clk_ring and clk_fabric   800 ps     800 ps     fabric settings handshake
+rate-mux legs and the     740.7 ps   740.7 ps   each leg's gate enable into the other leg,
+link root                                       the rate request into each leg, the
+                                                running-rate copy onto the root
+========================= ========== ========== ============================================
+
+The rate-mux crossings are bounded by one full-rate period in every mode in which
+their two ends run on different clocks. In scan mode every root runs on
+``clk_scan``, so the paths between domains are timed as ordinary scan-clock
+paths.
 
 Verification
 ============
@@ -297,3 +569,24 @@ are model-checked (Frejus-FTX Model Checking). The project's own scripts cover
 the 100-change netlist rate-change run, scan shift through every chain, a
 four-state reset run, insertion delay and skew per domain and mode, utilization
 and aspect, SLVT share, and the floorplan and scan rules.
+
+The results on the layout of R15 are given in the table below.
+
+=============================== ================================================ =====
+Check                           Result                                           Run
+=============================== ================================================ =====
+Testbench, coverage, mutants    every bench run passes; 99.65% of lines and      S03
+                                99.69% of branches; 29 of 30 mutants and 19 of
+                                20 control mutants caught
+Protocol models                 both pass; each of the seven faults found        V08
+Scan shift, four-state reset,   pass: 16 chains; no control output unknown;      V06
+equivalence, SLVT share         final netlist equal to the RTL; 21.0%
+Rate-change netlist run         100 changes each way with zero delays, gap 26.0  V06
+                                half-rate cycles, shortest pulse 370.35 ps
+Insertion delay and skew        pass in every domain and both rate modes         V06
+Whole sign-off                  every check passes but setup (-0.27 ps at one    S03
+                                RAM input) and the static IR drop (20.06%)
+=============================== ================================================ =====
+
+The misses of S03 and the macro clocks that are not early stand open in the
+sign-off's pending list.

@@ -64,8 +64,8 @@ scan_out           out   16     clk_scan       chain outputs, 0 while scan_mode 
 ================== ===== ====== ============== ==========================================
 
 The link clock is ``clk_link_full`` at 64 GT/s and ``clk_link_half`` at 32 GT/s.
-The block selects it internally (section 6) and reports the selection on
-``phy_rate_active``. Every link-domain port is timed against the clock of the
+The block selects it internally (section Rate change) and reports the selection
+on ``phy_rate_active``. Every link-domain port is timed against the clock of the
 rate in use. Scan ports are used only with ``scan_mode`` at 1 and are outside
 the functional specification.
 
@@ -97,19 +97,19 @@ Slot ``n`` of a queue (counting from 0 after reset) is stored in lane ``n mod 4`
 Ready
 -----
 
-``fab_X_ready`` is 1 when every lane of the queue has room for one more slot, so a
-write of the largest size always fits, and the port is open (section 7). The
-value of ``valid`` does not affect ``ready``, and ``valid`` may rise and fall
-whether or not ``ready`` is 1. Data and count are sampled only in a cycle that
-transfers. A queue that has been empty for a while accepts a write in every
+``fab_X_ready`` is 1 when every lane of the queue has room for one more slot, so
+a write of the largest size always fits, and the port is open (section Resets).
+The value of ``valid`` does not affect ``ready``, and ``valid`` may rise and
+fall whether or not ``ready`` is 1. Data and count are sampled only in a cycle
+that transfers. A queue that has been empty for a while accepts a write in every
 cycle, and a write of the largest size every cycle is accepted as long as the
 link drains the queue.
 
 A slot written into an idle queue leaves the block within 12 link cycles of the
 fabric edge that accepted it, provided its queue has a credit, the replay buffer
 has room, no replay or rate change is in progress and ``CONFIG.age_limit`` is at
-most its reset value of 4 (section 4.4). A larger age limit delays a lone slot
-in an otherwise idle block by the difference.
+most its reset value of 4 (section Registers). A larger age limit delays a lone
+slot in an otherwise idle block by the difference.
 
 PHY port
 ========
@@ -198,8 +198,9 @@ Choice of a half
 ----------------
 
 The block chooses the code and mask of each half from the slots that are
-eligible, that is held in its windows and covered by credit (section 5.1). The
-rules below bind the choice. Among the codes that they allow the choice is free.
+eligible, that is held in its windows and covered by credit (section Credits).
+The rules below bind the choice. Among the codes that they allow the choice is
+free.
 
 1. A half never carries more slots of a queue than are eligible.
 2. Slots of one queue leave in queue order, across halves and flits.
@@ -370,24 +371,23 @@ Link reset alone
 
 ``phy_valid`` falls at once. By the third ``clk_fabric`` edge the three fabric
 ports close, and the queues are then emptied. Writes accepted before the ports
-close are discarded with the queues. Unsent slots, flits in flight and the replay buffer
-are discarded, the sequence number and the sent counts return to 0, and the rate
-returns to full. Fabric and ring logic keep running, and the ring registers
-and the link copy of CONFIG keep their values (the link-side status counters
-restart at 0). After the
-release the fabric ports reopen once the link side runs, and the block waits for
-the return restart (section 5.4) and for ``phy_rate_ack`` = 0 before its first
-half.
+close are discarded with the queues. Unsent slots, flits in flight and the
+replay buffer are discarded, the sequence number and the sent counts return to
+0, and the rate returns to full. Fabric and ring logic keep running, and the
+ring registers and the link copy of CONFIG keep their values (the link-side
+status counters restart at 0). After the release the fabric ports reopen once
+the link side runs, and the block waits for the return restart (section Return
+restart after a link reset) and for ``phy_rate_ack`` = 0 before its first half.
 
 Fabric reset alone
 ------------------
 
 The three fabric ports close at once and the queues are emptied. Slots already
 taken into a half by the link side are sent. A flit in progress is completed,
-with null positions where no slot is left. Credits, sequence numbers, the
-replay buffer and the fabric copy of FAB_CONFIG are unchanged. The fabric ports reopen no earlier than the fabric
-edge after the link side has emptied its windows, and a write offered in the
-first cycle of ``ready`` is accepted.
+with null positions where no slot is left. Credits, sequence numbers, the replay
+buffer and the fabric copy of FAB_CONFIG are unchanged. The fabric ports reopen
+no earlier than the fabric edge after the link side has emptied its windows, and
+a write offered in the first cycle of ``ready`` is accepted.
 
 Ring reset alone
 ----------------

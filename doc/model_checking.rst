@@ -21,23 +21,23 @@ compiles the checker with ``-O2 -mcx16``, and runs it on two threads pinned to
 the cores in ``MODEL_CPUS``, with a limit of 300 s a model. A model passes only
 when its whole state space is explored without an error. A model that fails,
 stops at the limit or cannot be built fails the make. The same target then
-runs the seven faults of section 5, each a model with one rule switched to a
-wrong value, and fails unless every fault is found with its expected error.
+runs the seven faults of the section Faults, each a model with one rule switched
+to a wrong value, and fails unless every fault is found with its expected error.
 Logs and checkers are written to ``build/model``.
 
-The runs of the two models are listed in the table below. The times are for
-two threads on a shared machine and varied by a factor of two between runs.
+The two models are listed in the table below with their run in V08 (Frejus-FTX
+Runs), on two threads whose cores were shared with testbench builds.
 
-=============== ================ ========== ========== ==========================
-Model           File             States     Time       Properties
-=============== ================ ========== ========== ==========================
-replay protocol ack_replay.m     6,979,904  70 to      5 assertions, 2 invariants,
-                                            130 s      2 liveness, no stuck state
-slot pipeline   slot_pipeline.m  82,361     19 to      8 assertions, 1 invariant,
-                                            28 s       1 liveness, no stuck state
-=============== ================ ========== ========== ==========================
+=============== ================ ========== ======= ==========================
+Model           File             States     Time    Properties
+=============== ================ ========== ======= ==========================
+replay protocol ack_replay.m     6,979,904  130 s   5 assertions, 2 invariants,
+                                                    2 liveness, no stuck state
+slot pipeline   slot_pipeline.m  82,361     34 s    8 assertions, 1 invariant,
+                                                    1 liveness, no stuck state
+=============== ================ ========== ======= ==========================
 
-The whole target, both models and the seven faults, took 181 s.
+The whole target, both models and the seven faults, took 245 s in V08.
 
 A liveness property in Rumur holds when a state that satisfies it can be
 reached from every reachable state. Losses and stalls are free choices of the
@@ -121,8 +121,8 @@ replay is requested or running. The count restarts at every change of
 ``ack_seq`` and at the end of every replay and holds during a rate change. The
 model shows that every length is safe, so the length sets only the recovery
 time after a lost request, a lost replay or a lost last flit. It should exceed
-the partner's acknowledge delay plus the rate-change gap (2048 link cycles is
-proposed).
+the partner's acknowledge delay plus the rate-change gap. The design takes 2048
+link cycles (Frejus-FTX Interface Specification, Replay timeout).
 
 R6. Two changes of ``ack_replay`` between two samples read as none. The block
 needs no rule of the partner to stay correct, because R5 covers every merged
@@ -150,8 +150,9 @@ The model leaves out the link reset and the restart of the return levels, the
 rate change other than as late sampling, the second half of each flit (a flit
 is one transfer), the replay RAM's read latency and single port, the
 ``CONFIG.replay_limit`` register, and any partner that toggles
-``ack_replay`` without an error. It was also run with a partner that toggles on
-every error (``PARTNER_ONCE`` false), which passed with 6,985,440 states.
+``ack_replay`` without an error. A partner that toggles on every error
+(``PARTNER_ONCE`` false, with the timeout) passed while the model was written.
+That run is not part of ``make model`` and has no run record.
 
 Slot pipeline model
 ===================
@@ -264,18 +265,18 @@ counter (a not-full half may go at any edge), the credit wrap modulo 4096 and
 its rule that a difference of 2048 or more counts as none, the replay RAM and
 sequence numbers, the rate change other than as a PHY stall, resets, and the
 fabric side of the lane RAMs (a lane holds a slot to read or not, freely).
-The model was cut down to stay within the time limit. It was first run with a
-partner buffer of three slots and halves with no slot (1,873,718 states in
-327 s with a window of two). Without those halves a window of three with a
-buffer of three took 759,344 states and 160 s, and a window of two with a
-buffer of three 351,965 states and 63 s, both without error. The model in the
-make keeps a buffer of two.
+The model was cut down to stay within the time limit. With a partner buffer of
+three slots and halves with no slot, it ran past the five minutes even with a
+window of two, so halves with no slot were left out and the buffer was cut to
+two slots. The larger sizes that passed while the model was written (a window
+of three or two with a buffer of three, without halves with no slot) have no
+run record, and ``make model`` keeps a buffer of two.
 
 Findings
 ========
 
 The findings of the two models are listed in the table below. Findings 1 to 4
-and 8 to 10 are kept as faults (section 5), each of which must fail.
+and 8 to 10 are kept as faults (section Faults), each of which must fail.
 
 === ========== ============================================== ==========================================
 No. Model      Case                                           Outcome and rule

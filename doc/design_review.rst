@@ -5,11 +5,11 @@ Frejus-FTX Plan Review
 .. sectnum::
 
 The plan of Frejus-FTX was reviewed before design work by reading it against the
-requirements and working concrete cases through it. Each finding below was
-shown with a failing case, and the plan was corrected for each before the RTL
-was written. A later reading of the plan gave the cases of section 2. The last
-column names the testbench run (``+test=NAME``), model or flow run that covers
-the finding.
+requirements and working concrete cases through it. Each finding below was shown
+with a failing case, and the plan was corrected for each before the RTL was
+written. A later reading of the plan gave the cases of the section Second
+review. The last column names the testbench run (``+test=NAME``), model or flow
+run that covers the finding.
 
 First review
 ============
@@ -21,24 +21,27 @@ No. Severity Failing case                                 Fix                   
 === ======== ============================================ ============================================ ==========================
 1   high     A port register before the RAM, a transport  The fabric data writes the lane RAM at the   bench ``latency``
              stage and separate C2 and O stages made a    accepting edge with the Gray pointer, the    (FIGURE
-             slot written into an empty queue leave 12.1  refill read issues from the synchronized     idle_latency_cycles)
-             to 13.1 link cycles after acceptance, more   pointer, and the trailer joins the output
-             under the 20-in-27 ready pattern.            stage, for 8 to 9 cycles (11 with the
-                                                          pattern).
+             slot written into an empty queue leave 12.1  refill read issues from the synchronized     idle_latency_cycles):
+             to 13.1 link cycles after acceptance, more   pointer, and the trailer joins the output    12 cycles with the other
+             under the 20-in-27 ready pattern.            stage, for 8 to 9 cycles (11 with the        queues backlogged, at the
+                                                          pattern).                                    limit (S03)
 2   high     A takes all eight slots of a window, the PHY A window position is refilled no earlier     bench ``stall``, pipeline
              stalls for two cycles, and the refill lands  than the edge at which P captures the slot   model
              before P captures the freed positions. Four  it held.
              slots are lost and four sent twice under a
              correct CRC.
-3   high     A frees slots in cycle n, W sees the room in A issues the refill reads for the slots it   bench ``single``, pipeline
-             n+1, the row is usable in n+3, so a queue    takes, closing the loop in two cycles.       model
-             passes only depth/3 slots a cycle.
+3   high     A frees slots in cycle n, W sees the room in A issues the refill reads for the slots it   bench ``single``: 3.5
+             n+1, the row is usable in n+3, so a queue    takes, closing the loop in two cycles.       slots a cycle from one
+             passes only depth/3 slots a cycle.                                                        queue against the 4
+                                                                                                       planned (S03); pipeline
+                                                                                                       model
 4   medium   A one-slot write stored as a 512-bit entry   Writes carry a slot count and each queue is  bench ``single``
              carries three empty slots and takes about    a slot FIFO in lanes with their own row
              two thirds of the link.                      pointers.
-5   high     Four replay macros in a row send 1,569 to    Two replay pairs at the two ends, pins       global-route congestion
-             2,092 wires over the westmost, which has     facing inward, at most 523 wires over any    of the placed layout
-             1,312 M6 tracks.                             macro.                                       (runs/)
+5   high     Four replay macros in a row send 1,569 to    Two replay pairs at the two ends, pins       global-route overflow, 0
+             2,092 wires over the westmost, which has     facing inward, at most 523 wires over any    in every global route
+             1,312 M6 tracks.                             macro.                                       (R01 to R15); congestion
+                                                                                                       map of R15
 6   high     The muxed clock stops for 3.7 to 4.4 ns.     Credits are cumulative limits and            bench ``rate``; the
              Credit and acknowledge pulses in the gap are acknowledges a last sequence number, the     100-change netlist run
              lost or taken twice, and a PHY that keeps    replay request is a toggle, the block
@@ -58,9 +61,11 @@ No. Severity Failing case                                 Fix                   
              miss credits and a replay request returned   the pipeline enable; only the debit waits.
              during a 200-cycle stall.
 11  high     Balancing delay, rate mux, test mux, trunk,  Insertion counts from each mode's own clock  insertion and skew script
-             gate and leaf add to about 410 ps against    port with the 70 ps as source latency, the   on each layout
-             380 ps.                                      root sits at the strip centre, and the tree
-                                                          is budgeted cell by cell.
+             gate and leaf add to about 410 ps against    port with the 70 ps as source latency, the   on each layout: 462.6 ps
+             380 ps.                                      rate mux and the root sit beside the link    with the muxes 60 um from
+                                                          pins at the centre of the south edge, and    the pins (V03, fail),
+                                                          the tree is budgeted cell by cell in the     310.7 ps on R15 (V06)
+                                                          specification.
 12  medium   At FF the macros need 63 ps of hold against  Macro clock pins about 30 ps early and       skew script; hold slack at
              35 to 40 ps of flop clock-to-output.         registers within about 30 ps.                FF in sign-off
 === ======== ============================================ ============================================ ==========================

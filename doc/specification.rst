@@ -363,12 +363,12 @@ so a level costs up to about 40 ps. From the root at the centre of the south edg
 the trunk must reach registers 225 um away at both ends of the strip and the
 queue RAMs 65 um to the north, which five levels cover, hence 200 ps. A clock
 gate or a leaf buffer drives its registers in 17 to 36 ps, budgeted at 40 ps
-each. The rate mux and the test mux are three small cells on short nets, 15 to
+each. The rate mux and the test mux are three small cells on short nets, 14 to
 25 ps each, which leaves no room for a buffer between a link pin and the mux. On
 the layouts of runs R08 and R09 the placer had left both muxes 60 um east of the
-pins, the full leg took two more buffers and 171 ps from the pin to the root on
-the global routes, and the tree came to 462.6 ps (run V03). The clock-tree stage
-has placed both muxes at the pins since run C01.
+pins. The full leg then took one more buffer and 171 ps from the pin to the root
+on the global routes, against 84 ps in R15, and the tree came to 462.6 ps (run
+V03). The clock-tree stage has placed both muxes at the pins since run C01.
 
 In R15 the link sinks lie at 290.2 to 310.7 ps, the latest a macro clock pin, in
 both rate modes (final stage report of R15, confirmed by run V06). This is
@@ -396,12 +396,12 @@ ring    8 levels, then a clock gate ahead   199 registers, 196  331.4 to        
 The fabric sinks lie at x = 67 to 382 um in the north half of the strip, within
 about 170 um of the root, so four levels reach them and the tree keeps 160.1 ps
 of margin. Most ring registers sit about 360 um east of the ring clock pin, so
-the ring trunk crosses the strip. The requirements give the ring
-no insertion limit, and the project's insertion check holds it to the same
-380 ps. On the placement of run R07 the ring came to 403.5 ps (run C01).
-Repeaters on its trunk brought it to 376.6 ps but cost setup on other paths for
-a cause that was not found (run C04), so they were not kept. The placement of
-R15 gives 338.6 ps without them, 41.4 ps inside.
+the ring trunk crosses the strip. The requirements give the ring no insertion
+limit, and the project's insertion check holds it to the same 380 ps. On the
+placement of run R07 the ring came to 403.5 ps (run C01). Repeaters on its trunk
+brought it to 376.6 ps but cost setup on other paths for a cause that was not
+found (run C04), so they were not kept. The placement of R15 gives 338.6 ps
+without them, 41.4 ps inside.
 
 Skew
 ----
@@ -448,25 +448,20 @@ registers through a tree balanced to the block's. The minimum external delay is
 delay and the setup uncertainty, as the table below gives for the functional
 modes.
 
-================================= ========== =============== =============== ========================
-Ports                             Clock      External,       Inside,         Inside the block
-                                             full / half     full / half
-================================= ========== =============== =============== ========================
-fab_*_valid, fab_*_count,         clk_fabric 360 / 360 ps    416.0 / 416.0   input buffer, ingress
-fab_*_data in                                                ps              multiplexer, hold
-                                                                             buffers, queue RAM
-                                                                             write pins
-fab_*_ready out                   clk_fabric 360 / 360 ps    416.0 / 416.0   ready register and its
-                                                             ps              reset gate
-phy_ready in                      link       300 / 600 ps    418.5 / 837.0   load enable of the
-                                                             ps              1024-bit output
-                                                                             register, skid state
-phy_valid, phy_data, phy_last,    link       300 / 600 ps    418.5 / 837.0   output register, port
-phy_rate_active out                                          ps              gate
-crd_*, ack_* in                   link       400 / 800 ps    318.5 / 637.0   capture register
-                                                             ps
-ring_in_* in, ring_out_* out      clk_ring   5 / 5 ns        4.7 / 4.7 ns    ring node
-================================= ========== =============== =============== ========================
+============================= ========== ============ ================ ===========================
+Ports                         Clock      External,    Inside,          Inside the block
+                                         full / half  full / half
+============================= ========== ============ ================ ===========================
+fab_*_valid, _count, _data    clk_fabric 360 / 360 ps 416.0 / 416.0 ps input buffer, ingress
+                                                                       multiplexer, hold buffers,
+                                                                       queue RAM write pins
+fab_*_ready                   clk_fabric 360 / 360 ps 416.0 / 416.0 ps ready register, reset gate
+phy_ready                     link       300 / 600 ps 418.5 / 837.0 ps load enable of the 1024-bit
+                                                                       output register, skid state
+phy_* outputs                 link       300 / 600 ps 418.5 / 837.0 ps output register, port gate
+crd_*, ack_*                  link       400 / 800 ps 318.5 / 637.0 ps capture register
+ring_in_*, ring_out_*         clk_ring   5 / 5 ns     4.7 / 4.7 ns     ring node
+============================= ========== ============ ================ ===========================
 
 In scan mode every timed port gets half the 10 ns scan period, 5 ns, which
 leaves 4.7 ns. In the functional modes ``scan_in`` and ``scan_out`` carry an
@@ -490,15 +485,15 @@ the table gives, for the reasons below.
   the flow's report. The sign-off's own analysis gives -0.27 ps on another such
   input (run S03), which stays open.
 - ``phy_ready`` decides whether the 1024-bit output register loads, so it fans
-  out to the enable of every bit. The PHY outputs leave that register
-  directly, ``phy_valid`` through the port gate. The PHY budget is 40.5% of the period at either
-  rate. At half rate the PHY port runs on ``clk_link_half``, so the budget
-  doubles with the period and each side keeps its share.
+  out to the enable of every bit. The PHY outputs leave that register directly,
+  ``phy_valid`` through the port gate. The PHY budget is 40.5% of the period at
+  either rate. At half rate the PHY port runs on ``clk_link_half``, so the
+  budget doubles with the period and each side keeps its share.
 - The credit and acknowledge returns are levels taken into a register next to
   the pins in every link cycle, with no logic ahead of it, so the block needs
   least time there and leaves 54% of the period to the partner's side. The
   half-rate budget doubles with the period as the PHY's does.
-- The ring runs at 100 MHz from node to node, and each side of a link between
+- The ring runs at 100 MHz from node to node, and each side of a hop between
   nodes gets half the period. The node's own logic needs far less. The worst
   ring input path of R15 has 3,776 ps of slack.
 
@@ -548,8 +543,8 @@ clk_fabric and clk_link   740.7 ps   800 ps     Gray lane pointers, the queue fl
                                                 handshake, the link reset state
 clk_ring and clk_link     740.7 ps   1481.4 ps  settings and status handshakes
 clk_ring and clk_fabric   800 ps     800 ps     fabric settings handshake
-rate-mux legs and the     740.7 ps   740.7 ps   each leg's gate enable into the other leg,
-link root                                       the rate request into each leg, the
+rate-mux legs, link root  740.7 ps   740.7 ps   each leg's gate enable into the other leg,
+                                                the rate request into each leg, the
                                                 running-rate copy onto the root
 ========================= ========== ========== ============================================
 
@@ -579,8 +574,9 @@ Testbench, coverage, mutants    every bench run passes; 99.65% of lines and     
                                 99.69% of branches; 29 of 30 mutants and 19 of
                                 20 control mutants caught
 Protocol models                 both pass; each of the seven faults found        V08
-Scan shift, four-state reset,   pass: 16 chains; no control output unknown;      V06
-equivalence, SLVT share         final netlist equal to the RTL; 21.0%
+Project's checks                pass: scan shift through 16 chains, no control    V06
+                                output unknown after reset, final netlist equal
+                                to the RTL, 21.0% SLVT cells
 Rate-change netlist run         100 changes each way with zero delays, gap 26.0  V06
                                 half-rate cycles, shortest pulse 370.35 ps
 Insertion delay and skew        pass in every domain and both rate modes         V06

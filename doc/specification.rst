@@ -246,12 +246,12 @@ Macros
 The queue RAMs stand in one row under the north pins, grouped by queue, with the
 two macros of each lane mirrored so that their pins face a shared channel. Each
 window lies under its RAMs, and the packer's per-queue selection sits at each
-window, so that only the merged 1024 bits reach the centre. The replay RAMs stand
-as two pairs at the two ends, each pair's pins facing inward, because each is
-taller than the band below the queue RAMs and four in a row would send 1,569
-wires over one macro. No macro is then crossed by more than 523 wires. Macros are
-placed only as R0 or MY, since their pins are on one side in M4, and each gets a
-halo.
+window, so that only the merged 1024 bits reach the centre. The replay RAMs
+stand as two pairs at the two ends, each pair's pins facing inward, because each
+is taller than the band below the queue RAMs and four in a row would send 1,569
+wires over one macro. By the plan's count no macro is then crossed by more than
+523 wires. Macros are placed only as R0 or MY, since their pins are on one side
+in M4, and each gets a halo.
 
 Pins
 ----

@@ -114,8 +114,116 @@ checks-bad-inputs:
 
 # ------------------------------------------------------------------ rate-change netlist run
 
-.PHONY: check-rate-change
+.PHONY: check-rate-change check-rate-change-sdf check-rate-change-sdf-ss check-rate-change-sdf-ff \
+        checks-bad-inputs-rate-change checks-bad-inputs-rate-change-sdf-ss checks-bad-inputs-rate-change-sdf-ff
 
 check-rate-change:
 	@$(call last_netlist,check_rate_change); \
 	$(CHECK_PIN) tests/rate_change/run_rate_change.sh $$netlist $(CHECK_BUILD)/rate_change
+
+# ------------------------------------------------------------------ rate-change run with routed delays
+
+# One copy of the last routed database and its parasitics serves both
+# corners: the netlist and each corner's delays are written from it, one
+# corner a session. The slow corner takes each arc's late delay, the fast
+# corner its early one.
+RATE_CHANGE_SDF     := $(CHECK_BUILD)/rate_change_sdf
+RATE_CHANGE_LAYOUT  := $(RATE_CHANGE_SDF)/layout
+RATE_CHANGE_MACROS  := fakeregfile_128x64,fakeram7_256x256
+RATE_CHANGE_SCOPE   := tb_rate_change.dut
+RATE_CHANGE_TIMEOUT ?= 5400
+RATE_CHANGE_BAD_CHANGES ?= 4
+rate_change_value = $(if $(filter SS,$(1)),max,min)
+
+# layout copy, netlist and the corner's delays, into $$netlist and $$sdf
+define rate_change_layout
+	db=$$(scripts/last_database.sh $(BUILD) $(DESIGN)) || exit 1; \
+	stage=$$(basename $$(dirname $$db)); \
+	case $$stage in route|eco|final) ;; *) echo "RATE CHANGE FAIL: $$db is not routed"; exit 1 ;; esac; \
+	spef=$$(dirname $$db)/$(DESIGN).spef; \
+	[ -s $$spef ] || { echo "RATE CHANGE FAIL: no extracted parasitics $$spef"; exit 1; }; \
+	mkdir -p $(RATE_CHANGE_LAYOUT); \
+	copy=$(RATE_CHANGE_LAYOUT)/$(DESIGN).odb; \
+	if [ ! -s $$copy ] || [ $$db -nt $$copy ] || [ $$spef -nt $(RATE_CHANGE_LAYOUT)/$(DESIGN).spef ]; then \
+	    rm -f $(RATE_CHANGE_LAYOUT)/*; \
+	    cp -p $$db $$copy && cp -p $$spef $(RATE_CHANGE_LAYOUT)/$(DESIGN).spef || exit 1; \
+	    echo "$$db" > $(RATE_CHANGE_LAYOUT)/source.txt; \
+	fi; \
+	echo "layout $$(cat $(RATE_CHANGE_LAYOUT)/source.txt), sha256 $$(sha256sum < $$copy | cut -c1-12), commit $$(git rev-parse --short HEAD)"; \
+	netlist=$(RATE_CHANGE_LAYOUT)/$(DESIGN).v; \
+	if [ ! -s $$netlist ]; then \
+	    env CHECK_DB=$$copy CHECK_NETLIST=$$netlist $(CHECK_LAYOUT) scripts/write_netlist.tcl \
+	        > $(RATE_CHANGE_LAYOUT)/netlist.log 2>&1 \
+	        || { tail -n 5 $(RATE_CHANGE_LAYOUT)/netlist.log; echo "RATE CHANGE FAIL: no netlist from $$copy"; exit 1; }; \
+	fi; \
+	sdf=$(RATE_CHANGE_LAYOUT)/$(DESIGN)_$(1).sdf; \
+	if [ ! -s $$sdf ]; then \
+	    env CHECK_DB=$$copy CHECK_SPEF=$(RATE_CHANGE_LAYOUT)/$(DESIGN).spef CHECK_CORNER=$(1) CHECK_SDF=$$sdf \
+	        CHECK_THREADS=$(CHECK_THREADS) $(CHECK_LAYOUT) tests/rate_change/write_sdf.tcl > $(RATE_CHANGE_LAYOUT)/sdf_$(1).log 2>&1 \
+	        || { rm -f $$sdf; tail -n 5 $(RATE_CHANGE_LAYOUT)/sdf_$(1).log; echo "RATE CHANGE FAIL: no $(1) delays from $$copy"; exit 1; }; \
+	fi
+endef
+
+# one annotated run: corner, output folder, plusargs
+define rate_change_annotated
+	out=$(2); mkdir -p $$out; \
+	env RATE_CHANGE_TIMING="$(call CHECK_SIMULATOR_SDF,$$sdf,$(call rate_change_value,$(1)),$(RATE_CHANGE_SCOPE),$(RATE_CHANGE_MACROS),$$out/timing_checks.txt)" \
+	    RATE_CHANGE_CHECK_REPORT=$$out/timing_checks.txt RATE_CHANGE_TIMEOUT=$(RATE_CHANGE_TIMEOUT) CHECK_ANNOTATION=$(CHECK_ANNOTATION) \
+	    $(CHECK_PIN) tests/rate_change/run_rate_change.sh $$netlist $$out $(3)
+endef
+
+check-rate-change-sdf: check-rate-change-sdf-ss check-rate-change-sdf-ff
+
+check-rate-change-sdf-ss check-rate-change-sdf-ff: check-rate-change-sdf-%:
+	@corner=$(if $(filter ss,$*),SS,FF); \
+	$(call rate_change_layout,$(if $(filter ss,$*),SS,FF)); \
+	$(call rate_change_annotated,$(if $(filter ss,$*),SS,FF),$(RATE_CHANGE_SDF)/$$corner,)
+
+# ------------------------------------------------------------------ rate-change bad inputs
+
+# Each fault must fail the run with its own message: a PHY that answers
+# late, one corrupted half, a 100 ps glitch forced on the root, the half
+# leg's gated clock forced on in a high phase, and, with delays only, a data
+# pin turned over at its register's clock edge.
+RATE_CHANGE_FAULTS := late_phy:without.a.flit corrupt:lost,.reordered.or.corrupted \
+                      glitch:in.the.change.phase,.shorter.than enable_early:a.change.left.a.pulse
+
+# With delays the full-rate clock's own pulses already miss the high phase
+# (the record of the run says why), so both glitches must fail the check
+# against the steady clock.
+RATE_CHANGE_FAULTS_TIMED := late_phy:without.a.flit corrupt:lost,.reordered.or.corrupted \
+                            glitch:a.change.left.a.pulse enable_early:a.change.left.a.pulse \
+                            data_at_edge:timing-check.violations.outside
+
+define rate_change_expect_fail
+	fault=$${entry%%:*}; pattern=$$(echo $${entry#*:} | tr . ' '); \
+	echo "=== $$fault"; \
+	if ( $(1) ) > $(2)/$$fault.log 2>&1; then \
+	    echo "bad input $$fault PASSED the run"; \
+	elif ! grep -q "$$pattern" $(2)/$$fault.log; then \
+	    echo "bad input $$fault failed without \"$$pattern\""; grep -E "FAIL" $(2)/$$fault.log | tail -n 2; \
+	else \
+	    grep -m1 "$$pattern" $(2)/$$fault.log; failed_as_expected=$$((failed_as_expected + 1)); \
+	fi
+endef
+
+checks-bad-inputs-rate-change:
+	@$(call last_netlist,checks_bad_inputs_rate_change); \
+	bad=$(BAD)/rate_change; mkdir -p $$bad; failed_as_expected=0; count=0; \
+	for entry in $(RATE_CHANGE_FAULTS); do \
+	    count=$$((count + 1)); \
+	    $(call rate_change_expect_fail,$(CHECK_PIN) tests/rate_change/run_rate_change.sh $$netlist $$bad/$${entry%%:*} +fault=$${entry%%:*},$$bad); \
+	done; \
+	echo "checks_bad_inputs_rate_change: $$failed_as_expected of $$count bad inputs failed as they should"; \
+	[ $$failed_as_expected -eq $$count ]
+
+checks-bad-inputs-rate-change-sdf-ss checks-bad-inputs-rate-change-sdf-ff: checks-bad-inputs-rate-change-sdf-%:
+	@corner=$(if $(filter ss,$*),SS,FF); \
+	$(call rate_change_layout,$(if $(filter ss,$*),SS,FF)); \
+	bad=$(BAD)/rate_change_$$corner; mkdir -p $$bad; failed_as_expected=0; count=0; \
+	for entry in $(RATE_CHANGE_FAULTS_TIMED); do \
+	    count=$$((count + 1)); \
+	    $(call rate_change_expect_fail,$(call rate_change_annotated,$(if $(filter ss,$*),SS,FF),$$bad/$${entry%%:*},+changes=$(RATE_CHANGE_BAD_CHANGES) +fault=$${entry%%:*}),$$bad); \
+	done; \
+	echo "checks_bad_inputs_rate_change $$corner: $$failed_as_expected of $$count bad inputs failed as they should"; \
+	[ $$failed_as_expected -eq $$count ]

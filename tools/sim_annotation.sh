@@ -40,9 +40,14 @@ for value in cells cells_total mismatched paths paths_applied unresolved checks 
     [ -n "${!value}" ] || fail "no $value in the SDF summary: $summary"
 done
 
+# The summary names a coverage only when some instance of the design is
+# left without delays.
+uncovered=$(grep -oE 'coverage: [^;]*' <<< "$summary")
+
 echo "annotation cells $cells of $cells_total, macros $macros of $macros_total, delay paths $paths_applied of $paths," \
-     "timing checks $checks_applied of $checks, $unresolved unresolved wires, $mismatched cell mismatches, $parse_errors parse errors"
-[ "$cells" -eq "$cells_total" ] && [ "$macros" -eq "$macros_total" ] && [ "$paths_applied" -eq "$paths" ] \
+     "timing checks $checks_applied of $checks, $unresolved unresolved wires, $mismatched cell mismatches, $parse_errors parse errors," \
+     "${uncovered:-every instance annotated}"
+[ -z "$uncovered" ] && [ "$cells" -eq "$cells_total" ] && [ "$macros" -eq "$macros_total" ] && [ "$paths_applied" -eq "$paths" ] \
     && [ "$checks_applied" -eq "$checks" ] && [ "$unresolved" -eq 0 ] && [ "$mismatched" -eq 0 ] \
     && [ "$parse_errors" -eq 0 ] && [ "$cells_total" -gt 0 ] || fail "incomplete annotation"
 

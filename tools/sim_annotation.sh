@@ -30,13 +30,15 @@ cells_total=$(number 'cells [0-9]+/[0-9]+ matched' 2)
 mismatched=$(number '[0-9]+ CELLTYPE mismatch' 1)
 paths=$(number 'IOPATH [0-9]+ \([0-9]+ applied' 1)
 paths_applied=$(number 'IOPATH [0-9]+ \([0-9]+ applied' 2)
+wires=$(number 'INTERCONNECT/PORT [0-9]+ \([0-9]+ applied' 1)
+wires_applied=$(number 'INTERCONNECT/PORT [0-9]+ \([0-9]+ applied' 2)
 unresolved=$(number '[0-9]+ unresolved' 1)
 checks=$(number 'TIMINGCHECK [0-9]+ \([0-9]+ applied' 1)
 checks_applied=$(number 'TIMINGCHECK [0-9]+ \([0-9]+ applied' 2)
 parse_errors=$(number 'parse errors [0-9]+' 1)
 macros=$(number 'macro shells: [0-9]+/[0-9]+' 1)
 macros_total=$(number 'macro shells: [0-9]+/[0-9]+' 2)
-for value in cells cells_total mismatched paths paths_applied unresolved checks checks_applied parse_errors macros macros_total; do
+for value in cells cells_total mismatched paths paths_applied wires wires_applied unresolved checks checks_applied parse_errors macros macros_total; do
     [ -n "${!value}" ] || fail "no $value in the SDF summary: $summary"
 done
 
@@ -45,10 +47,10 @@ done
 uncovered=$(grep -oE 'coverage: [^;]*' <<< "$summary")
 
 echo "annotation cells $cells of $cells_total, macros $macros of $macros_total, delay paths $paths_applied of $paths," \
-     "timing checks $checks_applied of $checks, $unresolved unresolved wires, $mismatched cell mismatches, $parse_errors parse errors," \
+     "timing checks $checks_applied of $checks, wires $wires_applied of $wires, $unresolved unresolved, $mismatched cell mismatches, $parse_errors parse errors," \
      "${uncovered:-every instance annotated}"
 [ -z "$uncovered" ] && [ "$cells" -eq "$cells_total" ] && [ "$macros" -eq "$macros_total" ] && [ "$paths_applied" -eq "$paths" ] \
-    && [ "$checks_applied" -eq "$checks" ] && [ "$unresolved" -eq 0 ] && [ "$mismatched" -eq 0 ] \
+    && [ "$checks_applied" -eq "$checks" ] && [ "$wires_applied" -eq "$wires" ] && [ "$unresolved" -eq 0 ] && [ "$mismatched" -eq 0 ] \
     && [ "$parse_errors" -eq 0 ] && [ "$cells_total" -gt 0 ] || fail "incomplete annotation"
 
 # timing checks: report only, times in fs

@@ -50,5 +50,11 @@ M9 besides the 510 shapes of the two supply pins, and the signal pins on M4
 and M5. The integration notes give the clock-tree paths and minimum periods of
 every view.
 
+A clean clone of commit b54408d then built everything from nothing with
+``make views gds`` (3 threads, cores 11 to 14) in 52 minutes. Its LEF, pin
+order, netlist, DEF, constraints of func_half and the Liberty views compared
+(func_half SS, func_full FF) equal those of H01 but for the writer's header
+line.
+
 Not run: the chip-level timing of the views against the block's own sign-off
 on every port, and any view of the scan mode, which has none.

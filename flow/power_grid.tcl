@@ -20,17 +20,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # ------------------------------------------------------------------ rails and M9
 
-# Signals keep M1 to M7, so the rails reach the M9 straps by stacked vias,
-# two cuts wide, which leave the M3 to M7 tracks under the straps mostly
-# free. Straps of one net stand 4.6 um apart, less than the 5 um rows in
-# the macro channels, so every rail piece meets one. The M9 straps are the
-# supply pins.
-
+# Signals keep M1 to M7, and M8 and M9 carry the supply across the block.
+# The M9 straps are as wide as the kit allows at its narrow spacing, 0.48
+# um at a 0.54 um pitch, VDD and VSS in turn, and they are the supply
+# pins. Every fifth strap is a trunk, which the rails reach by stacked
+# vias two cuts wide: one a rail every 5.4 um a net leaves the M3 to M7
+# tracks between the trunks free, and every rail piece in the 5 um macro
+# channels still meets a trunk.
+set m9_pitch [expr {$strap_pitch / 10}]
 define_pdn_grid -name core_grid -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core_grid -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core_grid -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core_grid -layer M9 -width $strap_width -pitch $strap_pitch \
-    -spacing [expr {$strap_pitch / 2 - $strap_width}] -offset $strap_offset -extend_to_boundary
+add_pdn_stripe -grid core_grid -layer M9 -width $strap_width -pitch [expr {2 * $m9_pitch}] \
+    -spacing [expr {$m9_pitch - $strap_width}] -offset $strap_offset -starts_with GROUND -extend_to_boundary
 
 # The cut pitch keeps the via arrays apart as the kit's rules ask at V6
 # and V8, which the grid builder's default arrays break.
@@ -39,112 +41,185 @@ add_pdn_connect -grid core_grid -layers {M2 M9} -max_columns 2 -cut_pitch 0.114
 
 pdngen
 
-# ------------------------------------------------------------------ M8
-
-# The grid builder takes M8 beside the rails for a channel it cannot mend,
-# so M8 is laid in a second pass over the wires above. Each M8 strap lies
-# on a rail of its own net and is narrower than the rail pitch, so the
-# stacks of the other net's rails pass beside it.
-set rail_y {}
-foreach net_name {VDD VSS} {
-    foreach swire [[$block findNet $net_name] getSWires] {
-        foreach box [$swire getWires] {
-            if {![$box isVia] && [[$box getTechLayer] getName] eq "M2"} {
-                lappend rail_y $net_name [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-                break
-            }
+# The grid builder stacks a via under every strap. Only the stacks under
+# the trunks are kept, with the patches beside them, but a rail piece that
+# meets no trunk, in the narrow gaps between macros, keeps its first stack.
+set trunk_first {}
+foreach box [[lindex [[$block findNet VSS] getSWires] 0] getWires] {
+    if {![$box isVia] && [[$box getTechLayer] getName] eq "M9" && [$box getWireShapeType] eq "STRIPE"} {
+        set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+        if {$trunk_first eq "" || $centre < $trunk_first} {
+            set trunk_first $centre
         }
     }
 }
-set core_bottom [expr {[[$block getCoreArea] yMin] / double($dbu)}]
-set mesh_width  0.24
-set row_height  0.27
-set vdd_rail    [expr {$core_bottom + fmod([dict get $rail_y VDD] - $core_bottom, $strap_pitch)}]
-set vss_rail    [expr {$core_bottom + fmod([dict get $rail_y VSS] - $core_bottom, 2 * $row_height)}]
-while {$vss_rail < $vdd_rail + $strap_pitch / 2 - $row_height} {
-    set vss_rail [expr {$vss_rail + 2 * $row_height}]
+set trunk_step  [expr {round($strap_pitch / 2 * $dbu)}]
+set trunk_reach [expr {round(($strap_width / 2 + 0.03) * $dbu)}]
+set row_reach   [expr {round(0.1 * $dbu)}]
+
+proc under_trunk {x} {
+    global trunk_first trunk_step trunk_reach
+    set offset [expr {($x - $trunk_first) % $trunk_step}]
+    return [expr {$offset <= $trunk_reach || $trunk_step - $offset <= $trunk_reach}]
 }
 
-pdngen -reset
-define_pdn_grid -existing
-define_pdn_grid -name mesh_grid -voltage_domains CORE -starts_with POWER
-add_pdn_stripe -grid mesh_grid -layer M8 -width $mesh_width -pitch $strap_pitch \
-    -offset  [expr {$vdd_rail - $core_bottom}] \
-    -spacing [expr {$vss_rail - $vdd_rail - $mesh_width}] -extend_to_boundary
-add_pdn_connect -grid mesh_grid -layers {M8 M9} -cut_pitch 0.114
-pdngen -skip_trim -dont_add_pins
+set off_trunk 0
+foreach net_name {VDD VSS} {
+    set pieces [dict create]
+    set shapes {}
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "M2"} {
+                dict lappend pieces $y [list [$box xMin] [$box xMax]]
+                continue
+            }
+            if {[$box isVia]} {
+                set via [expr {[$box getBlockVia] ne "NULL" ? [$box getBlockVia] : [$box getTechVia]}]
+                if {[[$via getBottomLayer] getName] eq "M1"} {
+                    continue
+                }
+            } elseif {[$box getWireShapeType] ne "DRCFILL"} {
+                continue
+            }
+            lappend shapes [list $box $x $y]
+        }
+    }
+
+    # the rail piece under each stack, and whether a trunk holds it
+    set piece_of_stack [dict create]
+    set held [dict create]
+    set spare [dict create]
+    foreach entry $shapes {
+        lassign $entry box x y
+        if {![$box isVia] || [[[expr {[$box getBlockVia] ne "NULL" ? [$box getBlockVia] : [$box getTechVia]}] getBottomLayer] getName] ne "M2"} {
+            continue
+        }
+        foreach rail_y [dict keys $pieces] {
+            if {abs($rail_y - $y) > $row_reach} {
+                continue
+            }
+            foreach span [dict get $pieces $rail_y] {
+                if {$x >= [lindex $span 0] && $x <= [lindex $span 1]} {
+                    set piece $rail_y/[lindex $span 0]
+                    if {[under_trunk $x]} {
+                        dict set held $piece 1
+                    } elseif {![dict exists $spare $piece]} {
+                        dict set spare $piece [list $x $y]
+                    }
+                }
+            }
+        }
+    }
+    set kept {}
+    dict for {piece place} $spare {
+        if {![dict exists $held $piece]} {
+            lappend kept $place
+        }
+    }
+
+    foreach entry $shapes {
+        lassign $entry box x y
+        if {[under_trunk $x]} {
+            continue
+        }
+        set keep 0
+        foreach place $kept {
+            if {abs($x - [lindex $place 0]) <= $trunk_reach && abs($y - [lindex $place 1]) <= $row_reach} {
+                set keep 1
+                break
+            }
+        }
+        if {!$keep} {
+            odb::dbSBox_destroy $box
+            incr off_trunk
+        }
+    }
+    puts "$net_name rail pieces held by a stack off the trunks [llength $kept]"
+}
+puts "rail stack shapes off the trunks removed $off_trunk"
 
 # ------------------------------------------------------------------ macros
 
-# The RAMs' supply pins are M4 bars across each macro, reached from the
-# M9 straps above by the same stacks, which give way to the M8 straps.
+# A queue RAM draws 14 mA on each net at the workload, and its supply bars
+# are one pin. Every bar gets a stack under every M9 strap of its net, up
+# to M8 and M9. A stack is one cut wide and sits on the M6 track grid, so
+# that all stacks of a bar take one M6 track from the wires that cross the
+# RAM, where a two-cut stack took three. None stands within 1.2 um of the
+# pin edge, where the pins' own vias come down.
 pdngen -reset
 define_pdn_grid -existing
 define_pdn_grid -name macro_grid -voltage_domains CORE -macro -cells $macro_masters -halo {0.5 0.5 0.5 0.5}
-add_pdn_connect -grid macro_grid -layers {M4 M9} -max_columns 2 -cut_pitch 0.114
+add_pdn_connect -grid macro_grid -layers {M4 M9} -fixed_vias {VIA45 VIA56 VIA67 VIA78 VIA89} \
+    -max_rows 1 -max_columns 1 -ongrid {M5 M6 M7}
 pdngen -dont_add_pins
 
-# A stack on every bar takes three of each twelve M6 tracks under each
-# strap, and the M6 wires that cross a RAM to its pin edge then jammed
-# there (68 router markers that further calls did not clear). One bar in
-# four keeps its stack; the bars are one pin, joined inside the macro.
-set stack_keep   4
-set stack_reach  [expr {round(($strap_width / 2 + 0.05) * $dbu)}]
-set bar_reach    [expr {round(0.03 * $dbu)}]
-set stacks_kept    0
-set stacks_removed 0
+set pin_clear [expr {round(1.2 * $dbu)}]
+set edge_windows {}
 foreach inst [$block getInsts] {
     if {[lsearch $macro_masters [[$inst getMaster] getName]] < 0} {
         continue
     }
-    set macro_box [$inst getBBox]
-    foreach net_name {VDD VSS} {
-        set inside {}
-        set columns [dict create]
-        foreach swire [[$block findNet $net_name] getSWires] {
-            foreach box [$swire getWires] {
-                if {[$box xMin] < [$macro_box xMin] || [$box xMax] > [$macro_box xMax] ||
-                    [$box yMin] < [$macro_box yMin] || [$box yMax] > [$macro_box yMax]} {
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "MY"} {
+        lappend edge_windows [list [expr {[$box xMax] - $pin_clear}] [$box xMax] [$box yMin] [$box yMax]]
+    } else {
+        lappend edge_windows [list [$box xMin] [expr {[$box xMin] + $pin_clear}] [$box yMin] [$box yMax]]
+    }
+}
+# A column is taken off whole: its vias, and the patches that the grid
+# builder laid beside them for the kit's least metal area.
+set edge_shapes  {}
+set edge_columns [dict create]
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach shape [$swire getWires] {
+            if {[$shape isVia]} {
+                set via [expr {[$shape getBlockVia] ne "NULL" ? [$shape getBlockVia] : [$shape getTechVia]}]
+                if {$via eq "NULL" || [[$via getBottomLayer] getName] ni {M4 M5 M6 M7 M8}} {
                     continue
                 }
-                lappend inside $box
-                if {[$box isVia] && [$box getBlockVia] ne "NULL" && [[[$box getBlockVia] getBottomLayer] getName] eq "M4"} {
-                    dict lappend columns [expr {([$box xMin] + [$box xMax]) / 2}] [list [$box yMin] $box]
-                }
+            } elseif {[$shape getWireShapeType] ne "DRCFILL"} {
+                continue
             }
-        }
-        dict for {column bases} $columns {
-            set index 0
-            foreach base [lsort -integer -index 0 $bases] {
-                set box [lindex $base 1]
-                if {$index % $stack_keep == 0} {
-                    incr stacks_kept
-                    incr index
-                    continue
-                }
-                incr index
-                incr stacks_removed
-                set low  [expr {[$box yMin] - $bar_reach}]
-                set high [expr {[$box yMax] + $bar_reach}]
-                set rest {}
-                foreach shape $inside {
-                    if {[$shape xMin] >= $column - $stack_reach && [$shape xMax] <= $column + $stack_reach &&
-                        [$shape yMin] >= $low && [$shape yMax] <= $high} {
-                        odb::dbSBox_destroy $shape
-                    } else {
-                        lappend rest $shape
+            set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+            set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+            foreach window $edge_windows {
+                lassign $window left right bottom top
+                if {$y >= $bottom && $y <= $top && $x >= $left - $dbu / 5 && $x <= $right + $dbu / 5} {
+                    lappend edge_shapes [list $shape $x [$shape isVia] $left $right]
+                    if {[$shape isVia] && $x >= $left && $x <= $right} {
+                        dict set edge_columns $x 1
                     }
+                    break
                 }
-                set inside $rest
             }
         }
     }
 }
-puts "macro stacks kept $stacks_kept, removed $stacks_removed"
+set edge_removed 0
+foreach entry $edge_shapes {
+    lassign $entry shape x is_via left right
+    set gone 0
+    dict for {column unused} $edge_columns {
+        if {abs($x - $column) <= $dbu / 20} {
+            set gone 1
+            break
+        }
+    }
+    if {$gone} {
+        odb::dbSBox_destroy $shape
+        incr edge_removed
+    }
+}
+puts "macro stack shapes beside pin edges removed $edge_removed"
 
 # The rails' stacks in the band beside a queue RAM's pin edge stand where
 # the wires to its pins come down from M6. There a rail piece gives up its
 # stack whenever another stack still holds it to the straps.
+set stack_reach [expr {round(($strap_width / 2 + 0.05) * $dbu)}]
+set bar_reach   [expr {round(0.03 * $dbu)}]
 set pin_band   [expr {round(1.6 * $dbu)}]
 set pin_edges  {}
 foreach inst [$block getInsts] {
@@ -238,6 +313,87 @@ foreach net_name {VDD VSS} {
     }
 }
 puts "rail stacks removed beside pin edges [llength $rail_windows]"
+
+# ------------------------------------------------------------------ mesh
+
+# M8 lies on every rail and is narrower than the row, so that the stack
+# of each rail meets its own net on M8 and passes the other net's straps.
+# Over the macros M8 lies on the supply bars instead, below.
+set rail_y {}
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "M2"} {
+                lappend rail_y $net_name [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+                break
+            }
+        }
+    }
+}
+set core_bottom [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+set row_height  0.27
+set mesh_width  0.22
+set vdd_rail    [expr {$core_bottom + fmod([dict get $rail_y VDD] - $core_bottom, 2 * $row_height)}]
+
+set keepouts {}
+set keepout_margin [expr {round(0.3 * $dbu)}]
+set m8_layer [[ord::get_db_tech] findLayer M8]
+foreach inst [$block getInsts] {
+    if {[lsearch $macro_masters [[$inst getMaster] getName]] >= 0} {
+        set box [$inst getBBox]
+        lappend keepouts [odb::dbObstruction_create $block $m8_layer \
+            [expr {[$box xMin] - $keepout_margin}] [expr {[$box yMin] - $keepout_margin}] \
+            [expr {[$box xMax] + $keepout_margin}] [expr {[$box yMax] + $keepout_margin}]]
+    }
+}
+
+pdngen -reset
+define_pdn_grid -existing
+define_pdn_grid -name mesh_grid -voltage_domains CORE -starts_with POWER
+add_pdn_stripe -grid mesh_grid -layer M8 -width $mesh_width -pitch [expr {2 * $row_height}] \
+    -offset [expr {$vdd_rail - $core_bottom}] -spacing [expr {$row_height - $mesh_width}] -extend_to_boundary
+add_pdn_connect -grid mesh_grid -layers {M8 M9} -cut_pitch 0.114
+pdngen -skip_trim -dont_add_pins
+
+foreach keepout $keepouts {
+    odb::dbObstruction_destroy $keepout
+}
+
+# Over each macro an M8 strap lies on every supply bar, 0.3 um wide where
+# the bars stand 0.384 um apart, and joins the bar's stacks, so that M8
+# also carries current across the RAM row.
+set bar_width [expr {round(0.3 * $dbu)}]
+set bar_straps 0
+foreach inst [$block getInsts] {
+    if {[lsearch $macro_masters [[$inst getMaster] getName]] < 0} {
+        continue
+    }
+    set box [$inst getBBox]
+    set transform [$inst getTransform]
+    foreach net_name {VDD VSS} {
+        set wire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
+        foreach pin [[[$inst getMaster] findMTerm $net_name] getMPins] {
+            foreach shape [$pin getGeometry] {
+                if {[[$shape getTechLayer] getName] ne "M4"} {
+                    continue
+                }
+                set rect [odb::Rect]
+                $rect init [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+                $transform apply $rect
+                set centre [expr {([$rect yMin] + [$rect yMax]) / 2}]
+                odb::dbSBox_create $wire $m8_layer [$box xMin] [expr {$centre - $bar_width / 2}] \
+                    [$box xMax] [expr {$centre + $bar_width / 2}] STRIPE
+                incr bar_straps
+            }
+        }
+    }
+}
+puts "M8 straps on macro supply bars $bar_straps"
+
+# Every supply shape must reach the pins; the stage stops on a piece cut off.
+foreach net_name {VDD VSS} {
+    check_power_grid -net $net_name
+}
 
 write_db  $out_dir/$design_top.odb
 write_def $out_dir/$design_top.def

@@ -83,9 +83,10 @@ set scan_domain_clocks   {link {clk_link clk_link_full clk_link_half} fabric {cl
 
 # ------------------------------------------------------------------ grid
 
-# M9 straps, VDD and VSS in turn, centred 1.35 um into the core; the
-# floorplan keeps the macros' pin edges clear of them
-set strap_width     0.8
+# M9 trunks, the straps that the rails' stacks reach, VDD and VSS in turn,
+# centred 1.35 um into the core; the floorplan keeps the macros' pin edges
+# clear of them. The grid lays four more straps between two trunks of a net.
+set strap_width     0.48
 set strap_pitch     5.4
 set strap_offset    1.35
 

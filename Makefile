@@ -172,8 +172,12 @@ $(GROUTE): $(BUILD)/hash/groute.sha
 $(ROUTE): $(BUILD)/hash/route.sha
 	$(call run_stage,$(@D),route.log,env FLOW_IN=$(GROUTE) FLOW_OUT=$(@D) $(PIN) $(PNR_TOOL) flow/route.tcl)
 
+# The ECO's repairs time the nets they change on estimated wires, which
+# read 10.7 ps better than the extracted ones on the RAM inputs of R19, so a
+# second round starts from the first round's extracted wires.
 $(ECO): $(BUILD)/hash/eco.sha
-	$(call run_stage,$(@D),eco.log,env FLOW_IN=$(ROUTE) FLOW_SPEF=$(BUILD)/route/$(DESIGN).spef FLOW_OUT=$(@D) $(PIN) $(PNR_TOOL) flow/eco.tcl)
+	$(call run_stage,$(@D)/first,eco.log,env FLOW_IN=$(ROUTE) FLOW_SPEF=$(BUILD)/route/$(DESIGN).spef FLOW_OUT=$(@D)/first $(PIN) $(PNR_TOOL) flow/eco.tcl)
+	$(call run_stage,$(@D),eco.log,env FLOW_IN=$(@D)/first/$(DESIGN).odb FLOW_SPEF=$(@D)/first/$(DESIGN).spef FLOW_OUT=$(@D) $(PIN) $(PNR_TOOL) flow/eco.tcl)
 
 $(FINAL): $(BUILD)/hash/final.sha
 	$(call run_stage,$(@D),final.log,env FLOW_IN=$(ECO) FLOW_SPEF=$(BUILD)/eco/$(DESIGN).spef FLOW_OUT=$(@D) $(PIN) $(PNR_TOOL) flow/final.tcl)

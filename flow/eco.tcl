@@ -72,6 +72,82 @@ foreach mode $modes {
 # The sign-off read setup 4 ps below this session on the routes of R14, so
 # the last setup repair keeps twice the flow's margin.
 set eco_setup_margin [expr {2 * $setup_margin}]
+
+# ------------------------------------------------------------------ spare hold buffers
+
+# Hold buffers put in on the global routes can outlast their need once the
+# wires are routed, and the repairs never take one out. On a RAM input of
+# R18 that missed setup by 4.5 ps, the six hold buffers of the late branch
+# had 49.7 ps of hold slack at the fast corner in scan mode. On each path
+# under the setup margin, hold buffers come out in path order while every
+# path through them keeps the hold margin at the fast corner in all modes.
+proc hold_through {pin} {
+    global modes
+    set slack 1e9
+    set delay 0.0
+    foreach mode $modes {
+        set path [lindex [find_timing_paths -path_delay min -through $pin -scenes [list ${mode}_fast] \
+            -group_path_count 1 -sort_by_slack] 0]
+        if {$path eq "" || [get_property $path slack] >= $slack} {
+            continue
+        }
+        set slack [get_property $path slack]
+        set input_time {}
+        foreach point [get_property $path points] {
+            set name [get_full_name [get_property $point pin]]
+            if {$name eq [get_full_name $pin]} {
+                set delay [expr {[get_property $point arrival] - $input_time}]
+            }
+            set input_time [get_property $point arrival]
+        }
+    }
+    return [list $slack $delay]
+}
+
+set spare_buffers {}
+set spare_neighbours [dict create]
+foreach mode {func_full func_half} {
+    set late_paths [find_timing_paths -path_delay max -scenes [list ${mode}_slow] -slack_max $eco_setup_margin \
+        -group_path_count 500 -endpoint_path_count 1 -sort_by_slack]
+    foreach path $late_paths {
+        set candidates {}
+        foreach point [get_property $path points] {
+            set pin  [get_property $point pin]
+            set cell [get_cells -of_objects $pin]
+            if {[get_property $pin direction] eq "output" && [string match hold* [get_full_name $cell]]
+                && [string match BUF* [get_property $cell ref_name]]
+                && [lsearch -exact $spare_buffers [get_full_name $cell]] < 0} {
+                lappend candidates [list [get_full_name $cell] {*}[hold_through $pin]]
+            }
+        }
+        set spent 0.0
+        set taken {}
+        foreach candidate $candidates {
+            lassign $candidate name slack delay
+            if {$slack - $spent - $delay >= $hold_margin} {
+                set spent [expr {$spent + $delay}]
+                lappend taken $name
+            }
+        }
+        if {[llength $taken] == 0} {
+            continue
+        }
+        foreach name $taken {
+            foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net isSpecial]} {
+                    continue
+                }
+                foreach neighbour [$net getITerms] {
+                    dict set spare_neighbours [[$neighbour getInst] getName] 1
+                }
+            }
+        }
+        remove_buffers $taken
+        lappend spare_buffers {*}$taken
+    }
+}
+puts $report "spare hold buffers removed [llength $spare_buffers]"
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin
 
@@ -98,7 +174,7 @@ set changed_cells 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set now  [list [[$inst getMaster] getName] [$inst getLocation]]
-    if {[dict exists $placed $name] && [dict get $placed $name] eq $now} {
+    if {[dict exists $placed $name] && [dict get $placed $name] eq $now && ![dict exists $spare_neighbours $name]} {
         continue
     }
     incr changed_cells

@@ -41,6 +41,19 @@ if {$corner_role eq "slow"} {
     puts $report [format "%-10s fast hold_wns_ps %8.1f hold_tns_ps %10.1f" $mode \
         [sta::worst_slack -min] [sta::total_negative_slack -min]]
     report_checks -path_delay min -group_path_count 3 > $out_dir/${mode}_hold.rpt
+
+    # hold at the macros' data, address and enable pins
+    set macro_inputs {}
+    foreach master $macro_masters {
+        foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $master"] -filter "direction == input"] {
+            if {![regexp {/(wclk|rclk|clk)$} [get_full_name $pin]]} {
+                lappend macro_inputs $pin
+            }
+        }
+    }
+    set macro_path [lindex [find_timing_paths -path_delay min -to $macro_inputs -group_path_count 1 -sort_by_slack] 0]
+    puts $report [format "%-10s fast macro_input_hold_wns_ps %8.1f at %s" $mode \
+        [get_property $macro_path slack] [get_full_name [get_property $macro_path endpoint]]]
 }
 
 # ------------------------------------------------------------------ clock trees

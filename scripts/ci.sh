@@ -13,43 +13,68 @@ passed=0
 failed=0
 names=()
 
-step() {
+# Each step runs in the background with its log; a group ends when all of
+# its steps have ended, and a step that left no status counts as failed.
+start_step() {
     local name=$1
     shift
     echo "=== $name"
-    local start=$SECONDS
-    if "$@" >"$log/$name.log" 2>&1; then
-        passed=$((passed + 1))
-        echo "--- $name passed ($((SECONDS - start)) s)"
-    else
-        failed=$((failed + 1))
-        names+=("$name")
-        echo "--- $name FAILED ($((SECONDS - start)) s)"
-        tail -n 40 "$log/$name.log"
-    fi
+    rm -f "$log/$name.status"
+    (
+        begin=$SECONDS
+        "$@" >"$log/$name.log" 2>&1
+        echo "$? $((SECONDS - begin))" >"$log/$name.status"
+    ) &
 }
 
-# ---------------------------------------------------------------- function
-step function signoff run signoff/frejus_ftx.toml --only lock,design,bench,coverage,mutants \
-    --out build/signoff/ci-function
+end_group() {
+    wait
+    local name status seconds
+    for name in "$@"; do
+        status=1
+        seconds=0
+        if [ -s "$log/$name.status" ]; then
+            read -r status seconds <"$log/$name.status"
+        fi
+        if [ "$status" = 0 ]; then
+            passed=$((passed + 1))
+            echo "--- $name passed ($seconds s)"
+        else
+            failed=$((failed + 1))
+            names+=("$name")
+            echo "--- $name FAILED ($seconds s)"
+            tail -n 40 "$log/$name.log" 2>/dev/null || echo "$name did not run"
+        fi
+    done
+}
 
-# ---------------------------------------------------------------- flow
+# ---------------------------------------------------------------- function and flow
 
-# The flow at full size through detailed route, the ECO and the fill. The
-# route and ECO stages stop on any router marker and the fill on an
-# unfilled row, whether or not signoff/pending lists them.
-step flow make final
-step floorplan make check-floorplan
-step equivalence make check-equivalence
+# The sign-off of the RTL and the bench runs beside the flow, on the cores
+# that the flow leaves free. The flow runs at full size through detailed
+# route, the two ECO rounds and the fill; the route and ECO stages stop on
+# any router marker and the fill on an unfilled row, whether or not
+# signoff/pending lists them.
+start_step function taskset -c 8-14 signoff run signoff/frejus_ftx.toml \
+    --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+start_step flow make final
+end_group function flow
+
+# ---------------------------------------------------------------- layout
 
 # The early run holds the constraints to the specification's: nothing
 # unconstrained, every exception matched. The layout run fails on an
 # illegal macro, a supply pin off its net, an unrouted net, a router
 # violation or negative slack unless signoff/pending lists the item.
-step early signoff run signoff/frejus_ftx.toml --early build/flow/final/frejus_ftx.def \
-    --out build/signoff/ci-early
-step layout signoff run signoff/frejus_ftx.toml --only placement,macros,grid,routing,slack \
-    --out build/signoff/ci-layout
+if [ -s build/flow/final/frejus_ftx.def ]; then
+    start_step floorplan make check-floorplan
+    start_step equivalence make check-equivalence
+    start_step early signoff run signoff/frejus_ftx.toml --early build/flow/final/frejus_ftx.def \
+        --out build/signoff/ci-early
+    start_step layout signoff run signoff/frejus_ftx.toml --only placement,macros,grid,routing,slack \
+        --out build/signoff/ci-layout
+fi
+end_group floorplan equivalence early layout
 
 echo
 for name in "${names[@]}"; do

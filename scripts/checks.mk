@@ -172,7 +172,12 @@ define rate_change_annotated
 	    $(CHECK_PIN) tests/rate_change/run_rate_change.sh $$netlist $$out $(3)
 endef
 
-check-rate-change-sdf: check-rate-change-sdf-ss check-rate-change-sdf-ff
+# both corners, the fast one also when the slow one fails
+check-rate-change-sdf:
+	@$(MAKE) --no-print-directory check-rate-change-sdf-ss; slow=$$?; \
+	$(MAKE) --no-print-directory check-rate-change-sdf-ff; fast=$$?; \
+	echo "check_rate_change_sdf: SS $$([ $$slow -eq 0 ] && echo pass || echo fail), FF $$([ $$fast -eq 0 ] && echo pass || echo fail)"; \
+	[ $$slow -eq 0 ] && [ $$fast -eq 0 ]
 
 check-rate-change-sdf-ss check-rate-change-sdf-ff: check-rate-change-sdf-%:
 	@corner=$(if $(filter ss,$*),SS,FF); \
@@ -184,7 +189,8 @@ check-rate-change-sdf-ss check-rate-change-sdf-ff: check-rate-change-sdf-%:
 # Each fault must fail the run with its own message: a PHY that answers
 # late, one corrupted half, a 100 ps glitch forced on the root, the half
 # leg's gated clock forced on in a high phase, and, with delays only, a data
-# pin turned over at its register's clock edge.
+# pin turned over at its register's clock edge. A zero-delay run that claims
+# delays and an SDF without the rate mux's output gate must fail too.
 RATE_CHANGE_FAULTS := late_phy:without.a.flit corrupt:lost,.reordered.or.corrupted \
                       glitch:in.the.change.phase,.shorter.than enable_early:a.change.left.a.pulse
 
@@ -214,6 +220,8 @@ checks-bad-inputs-rate-change:
 	    count=$$((count + 1)); \
 	    $(call rate_change_expect_fail,$(CHECK_PIN) tests/rate_change/run_rate_change.sh $$netlist $$bad/$${entry%%:*} +fault=$${entry%%:*},$$bad); \
 	done; \
+	entry=annotated_without_delays:the.delays.were.not.applied; count=$$((count + 1)); \
+	$(call rate_change_expect_fail,$(CHECK_PIN) tests/rate_change/run_rate_change.sh $$netlist $$bad/$${entry%%:*} +annotated +changes=$(RATE_CHANGE_BAD_CHANGES),$$bad); \
 	echo "checks_bad_inputs_rate_change: $$failed_as_expected of $$count bad inputs failed as they should"; \
 	[ $$failed_as_expected -eq $$count ]
 
@@ -225,5 +233,10 @@ checks-bad-inputs-rate-change-sdf-ss checks-bad-inputs-rate-change-sdf-ff: check
 	    count=$$((count + 1)); \
 	    $(call rate_change_expect_fail,$(call rate_change_annotated,$(if $(filter ss,$*),SS,FF),$$bad/$${entry%%:*},+changes=$(RATE_CHANGE_BAD_CHANGES) +fault=$${entry%%:*}),$$bad); \
 	done; \
+	entry=sdf_cell_dropped:incomplete.annotation; count=$$((count + 1)); \
+	$(CHECK_PIN) python3 tests/cases/rate_change_sdf_drop_cell.py $$sdf $$bad/dropped_cell.sdf u_rate_mux.u_output_gate \
+	    && sdf=$$bad/dropped_cell.sdf; \
+	$(call rate_change_expect_fail,$(call rate_change_annotated,$(if $(filter ss,$*),SS,FF),$$bad/$${entry%%:*},+changes=$(RATE_CHANGE_BAD_CHANGES)),$$bad); \
+	rm -f $$bad/dropped_cell.sdf; \
 	echo "checks_bad_inputs_rate_change $$corner: $$failed_as_expected of $$count bad inputs failed as they should"; \
 	[ $$failed_as_expected -eq $$count ]

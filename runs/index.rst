@@ -89,6 +89,9 @@ V06   first_signoff              own checks on the final database of R15: all pa
 V07   verification               CONFIG write in a PHY stall; survivor 94 allowed by the
                                  specification; mutants 29 of 30, 19 of 20
 V08   verification               protocol models: both pass, seven faults found
+V09   rate_change                rate-change run on R15's final database, zero delay and with the
+                                 SS and FF delays: no flit error, gap 27.0, no timing failure;
+                                 root low phase 361.69 ps (SS), 368.49 ps (FF) against 370.35 ps
 ===== ========================== ==================================================================
 
 Hand-off views

@@ -107,9 +107,23 @@ proc hold_through {pin} {
 set spare_buffers {}
 set spare_neighbours [dict create]
 foreach mode {func_full func_half} {
-    set late_paths [find_timing_paths -path_delay max -scenes [list ${mode}_slow] -slack_max $eco_setup_margin \
-        -group_path_count 500 -endpoint_path_count 1 -sort_by_slack]
-    foreach path $late_paths {
+    # Path objects die with the buffers they pass, so each endpoint's path
+    # is found again after the buffers of the one before it came out.
+    set late_ends {}
+    foreach path [find_timing_paths -path_delay max -scenes [list ${mode}_slow] -slack_max $eco_setup_margin \
+            -group_path_count 500 -endpoint_path_count 1 -sort_by_slack] {
+        lappend late_ends [get_full_name [get_property $path endpoint]]
+    }
+    foreach end $late_ends {
+        set target [get_pins -quiet $end]
+        if {$target eq ""} {
+            set target [get_ports $end]
+        }
+        set path [lindex [find_timing_paths -path_delay max -to $target -scenes [list ${mode}_slow] \
+            -group_path_count 1] 0]
+        if {$path eq "" || [get_property $path slack] >= $eco_setup_margin} {
+            continue
+        }
         set candidates {}
         foreach point [get_property $path points] {
             set pin  [get_property $point pin]

@@ -265,11 +265,52 @@ runs in byte order along the south edge.
 Power grid
 ----------
 
-Signals use M1 to M7, and M5 to M7 pass over the macros. The power grid uses M8
-and M9 straps over the whole block, with via stacks to the M1 rails and to the
-macros' M4 supply pins, and the supply pins are on M9. The static drop is held
-to 3% of the 0.63 V supply (18.9 mV) on each rail, taking 4 mW for each
-256x256 macro and 1.5 mW for each 128x64 macro, 46 mW in all for the macros.
+Signals use M1 to M7, and M5 to M7 pass over the macros. The grid carries the
+supply across the block on M8 and M9, which no signal uses, and reaches the
+M1 and M2 rails and the macros' M4 supply bars by via stacks. The supply pins
+are the M9 straps. The static drop is held to 3% of the 0.63 V supply
+(18.9 mV) on each rail.
+
+The grid is sized from the current of the sustained workload at the slow
+corner, 267 mW in run D01, or 424 mA on each rail. The macros draw 206 mW of
+it, because the sign-off adds the macro powers of the drop budget (4 mW for
+each 256x256 and 1.5 mW for each 128x64 macro) to their Liberty clock-pin
+energy. The 20 queue RAMs (8.7 mW, 14 mA each) stand in the 34 um row under
+the north edge, which therefore draws about 19 W/mm2, against 2 W/mm2 for
+the logic. The block lies under the chip's bump array of 40 um pitch (see
+the integration notes), 18 bumps a rail, about 24 mA a bump on average and
+twice that in the RAM row.
+
+The sizes follow from those currents as the table below gives. M7 to M9
+have 0.401 ohm per square. Current spreading from a bump pad of radius r to
+the edge of its share R, in a mesh of effective sheet resistance Rs, drops
+about I Rs (ln(R/r) - 1/2) / 2 pi; with R = 28.5 um and r = 4 um this is
+0.23 I Rs.
+
+=============================== ================================= ==========================
+Element                         Size                              Drop at the design current
+=============================== ================================= ==========================
+M9 straps                       0.48 um every 0.54 um, VDD and    Rs 0.90 ohm per square
+                                VSS in turn (44% of M9 a net);    along the straps
+                                0.48 um stays under the 0.5 um
+                                at which the kit's wide spacing
+                                begins
+M8 straps                       0.22 um on every rail, so 0.54    Rs 0.98 ohm per square
+                                um a net (41%); over each macro   across them
+                                0.3 um on every supply bar
+spread from the bumps           both layers, 0.94 ohm per square  about 5 mV for 24 mA, 10 mV
+                                                                  in the RAM row
+rail stacks, two cuts           on every fifth M9 strap, one a    40 ohm a stack, about 10 uA:
+                                rail every 5.4 um a net           0.4 mV
+RAM bar stacks, one cut         every bar under every M9 strap    46 ohm a stack, about 280 a
+                                of its net, none within 1.2 um    queue RAM and net: 2.3 mV at
+                                of the pin edge                   14 mA
+=============================== ================================= ==========================
+
+The RAM bar stacks are one cut wide and sit on the M6 track grid, so that all
+stacks of a bar take one M6 track from the wires that cross the RAM. The
+measured drop of each grid is given in the record Static Drop and the Power
+Grid.
 
 Clock trees
 -----------

@@ -60,8 +60,10 @@ output_ns = [0.0, 0.05]
 
 # The sustained workload at full rate in the main mode. Power and drop are
 # taken at the slow corner, where the specification states its 3% drop
-# (18.9 mV of 0.63 V) and where leakage at 100 C is highest; the macros'
-# powers are the specification's limits.
+# (18.9 mV of 0.63 V) and where leakage at 100 C is highest. The sign-off
+# adds the specification's macro powers to the clock-pin energy of the
+# macros' Liberty views, so a 128x64 macro counts 8.7 mW and a 256x256
+# macro 7.8 mW at this workload (run D01).
 [power]
 mode     = "func_full"
 corner   = "SS"

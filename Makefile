@@ -45,7 +45,7 @@ LIBERTY     := $(foreach mode,$(LIBERTY_MODES),$(foreach corner,$(CORNERS),$(VIE
 VIEW_FILES  := $(VIEWS)/$(DESIGN).lef $(LIBERTY) $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).def $(VIEWS)/$(DESIGN).odb
 
 .PHONY: all flow synth floorplan scan grid place cts groute route eco final gds views \
-        model picture check-floorplan clean FORCE
+        model picture drop-map check-floorplan clean FORCE
 .DELETE_ON_ERROR:
 .PRECIOUS: $(BUILD)/hash/%-report.sha
 
@@ -293,6 +293,16 @@ model:
 	$(MAKE) -C model
 
 picture: $(PICTURE) $(ROUTED_PICTURE) $(CONGESTION_PICTURE)
+
+# drop map of each rail from a sign-off run's voltage files, at the
+# specification's 0.63 V and the fixed die
+DROP_RUN ?= build/signoff/$(DESIGN)
+
+drop-map:
+	python3 scripts/drop_map.py $(DROP_RUN)/ir/VDD.voltage.csv doc/images/$(DESIGN)_drop_vdd.png \
+	    --net VDD --supply 0.63 --die 453.546 100.980
+	python3 scripts/drop_map.py $(DROP_RUN)/ir/VSS.voltage.csv doc/images/$(DESIGN)_drop_vss.png \
+	    --net VSS --supply 0.63 --die 453.546 100.980
 
 # Pictures are drawn at full detail and averaged down to half the width,
 # which keeps each file small.

@@ -32,10 +32,36 @@ R12   queue_row_routing          detailed route +4.6      0         +9.3      0 
 R13   first_signoff              GDS and views  +2.7      0         +14.4     0         0         29,017
 R14   first_signoff              GDS and views  +1.2      0         +13.8     0         0         29,170
 R15   first_signoff              GDS and views  +1.6      0         +13.8     0         0         29,168
+R16   ir_drop                    GDS and views  +1.6      0         +13.8     0         0         29,168
+R17   ir_drop                    fill           -0.6      -0.0006   +14.9     0         0         n/a
+R18   ir_drop                    fill           -4.5      -0.0045   +10.6     0         0         n/a
+R19   ir_drop                    ECO            +6.4      0         +10.4     0         0         n/a
+R20   ir_drop                    global route   +4.5      0         -0.5      0         n/a       n/a
+R21   ir_drop                    GDS and views  +1.5      0         +10.2     0         0         n/a
 ===== ========================== ============== ========= ========= ========= ========= ========= ===========
 
 For R11 the figures are those of the global route, since its detailed route
 stopped on the markers; from R12 on they are extracted from the routed wires.
+R16 rebuilt R15's flow with the die-area goal and repeated its figures. R17 to
+R21 are the power grid trials and the release layout (record ir_drop): R17
+was routed at 3 threads, R19 re-ran the ECO stage on R18's routes, R20 was
+stopped at global route, and R21 is the layout of the release run. Their
+hold figure is the worst over the modes, scan included.
+
+Drop runs
+=========
+
+The runs of ``signoff run --only power,ir`` on the grid trials are listed in
+the table below (record ir_drop).
+
+===== ========================== ====== ==================================================================
+Run   Record                     Layout Result
+===== ========================== ====== ==================================================================
+D01   ir_drop                    R16    267.3 mW; drop 20.06% VDD, 19.80% VSS; split into its parts
+D02   ir_drop                    R17    267.7 mW; no drop: rail pieces between the RAM groups cut off
+D03   ir_drop                    R18    267.6 mW; no drop: the same cut-off rail pieces
+D04   ir_drop                    R21    267.8 mW; drop 5.69% VDD, 5.74% VSS (3% of cells above 3%)
+===== ========================== ====== ==================================================================
 
 Clock-tree trials
 =================

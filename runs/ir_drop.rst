@@ -1,0 +1,273 @@
+==========================================
+Static Drop and the Power Grid
+==========================================
+
+.. sectnum::
+
+The layout of R15 passed every sign-off check but two in S03, and the larger
+miss was the static drop: 20.06% of the supply on VDD and 19.80% on VSS,
+against 3%. This record gives the diagnosis of that drop and each grid that
+was tried against it.
+
+Diagnosis
+=========
+
+R16 rebuilt the committed flow of R15 (commit fc9dcc3, which adds only the
+die-area goal to the limits) from synthesis to the filled layout at 8
+threads. Every stage figure repeated R15's exactly (setup +1.6 ps, hold
++13.8 ps, 89,595 cells). D01 is ``signoff run --only power,ir`` on it, which
+took 17 minutes for the power and 3 for the two nets.
+
+Power
+-----
+
+The power of D01 is split as the report gives it in the table below. The
+macros draw three quarters of it.
+
+============================= ==========
+Part                          Power (mW)
+============================= ==========
+total                         267.3
+internal                      186.2
+switching                     30.3
+leakage                       4.7
+clock network                 10.9
+sequential                    11.1
+combinational                 39.4
+macros                        205.8
+============================= ==========
+
+The largest instances in ``power/instances.tsv`` are the 20 queue RAMs, 7.18
+to 7.45 mW each, then the 4 replay RAMs, 3.78 mW each, and then the leaf
+buffers of the fabric clock tree at 0.05 mW each. A queue RAM's 7.0 mW of
+internal power is its Liberty view's clock-pin energy, 1.345 pJ on each
+edge of both its clocks, at 1.35 GHz on the read clock and 1.25 GHz on the
+write clock, with no condition on its enables. The sign-off adds the
+specification's 1.5 mW and 4 mW to each macro on top of that, so a queue
+RAM counts 8.7 mW and a replay RAM 7.8 mW, where the specification's drop
+budget takes 1.5 mW and 4 mW (see Open items). The 20 queue RAMs
+(174 mW, 276 mA a rail) stand in the 34 um row under the north edge, which
+draws about 19 W/mm2.
+
+Drop
+----
+
+The drop maps of D01 are shown below (``scripts/drop_map.py``, largest pin
+drop in each 0.5 um pixel; green turns to yellow at 18.9 mV).
+
+.. image:: ../doc/images/frejus_ftx_drop_vdd_d01.png
+
+Of the logic cells, 74.0% drop more than 18.9 mV on VDD and 71.6% on VSS.
+The median is 29.7 mV, 90% drop less than 52.7 mV and 99% less than
+83.0 mV. The drop rises from 1 to 37 mV in the bottom quarter to 104 mV in
+the lane channels of the queue RAM row, and the queue RAMs themselves reach
+126.4 mV (``u_queue_io_ram_1_1``, VDD) and 124.8 mV
+(``u_queue_io_ram_3_0``, VSS). The replay RAMs stay under 27 mV.
+
+The worst drops are split into the parts of their paths by
+``scripts/ir_split.py``, which multiplies the current that the report gives
+for each element by the element's resistance (the sign-off's kit values:
+0.401 ohm per square on M7 to M9, 6.3 ohm a cut on V8, 8.2 on V6 and V7,
+11.8 on V4 and V5, 17.2 on V1 to V3). The table below gives the parts.
+
+=================================== ========== ========== ==========
+Part                                VDD logic  VSS logic  VDD RAM
+=================================== ========== ========== ==========
+worst drop (mV)                     103.9      91.4       126.4
+rail, M2 from the stack to the cell 6.4        7.9        n/a
+stack, V2 to V7                     2.5        4.7        n/a
+RAM bar stack, V4 to V7             n/a        n/a        38.3
+M8 to M9 via                        0.2        0.4        6.0
+spread in M9 and M8                 94.8       78.4       82.0
+=================================== ========== ========== ==========
+
+The spread from the feed points is nearly the whole drop. The M9 straps
+(0.8 um every 5.4 um a net) cover 15% of M9 for each net, 2.7 ohm per
+square along them, and the M8 straps (0.24 um every 5.4 um) 4.4%, 9.0 ohm
+per square across, so each bump's 24 mA spreads through an effective sheet
+of 4.9 ohm per square. In the RAM row, where M8 runs only in the lane
+channels, the current to the RAMs and channels also crosses to the M9
+straps of other bumps through the RAMs' bar stacks, since the sign-off joins
+all bars of a macro in one node: the busiest stack of ``u_queue_io_ram_1_1``
+carries 1.9 mA, of which most passes through the macro to another stack.
+The queue RAMs keep a stack on one bar in four, 11 a net for each RAM.
+
+Grid redesign
+=============
+
+The redesign follows from the split. M8 and M9 carry no signal, so both are
+filled with straps as far as the kit's spacing allows, and the bumps' pads
+land on every strap of their net beneath them. The sizes are derived in the
+specification (Frejus-FTX Specification, Power grid). Each attempt below was
+judged at global route for congestion and timing before it was routed.
+
+Attempt 1: a full mesh (R17)
+----------------------------
+
+R17 (commit of the grid below, built at 8 threads to global route and at 3
+threads on from there) changed only the grid stage:
+
+- M9: straps of 0.48 um every 0.54 um, VDD and VSS in turn (44% of M9 a net,
+  against 15%), under the 0.5 um at which the kit's spacing grows to 0.5 um.
+  Every fifth strap is a trunk at the old strap positions, and only the
+  trunks keep the rails' stacks, so the M3 to M7 tracks see the same stacks
+  as before.
+- M8: a 0.22 um strap on every rail (41% a net, against 4.4%), so that each
+  rail's stack meets its own net on M8 and passes the other net's straps.
+  M8 stays off the macros.
+- Macros: a one-cut stack, on the M6 track grid, on every supply bar under
+  each trunk, in place of a two-cut stack on one bar in four. One cut keeps
+  the M6 pad as narrow as a wire, so a bar costs one M6 track.
+- The bump pads now land on 14 or 15 straps each (502 feed points, written
+  by ``scripts/bump_sources.py``), where the 0.8 um straps gave 2 or 3.
+
+Global route ended with 292 tracks over on 280 gcell edges, none short
+(R16: 50), worst use 1.35 of what detailed routing can fill (R16: 1.26), and
+setup +5.4 ps, hold +9.9 ps (R16: -26.4 ps before repair). It routed with no
+marker, and the ECO and fill left setup at -0.6 ps and hold at +14.9 ps.
+D02, its power and drop run, failed: the grid was not in one piece. The rail
+pieces in the 1.7 um gaps between the queue RAM groups met no 0.48 um trunk
+(the 0.8 um straps had reached them), so their fillers and cells were cut
+off. The grid stage did not check its own connectivity; it now runs
+``check_power_grid`` on both nets and stops on a cut-off piece, which it did
+on the grid of R17 (1,001 shapes reported).
+
+Attempt 2: every RAM bar under every strap (R18 to R21)
+--------------------------------------------------------
+
+The queue RAMs draw 14 mA a rail each, and the sign-off joins all bars of a
+macro in one node, so the RAM's current and the current that passes through
+it share the stacks on its bars. Attempt 2 keeps attempt 1 and adds:
+
+- a one-cut stack on every bar under every M9 strap of its net, not only
+  under the trunks: about 570 on each queue RAM (132 in attempt 1, 22 in
+  R16), but none within 1.2 um of the pin edge, where the pins' own vias
+  come down from M6. All stacks of a bar sit on the same M6 track, so they
+  cost the wires that cross the RAM no more M6 than one stack does;
+- an M8 strap of 0.3 um on every supply bar over each macro, joined by those
+  stacks, so that M8 also carries current across the RAM row, where the core
+  straps, which lie on the rails, cannot meet the bars.
+
+R18 (8 threads) reached global route with 379 tracks over on 296 gcell
+edges, none short, worst use 1.26, setup +4.4 ps and hold +10.0 ps. The
+one-cut stacks take 9% of M5 and 8.6% of M6 in the global router's resource
+count (R16: 5.1% of M6). Its first detailed route left 109 markers, all
+M6 least-area at one column of the stacks 1.2 um from a replay RAM's pin
+edge: the pin-edge clearing had taken the patches of that column but not
+its upper vias, whose centres stand 20 nm further out. The clearing now
+takes off whole columns, and the route was clean (0 markers, 345 s). D03,
+the power and drop run of R18, failed as D02 did, for the same cut-off rail
+pieces, which the grid stage did not yet check.
+
+Setup into the queue RAMs
+=========================
+
+S03 missed setup by 0.27 ps from ``fab_mem_data[291]`` into
+``u_queue_mem_ram_0_0`` ``wdata_in[35]``, and each layout of this record
+missed the same way: R17 by 0.6 ps and R18 by 4.5 ps after the ECO. The
+path is the lane rotation of a queue's write data, a port buffer and two
+AO32 levels, with 4 to 6 hold buffers between the levels. The RAM's write
+clock arrives 14 to 24 ps before the reference register of the fabric
+budget at the slow corner and 18 to 37 ps after it at the fast corner, since
+the RAM's clock branch holds more wire and less cell delay, and with the
+RAM's 50 ps setup that leaves about 340 ps for the path at the slow corner.
+
+The hold buffers were put in on the global routes, and the repairs never
+take one out. On R18's worst endpoint the six hold buffers of the late
+branch (``fab_io_data[206]`` to ``u_queue_io_ram_1_1`` ``wdata_in[14]``) had
+49.7 ps of hold slack at the fast corner in scan mode, the tightest mode for
+them, against the flow's 10 ps margin, while the branch missed setup by
+4.5 ps. The ECO stage now takes such buffers out, in path order, on each
+path under its setup margin, while every path through each of them keeps the
+hold margin at the fast corner in all three modes. Its repairs time the
+changed nets on estimated wires, which read 10.7 ps better than the
+extracted ones on these inputs, so the stage runs twice, the second round
+from the first round's extracted wires. The table below gives the steps on
+the routes of R18 (``func_full`` setup at the slow corner, hold at the fast
+corner, flow reports on extracted wires).
+
+=================================== ========== ========== ========== ============
+Step                                Setup (ps) Hold func  Hold scan  Buffers out
+=================================== ========== ========== ========== ============
+R18, ECO as before                  -4.5       +12.4      +10.6      0
+R19, one round with the new step    -0.3       +12.4      +9.9       6
+R19, second round                   +6.4       +12.4      +10.4      34
+=================================== ========== ========== ========== ============
+
+No port budget or margin of the flow changed. The hold slack at the macros'
+inputs, now in the stage report, was +17.4 ps in the functional modes and
++10.4 ps in scan mode after the second round.
+
+R20 and R21 built the committed grid (commit d010048 and on): the rail
+pieces that meet no trunk keep one stack (432 pieces on VDD, 433 on VSS),
+and the grid stage checks both nets. R21 is the release layout, built by
+``make signoff`` from a clean clone (see the record of the release run in
+``runs/index.rst``); R20 was the same grid built beside it, stopped once it
+had shown the same global route. D04 is ``signoff run --only power,ir`` on
+R21's final layout, taken from a copy of the release build one ECO round
+ahead, whose second round and fill gave the same layout as R21.
+
+The drop maps of D04 are shown below.
+
+.. image:: ../doc/images/frejus_ftx_drop_vdd.png
+
+.. image:: ../doc/images/frejus_ftx_drop_vss.png
+
+The figures before and after are given in the table below.
+
+=================================== ================ ================
+Figure                              D01 (R16)        D04 (R21)
+=================================== ================ ================
+power on the workload               267.3 mW         267.8 mW
+drop VDD, worst                     20.06%, 126.4 mV 5.69%, 35.9 mV
+drop VSS, worst                     19.80%, 124.8 mV 5.74%, 36.2 mV
+logic cells above 18.9 mV, VDD/VSS  74.0% / 71.6%    2.97% / 3.21%
+median / 90% / 99%, VDD (mV)        29.7 / 52.7 / 83 6.4 / 13.4 / 22.7
+worst queue RAM, VDD                126.4 mV         33.7 mV
+worst cell below the RAM row, VDD   67.7 mV          23.7 mV
+=================================== ================ ================
+
+The split of the worst VDD drop of D04, a hold buffer in the lane channel
+beside ``u_queue_io_ram_1_1``'s pin edge at (124.6, 96.9) um, is 5.8 mV on
+the rail over the 4.75 um to its stack, 2.5 mV in the stack, 0.1 mV in its
+M8 to M9 via, and 27.5 mV of spread in M9 and M8. The queue RAMs' bar
+stacks now carry at most 0.26 mA each (3.1 mV on VSS), against 1.9 mA
+(38.3 mV on VDD in D01).
+The spread is what is left, and it sits in the RAM row. The row draws about
+30 uA/um2 (19 W/mm2) over 34 um under the north edge, its VDD bumps stand
+80 um apart along it, and the current crosses the row on M8 (the bar straps
+over the RAMs, 1.03 ohm per square) or comes up M9 from the bumps 40 um
+below: a strip fed from lines 80 um apart drops about J Rs L^2 / 2, 25 mV
+for L = 40 um, as measured. Below the row the drop stays under 24 mV, and
+90% of the logic cells stay under 13.4 mV.
+
+Two causes of the remaining miss lie outside the grid. The queue RAMs'
+Liberty views charge 1.345 pJ on every edge of both clocks, whether or not
+the RAM is enabled, which is 7.0 mW for each RAM at this workload, and the
+sign-off adds the specification's 1.5 mW to it; the specification's drop
+budget takes 1.5 mW for each 128x64 macro. At 1.5 mW the row would draw
+about a fifth of its current. Gating each RAM's clocks with its enables
+would remove most of the Liberty power, but that is an RTL change, which the
+freeze does not allow here.
+
+Attempts not made
+-----------------
+
+A third grid was not built in this session. The two sizes that are left
+are the M8 bar straps over the RAMs (0.3 um of 0.384 um, at most 0.34 um)
+and the rail stacks in the narrow lane channels (one a rail piece, each
+channel cell's current on one 40 ohm stack); together they could take an
+estimated 4 to 6 mV of the 36 mV, which would leave the drop near 5%.
+
+Open items
+==========
+
+- ``frejus_ftx:ir`` stays in ``signoff/pending`` with D04's figures.
+- The limits' ``macro_mw`` is added by the sign-off to the macros' own
+  Liberty power, so the check takes 8.7 mW for a 128x64 macro and 7.8 mW
+  for a 256x256 macro, where the requirements take 1.5 mW and 4 mW for the
+  drop budget. The limits file cannot be changed here; the pending row says
+  so.
+- The drop runs were taken on finished layouts only, since the power check
+  reads the final netlist with its extracted parasitics; each grid was
+  judged at global route for congestion and timing alone.

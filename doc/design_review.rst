@@ -66,8 +66,8 @@ No. Severity Failing case                                 Fix                   
                                                           pins at the centre of the south edge, and    the pins (V03, fail),
                                                           the tree is budgeted cell by cell in the     310.7 ps on R15 (V06)
                                                           specification.
-12  medium   At FF the macros need 63 ps of hold against  Macro clock pins about 30 ps early and       skew script; hold slack at
-             35 to 40 ps of flop clock-to-output.         registers within about 30 ps.                FF in sign-off
+12  medium   At FF the macros need 63 ps of hold against  Macros balanced with the registers; hold     stage report: macro input
+             35 to 40 ps of flop clock-to-output.         repair pads the macro inputs (see below).    hold at FF (R21); S04
 === ======== ============================================ ============================================ ==========================
 
 Second review
@@ -118,10 +118,17 @@ No. Severity Failing case                                 Fix                   
              overruns a limit of 2 with a stalled PHY.    and the limit captured at the last edge.     ``stall``
 === ======== ============================================ ============================================ ==========================
 
-The first review's finding 12 is not met as planned. Macro clock pins set
-30 ps early on placement estimates came out 60 to 90 ps early on global routes
-(run R04). Fed one level higher in the tree in a later trial, they came 44 ps
-early to 17 ps late, and setup of the fabric inputs into the queue RAMs fell
-to -91 ps. The macros are therefore balanced with the registers, and hold
-repair pads their inputs; those hold buffers leave one fabric input 0.27 ps
-short of setup in run S03 (record First Routed Layouts and Sign-off).
+The first review's finding 12 is closed without early macro clocks. Macro
+clock pins set 30 ps early on placement estimates came out 60 to 90 ps early
+on global routes (run R04). Fed one level higher in the tree in a later
+trial (C03), they came 44 ps early to 13 ps late against the fabric
+registers, and setup of the fabric inputs into the queue RAMs fell to
+-91 ps. The macros are therefore balanced with the registers, and hold
+repair pads their inputs. The finding's hold risk is covered by the hold
+slack at every macro input pin at the fast corner with extracted wires, in
+each mode, which the stage report gives: on the release layout (run R21)
+it is +20.7 ps in ``func_full`` and ``func_half`` and +10.2 ps in scan,
+against the RAMs' 50 ps hold and 8 ps of uncertainty, and the sign-off's
+hold check passes in every mode (run S04). The ECO stage takes out the hold
+buffers that the routed wires no longer need on late paths (record Static
+Drop and the Power Grid).

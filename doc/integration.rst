@@ -58,28 +58,30 @@ Insertion delay
 ---------------
 
 The chip balances its trees against the insertion delay of each clock pin,
-given in the table below from the final stage report of run R15 at the slow
-corner. Each figure is the latest arrival at a register or macro clock pin of
-the domain, counted from the mode's own clock pin (for ``clk_link_half``
-without its 70 ps source latency), with the 5% variation of the sign-off.
+given in the table below from the final stage report of the release layout
+(run R21) at the slow corner. Each figure is the latest arrival at a register
+or macro clock pin of the domain, counted from the mode's own clock pin (for
+``clk_link_half`` without its 70 ps source latency), with the 5% variation of
+the sign-off.
 
 ============== ======== ========== ========== ==========
 Clock pin      Domain   func_full  func_half  scan
 ============== ======== ========== ========== ==========
-clk_link_full  link     310.7 ps   stopped    stopped
-clk_link_half  link     stopped    310.7 ps   stopped
-clk_fabric     fabric   219.9 ps   219.9 ps   stopped
-clk_ring       ring     338.6 ps   338.6 ps   stopped
-clk_scan       link     unused     unused     406.6 ps
-clk_scan       fabric   unused     unused     425.4 ps
-clk_scan       ring     unused     unused     406.6 ps
+clk_link_full  link     305.6 ps   stopped    stopped
+clk_link_half  link     stopped    311.2 ps   stopped
+clk_fabric     fabric   203.4 ps   203.4 ps   stopped
+clk_ring       ring     302.7 ps   302.7 ps   stopped
+clk_scan       link     unused     unused     401.8 ps
+clk_scan       fabric   unused     unused     400.7 ps
+clk_scan       ring     unused     unused     400.6 ps
 ============== ======== ========== ========== ==========
 
-The skew within a domain, macros included, was 20.5 ps on the link tree,
-13.0 ps on the fabric tree and 7.2 ps on the ring tree (run V06), against
-60 ps in each. The macros' clock pins arrive with the registers and not
-30 ps early, which stays listed in ``signoff/pending``. The timing views give
-the insertion delay of each corner without variation (section 7.4).
+The skew within a domain, macros included, is 31.1 ps on the link tree,
+17.9 ps on the fabric tree and 15.6 ps on the ring tree (run R21), against
+60 ps in each. The macros' clock pins arrive with the registers, not 30 ps
+early; their inputs keep at least 20.7 ps of hold slack at the fast corner in
+the functional modes and 10.2 ps in scan mode (run R21). The timing views
+give the insertion delay of each corner without variation (section 7.4).
 
 Resets
 ======
@@ -192,9 +194,10 @@ Supply
 
 The block lies under the chip's micro-bump array of 40 um pitch, with VDD and
 VSS alternating along rows and columns, so that the bumps of one rail stand
-57 um apart. The supply is 0.63 V at the slow corner. The bump centres relative
-to the block's origin are given in the table below, 18 for each rail. Each
-bump's 16 um pad lands on the two or three M9 straps of its net beneath it.
+57 um apart. The chip must provide this array over the block, 18 bumps for
+each rail, at 0.63 V at the slow corner. The bump centres relative to the
+block's origin are given in the table below. Each bump's 16 um pad lands on
+every M9 strap of its net wholly beneath it, 11 to 15 straps a bump.
 
 ======== ================================================ ================================================
 Row (y)  VDD columns (x)                                  VSS columns (x)
@@ -204,27 +207,34 @@ Row (y)  VDD columns (x)                                  VSS columns (x)
 90.49    6.77, 86.77, 166.77, 246.77, 326.77, 406.77      46.77, 126.77, 206.77, 286.77, 366.77, 446.77
 ======== ================================================ ================================================
 
-.. note::
+The supply pins are the M9 straps, 0.48 um wide every 0.54 um with VSS and
+VDD in turn from x = 2.43 um, over the whole height of the block, and M8
+carries straps of both nets under them. The chip routes nothing of its own
+on M8 or M9 over the block.
 
-   **Grid being reworked.** The power grid is being reworked to meet the drop
-   limit. The strap description and the drop figures in the table below are
-   those of the grid of run R15, and are to be replaced with those of the
-   reworked grid and its sign-off run.
-
-The specification allows a static drop of 3% per rail (18.9 mV), and the chip's
-own drop adds to the block's. The figures of the current grid are given in the
-table below.
+The specification allows a static drop of 3% per rail (18.9 mV), and the
+chip's own drop adds to the block's. The block does not meet it: it uses
+5.7% of the supply, so none of the 3% is left to the chip, and the chip's
+drop comes on top of the block's. The figures of the release layout are
+given in the table below.
 
 ================================ ============================================ ======
-Figure                           Value (current grid)                         Run
+Figure                           Value                                        Run
 ================================ ============================================ ======
-Power, sustained workload        267.3 mW (func_full, SS)                     S03
-Static drop, VDD                 20.06%, 126 mV at a queue RAM (open)         S03
-Static drop, VSS                 19.80%, 125 mV at a queue RAM (open)         S03
-Straps                           M9 0.8 um every 5.4 um a net, M8 mesh of     R15
-                                 0.24 um, a stack to M9 on one queue RAM
-                                 supply bar in four
+Power, sustained workload        267.8 mW (func_full, SS), 206 mW of it in    D04
+                                 the macros as the sign-off counts them
+Static drop, VDD                 5.69%, 35.9 mV in a lane channel of the      D04
+                                 queue RAM row (open)
+Static drop, VSS                 5.74%, 36.2 mV in the same row (open)        D04
+Cells above 3%                   2.97% (VDD), 3.21% (VSS); the rest of the    D04
+                                 block stays under 24 mV, 90% under 13.4 mV
 ================================ ============================================ ======
+
+The drop is worst in the queue RAM row under the north edge, where the RAMs
+draw about 19 W/mm2 as the sign-off counts them (record Static Drop and the
+Power Grid). Those figures rest on the RAMs' typical Liberty power and on
+the macro powers that the specification's drop budget states, so they are
+estimates.
 
 Hand-off views
 ==============
@@ -232,7 +242,9 @@ Hand-off views
 The views are built by ``make views gds`` from the final layout and the
 parasitics extracted after the ECO, and are written to ``build/flow/views``.
 None of them is kept in the repository. The table below lists them. Run H01
-built them in 3.3 minutes from a rebuild of the layout of R15.
+built them in 3.3 minutes from a rebuild of the layout of R15, and the
+release run built them again on its own layout (R21); the view figures
+below are H01's.
 
 ============================== ============================================ ======================================
 File                           Contents                                     Made from
@@ -309,7 +321,8 @@ clk_ring       both       301.9 to 317.5   238.5 to 251.1   203.4 to 216.0
 
 The minimum periods of the views are given in the table below (run H01). Each
 stands for the paths inside the block, as the view's writer sums them up. The
-block itself is closed at its own periods with 1.6 ps of setup slack (run R15),
+block itself is closed at its own periods with 3.98 ps of setup slack in the
+sign-off of the release layout (run S04),
 so a minimum period below the clock's period is no margin for the chip. The
 half-rate figure is set by the rate mux's running-rate copy, which takes the
 half leg's enable on the falling edge of ``clk_link_half`` and so has half a

@@ -52,7 +52,7 @@ draws about 19 W/mm2.
 Drop
 ----
 
-The drop maps of D01 are shown below (``scripts/drop_map.py``, largest pin
+The VDD drop map of D01 is shown below (``scripts/drop_map.py``, largest pin
 drop in each 0.5 um pixel; green turns to yellow at 18.9 mV).
 
 .. image:: ../doc/images/frejus_ftx_drop_vdd_d01.png
@@ -104,8 +104,10 @@ judged at global route for congestion and timing before it was routed.
 Attempt 1: a full mesh (R17)
 ----------------------------
 
-R17 (commit of the grid below, built at 8 threads to global route and at 3
-threads on from there) changed only the grid stage:
+R17 changed only the grid stage, with a version of the grid script that was
+not committed as such (its two faults are mended in the committed grid, as
+given below). It was built at 8 threads to global route and at 3 threads
+from there on. Its grid:
 
 - M9: straps of 0.48 um every 0.54 um, VDD and VSS in turn (44% of M9 a net,
   against 15%), under the 0.5 um at which the kit's spacing grows to 0.5 um.
@@ -118,7 +120,7 @@ threads on from there) changed only the grid stage:
 - Macros: a one-cut stack, on the M6 track grid, on every supply bar under
   each trunk, in place of a two-cut stack on one bar in four. One cut keeps
   the M6 pad as narrow as a wire, so a bar costs one M6 track.
-- The bump pads now land on 14 or 15 straps each (502 feed points, written
+- The bump pads now land on 11 to 15 straps each (502 feed points, written
   by ``scripts/bump_sources.py``), where the 0.8 um straps gave 2 or 3.
 
 Global route ended with 292 tracks over on 280 gcell edges, none short
@@ -129,8 +131,8 @@ D02, its power and drop run, failed: the grid was not in one piece. The rail
 pieces in the 1.7 um gaps between the queue RAM groups met no 0.48 um trunk
 (the 0.8 um straps had reached them), so their fillers and cells were cut
 off. The grid stage did not check its own connectivity; it now runs
-``check_power_grid`` on both nets and stops on a cut-off piece, which it did
-on the grid of R17 (1,001 shapes reported).
+``check_power_grid`` on both nets and stops on a cut-off piece, and that
+command stops with an error on the grid of R17 (432 pieces of VDD cut off).
 
 Attempt 2: every RAM bar under every strap (R18 to R21)
 --------------------------------------------------------
@@ -148,7 +150,8 @@ it share the stacks on its bars. Attempt 2 keeps attempt 1 and adds:
   stacks, so that M8 also carries current across the RAM row, where the core
   straps, which lie on the rails, cannot meet the bars.
 
-R18 (8 threads) reached global route with 379 tracks over on 296 gcell
+R18 (8 threads, also from an uncommitted version of the grid script)
+reached global route with 379 tracks over on 296 gcell
 edges, none short, worst use 1.26, setup +4.4 ps and hold +10.0 ps. The
 one-cut stacks take 9% of M5 and 8.6% of M6 in the global router's resource
 count (R16: 5.1% of M6). Its first detailed route left 109 markers, all
@@ -158,45 +161,6 @@ its upper vias, whose centres stand 20 nm further out. The clearing now
 takes off whole columns, and the route was clean (0 markers, 345 s). D03,
 the power and drop run of R18, failed as D02 did, for the same cut-off rail
 pieces, which the grid stage did not yet check.
-
-Setup into the queue RAMs
-=========================
-
-S03 missed setup by 0.27 ps from ``fab_mem_data[291]`` into
-``u_queue_mem_ram_0_0`` ``wdata_in[35]``, and each layout of this record
-missed the same way: R17 by 0.6 ps and R18 by 4.5 ps after the ECO. The
-path is the lane rotation of a queue's write data, a port buffer and two
-AO32 levels, with 4 to 6 hold buffers between the levels. The RAM's write
-clock arrives 14 to 24 ps before the reference register of the fabric
-budget at the slow corner and 18 to 37 ps after it at the fast corner, since
-the RAM's clock branch holds more wire and less cell delay, and with the
-RAM's 50 ps setup that leaves about 340 ps for the path at the slow corner.
-
-The hold buffers were put in on the global routes, and the repairs never
-take one out. On R18's worst endpoint the six hold buffers of the late
-branch (``fab_io_data[206]`` to ``u_queue_io_ram_1_1`` ``wdata_in[14]``) had
-49.7 ps of hold slack at the fast corner in scan mode, the tightest mode for
-them, against the flow's 10 ps margin, while the branch missed setup by
-4.5 ps. The ECO stage now takes such buffers out, in path order, on each
-path under its setup margin, while every path through each of them keeps the
-hold margin at the fast corner in all three modes. Its repairs time the
-changed nets on estimated wires, which read 10.7 ps better than the
-extracted ones on these inputs, so the stage runs twice, the second round
-from the first round's extracted wires. The table below gives the steps on
-the routes of R18 (``func_full`` setup at the slow corner, hold at the fast
-corner, flow reports on extracted wires).
-
-=================================== ========== ========== ========== ============
-Step                                Setup (ps) Hold func  Hold scan  Buffers out
-=================================== ========== ========== ========== ============
-R18, ECO as before                  -4.5       +12.4      +10.6      0
-R19, one round with the new step    -0.3       +12.4      +9.9       6
-R19, second round                   +6.4       +12.4      +10.4      34
-=================================== ========== ========== ========== ============
-
-No port budget or margin of the flow changed. The hold slack at the macros'
-inputs, now in the stage report, was +17.4 ps in the functional modes and
-+10.4 ps in scan mode after the second round.
 
 R20 and R21 built the committed grid (commit d010048 and on): the rail
 pieces that meet no trunk keep one stack (432 pieces on VDD, 433 on VSS),
@@ -258,6 +222,49 @@ are the M8 bar straps over the RAMs (0.3 um of 0.384 um, at most 0.34 um)
 and the rail stacks in the narrow lane channels (one a rail piece, each
 channel cell's current on one 40 ohm stack); together they could take an
 estimated 4 to 6 mV of the 36 mV, which would leave the drop near 5%.
+
+Setup into the queue RAMs
+=========================
+
+S03 missed setup by 0.27 ps from ``fab_mem_data[291]`` into
+``u_queue_mem_ram_0_0`` ``wdata_in[35]``, and each layout of this record
+missed the same way: R17 by 0.6 ps and R18 by 4.5 ps after the ECO. The
+path is the lane rotation of a queue's write data, a port buffer and two
+AO32 levels, with 4 to 6 hold buffers between the levels. The RAM's write
+clock arrives 14 to 24 ps before the reference register of the fabric
+budget at the slow corner and 18 to 37 ps after it at the fast corner, since
+the RAM's clock branch holds more wire and less cell delay, and with the
+RAM's 50 ps setup that leaves about 340 ps for the path at the slow corner.
+
+The hold buffers were put in on the global routes, and the repairs never
+take one out. On R18's worst endpoint the six hold buffers of the late
+branch (``fab_io_data[206]`` to ``u_queue_io_ram_1_1`` ``wdata_in[14]``) had
+49.7 ps of hold slack at the fast corner in scan mode, the tightest mode for
+them, against the flow's 10 ps margin, while the branch missed setup by
+4.5 ps. The ECO stage now takes such buffers out, in path order, on each
+path under its setup margin, while every path through each of them keeps the
+hold margin at the fast corner in all three modes. Its repairs time the
+changed nets on estimated wires, which read 10.7 ps better than the
+extracted ones on these inputs, so the stage runs twice, the second round
+from the first round's extracted wires. The table below gives the steps on
+the routes of R18 (``func_full`` setup at the slow corner, hold at the fast
+corner, flow reports on extracted wires).
+
+=================================== ========== ========== ========== ============
+Step                                Setup (ps) Hold func  Hold scan  Buffers out
+=================================== ========== ========== ========== ============
+R18, ECO as before                  -4.5       +12.4      +10.6      0
+R19, one round with the new step    -0.3       +12.4      +9.9       6
+R19, second round                   +6.4       +12.4      +10.4      34
+=================================== ========== ========== ========== ============
+
+No port budget or margin of the flow changed. The hold slack at the macros'
+inputs, now in the stage report, was +17.4 ps in the functional modes and
++10.4 ps in scan mode after the second round.
+
+On the release layout R21 the two rounds took out 2 and 12 hold buffers and
+left +1.5 ps of setup in the flow's report, and the sign-off read +3.98 ps
+setup and +6.8 ps hold over all modes and corners (run S04).
 
 Open items
 ==========

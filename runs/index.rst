@@ -95,6 +95,7 @@ S02   first_signoff              R14    slew on the scan-mode select and a 2.7 p
                                         stopped before its last timing audits
 S03   first_signoff              R15    setup misses by 0.27 ps at one RAM input; IR drop 20.06%; every
                                         other check passes
+S04   release                    R21    @S04ROW@
 ===== ========================== ====== =================================================================
 
 Verification runs
@@ -118,6 +119,10 @@ V08   verification               protocol models: both pass, seven faults found
 V09   rate_change                rate-change run on R15's final database, zero delay and with the
                                  SS and FF delays: no flit error, gap 27.0, no timing failure;
                                  root low phase 361.69 ps (SS), 368.49 ps (FF) against 370.35 ps
+V10   release                    own checks on the release layout R21: all pass
+V11   release                    rate-change run with SS and FF delays on R21: no flit error, gap 26.0
+                                 and 27.0; root low phase 361.77 ps (SS), 368.49 ps (FF): fails
+V12   release                    protocol models on the release commit: both pass, seven faults found
 ===== ========================== ==================================================================
 
 Hand-off views

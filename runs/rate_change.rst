@@ -208,3 +208,28 @@ Not run and weaknesses
   short.
 - Each annotated run takes 20 to 30 minutes, so the annotated targets are
   outside ``make checks``, and they fail on the pulse limit until it is met.
+
+The release layout (V11)
+========================
+
+V11 repeated the run on the release layout R21 (commit 50833a2), with
+``make check-rate-change-sdf-ss`` and ``-ff`` in the release clone; the
+zero-delay run is part of the release run's own checks (V10). Every instance
+took its delays at both corners. The results are given in the table below.
+
+========================================== ========== =============== ===============
+Figure                                     Zero delay SS              FF
+========================================== ========== =============== ===============
+changes to half / to full                  100 / 100  100 / 100       100 / 100
+halves checked, model errors               11,254, 0  11,274, 0       11,270, 0
+gap worst / mean (half-rate cycles)        25.5 / n/a 26.0 / 19.8     27.0 / 19.3
+root, least high / low, full rate (ps)     370.35     375.04 / 361.77 369.96 / 368.49
+leaf, least high / low, full rate (ps)     370.35     386.25 / 350.56 376.82 / 361.63
+root, least at a change (ps)               370.35     361.77          368.49
+timing-check violations, not synchronizers n/a        0               0
+verdict                                    pass       fail (pulses)   fail (pulses)
+========================================== ========== =============== ===============
+
+The short pulses are the steady full-rate clock's own, as on R15: no change
+leaves a pulse shorter than the steady clock's. The miss stays listed in
+``signoff/pending``.

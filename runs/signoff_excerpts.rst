@@ -7,6 +7,47 @@ Sign-off Report Excerpts
 The excerpts below are lines of the sign-off command's output. Lines longer than
 300 characters are cut and marked with dots.
 
+Whole sign-off S04 on the release layout R21
+============================================
+
+``signoff run signoff/frejus_ftx.toml -j 8 --record`` in the release run of
+commit 50833a2 (record Release 1.0). The port that meets logic unbuffered
+was not on that commit's pending list; the list of the landing commit holds
+it, with the IR drop. The timing audits (clocks, constrained, exceptions,
+sdc) had not finished when these lines were taken, 87 minutes into the run,
+so the verdict line is not among them. The check lines in the order the
+command finished them::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 91 s
+    PASS  design       14 of 14 items passed, 113 s
+    PASS  structure    6 of 6 items passed, 120 s
+    PASS  placement    4 of 4 items passed, 125 s
+    PASS  bench        19 of 19 items passed, 212 s
+    PASS  grid         7 of 7 items passed, 279 s
+    PASS  coverage     3 of 3 items passed, 315 s
+    PASS  crossings    17 of 17 items passed, 365 s
+    PASS  equiv        6 of 6 items passed, 649 s
+    PASS  lvs          7 of 7 items passed, 1107 s
+    PASS  macros       11 of 11 items passed, 1277 s
+    FAIL  electrical   18 of 19 items passed, 1823 s
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: fab_mem_data[69]
+    PASS  parasitics   3 of 3 items passed, 1828 s
+    PASS  slack        72 of 72 items passed, 1832 s
+    PASS  corners      14 of 14 items passed, 1837 s
+    PASS  rtl          7 of 7 items passed, 1853 s
+    PASS  power        7 of 7 items passed, 2315 s
+    PASS  gatesim      24 of 24 items passed, 2407 s
+    OPEN  ir           0 of 2 items passed, 3268 s
+            fail drop/VDD: 5.6938 % (at most 3), 35.9 mV at hold26539 (124.551, 96.93) [open: static drop 5.69% on VDD and 5.74% on VSS against 3% (run D04 on the release layout), 35.9 and 36.2 mV in the lane channels of the queue RAM row; 3% of the cells see more than 3%. The row draws about 19 W/mm2,  ...
+            fail drop/VSS: 5.7383 % (at most 3), 36.2 mV at clkbuf_leaf_88__011695_ (238.032, 96.66) [open: static drop 5.69% on VDD and 5.74% on VSS against 3% (run D04 on the release layout), 35.9 and 36.2 mV in the lane channels of the queue RAM row; 3% of the cells see more than 3%. The row draws ab ...
+    PASS  drc          3 of 3 items passed, 3412 s
+    PASS  mutants      2 of 2 items passed, 3610 s
+    PASS  routing      6 of 6 items passed, 3796 s
+
 Whole sign-off S03 on the layout of R15
 =======================================
 
@@ -39,8 +80,8 @@ with the IR drop. The check lines in the order the command finished them::
     PASS  corners      14 of 14 items passed, 1051 s
     PASS  power        7 of 7 items passed, 1418 s
     OPEN  ir           0 of 2 items passed, 1714 s
-            fail drop/VDD: 20.057 % (at most 3), 126 mV at u_queue_io_ram_1_1.u_macro (134.86, 81.744) [open: static drop 19.97% on VDD and 19.77% on VSS against 3% (run S01), worst at the queue RAMs; 74% of the cells see more than 3% with the grid fed at 40 um bump points; the grid needs wider M8 and M ...
-            fail drop/VSS: 19.804 % (at most 3), 125 mV at u_queue_io_ram_3_0.u_macro (175.144, 81.36) [open: static drop 19.97% on VDD and 19.77% on VSS against 3% (run S01), worst at the queue RAMs; 74% of the cells see more than 3% with the grid fed at 40 um bump points; the grid needs wider M8 and M ...
+            fail drop/VDD: 20.057 % (at most 3), 126 mV at u_queue_io_ram_1_1.u_macro (134.86, 81.744) [open: static drop 19.97% on VDD and 19.77% on VSS against 3% (run S01), worst at the queue RAMs; 74% of the cells see more than 3% with the grid fed at 40 um bump points; the grid needs wider M8 and M ... ...
+            fail drop/VSS: 19.804 % (at most 3), 125 mV at u_queue_io_ram_3_0.u_macro (175.144, 81.36) [open: static drop 19.97% on VDD and 19.77% on VSS against 3% (run S01), worst at the queue RAMs; 74% of the cells see more than 3% with the grid fed at 40 um bump points; the grid needs wider M8 and M ... ...
     PASS  routing      6 of 6 items passed, 2042 s
     PASS  gatesim      24 of 24 items passed, 2104 s
     PASS  drc          3 of 3 items passed, 2277 s

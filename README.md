@@ -14,8 +14,10 @@ two-clock 128x64 macros, which also form the fabric-to-link crossing.
 
 **Status: not signed off.** Release 1.0 is commit 50833a2, whose release run
 rebuilt everything from a clean checkout and ran the project's checks and the
-whole sign-off command (runs R21 and S04). Two items stay open, each in
-`signoff/pending` with its best figure:
+whole sign-off command (runs R21 and S04; the sign-off's timing audits had
+not ended when this README was written, and every other check passed but
+those below). Three items stay open, each in `signoff/pending` with its best
+figure:
 
 - Static IR drop: 5.69% on VDD and 5.74% on VSS against 3% (run D04 on the
   release layout; 20.06% and 19.80% before the grid redesign). The drop is
@@ -26,6 +28,9 @@ whole sign-off command (runs R21 and S04). Two items stay open, each in
   root's low phase at 361.77 ps (SS) and 368.49 ps (FF) against 370.35 ps, in
   steady cycles as in changes, from unequal rise and fall delays on the clock
   path (run V11); no flit is lost or corrupted.
+- One fabric port, `fab_mem_data[69]`, meets logic with no port buffer in
+  S04: the clock-tree stage's setup repair took the buffer out, since the
+  flow does not mark port buffers dont_touch.
 
 ## Targets and results
 
@@ -41,7 +46,7 @@ D04 its power and drop run.
 | func_full / func_half / scan setup WNS (flow, extracted) | 0 | +1.5 / +1.5 / +324.8 ps | R21 |
 | Hold WNS at FF, functional / scan (flow, extracted) | 0 | +15.4 / +10.2 ps | R21 |
 | Hold at the macro inputs at FF, functional / scan | met | +20.7 / +10.2 ps | R21 |
-| Router markers, DRC, LVS | 0 | 0, see S04 | R21, S04 |
+| Router markers, DRC, LVS | 0 | 0, pass, pass | R21, S04 |
 | Link insertion delay, full / half rate | 380 ps | 305.6 / 311.2 ps | R21 |
 | Fabric / ring insertion delay | 380 ps | 203.4 / 302.7 ps | R21 |
 | Skew, link / fabric / ring, macros included | 60 ps | 31.1 / 17.9 / 15.6 ps | R21 |

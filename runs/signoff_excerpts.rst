@@ -20,7 +20,7 @@ command finished them::
 
     N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   frozen       the configuration freezes nothing
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   lock         (no lock folder beside the clone, nothing compared; line shortened)
     N/A   antenna      the kit has no antenna rules
     PASS  size         2 of 2 items passed, 91 s
     PASS  design       14 of 14 items passed, 113 s

@@ -63,6 +63,15 @@ proc under_trunk {x} {
     return [expr {$offset <= $trunk_reach || $trunk_step - $offset <= $trunk_reach}]
 }
 
+# bottom layer of a via shape, or nothing for a wire
+proc via_bottom {shape} {
+    if {![$shape isVia]} {
+        return ""
+    }
+    set via [expr {[$shape getBlockVia] ne "NULL" ? [$shape getBlockVia] : [$shape getTechVia]}]
+    return [expr {$via eq "NULL" ? "" : [[$via getBottomLayer] getName]}]
+}
+
 set off_trunk 0
 foreach net_name {VDD VSS} {
     set pieces [dict create]
@@ -76,8 +85,7 @@ foreach net_name {VDD VSS} {
                 continue
             }
             if {[$box isVia]} {
-                set via [expr {[$box getBlockVia] ne "NULL" ? [$box getBlockVia] : [$box getTechVia]}]
-                if {[[$via getBottomLayer] getName] eq "M1"} {
+                if {[via_bottom $box] eq "M1"} {
                     continue
                 }
             } elseif {[$box getWireShapeType] ne "DRCFILL"} {
@@ -88,12 +96,11 @@ foreach net_name {VDD VSS} {
     }
 
     # the rail piece under each stack, and whether a trunk holds it
-    set piece_of_stack [dict create]
     set held [dict create]
     set spare [dict create]
     foreach entry $shapes {
         lassign $entry box x y
-        if {![$box isVia] || [[[expr {[$box getBlockVia] ne "NULL" ? [$box getBlockVia] : [$box getTechVia]}] getBottomLayer] getName] ne "M2"} {
+        if {[via_bottom $box] ne "M2"} {
             continue
         }
         foreach rail_y [dict keys $pieces] {
@@ -176,8 +183,7 @@ foreach net_name {VDD VSS} {
     foreach swire [[$block findNet $net_name] getSWires] {
         foreach shape [$swire getWires] {
             if {[$shape isVia]} {
-                set via [expr {[$shape getBlockVia] ne "NULL" ? [$shape getBlockVia] : [$shape getTechVia]}]
-                if {$via eq "NULL" || [[$via getBottomLayer] getName] ni {M4 M5 M6 M7 M8}} {
+                if {[via_bottom $shape] ni {M4 M5 M6 M7 M8}} {
                     continue
                 }
             } elseif {[$shape getWireShapeType] ne "DRCFILL"} {

@@ -95,6 +95,9 @@ S02   first_signoff              R14    slew on the scan-mode select and a 2.7 p
                                         stopped before its last timing audits
 S03   first_signoff              R15    setup misses by 0.27 ps at one RAM input; IR drop 20.06%; every
                                         other check passes
+S05   release                    R21    ``--only slack`` on a copy of R21 made before the release run's
+                                        second ECO round, same final DEF: setup +3.98 ps, hold +6.8 ps;
+                                        failed only on the stale pending row for setup, which went
 S04   release                    R21    release run; setup +3.98 ps, hold +6.8 ps; IR drop 5.69% (open);
                                         port_buffers fails on one port; the rest passed, timing audits
                                         unfinished when recorded

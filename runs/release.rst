@@ -40,7 +40,7 @@ whole sign-off (S04)            over 5,200, timing audits unfinished
 
 The final DEF of R21 is byte for byte that of the copy from which D04 and a
 slack run were taken before the release run reached its ECO (record Static
-Drop and the Power Grid), so D04 stands for R21.
+Drop and the Power Grid), so D04 and that slack run (S05) stand for R21.
 
 Results
 =======

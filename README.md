@@ -90,15 +90,15 @@ each way; insertion delay and skew in every domain; setup and hold in every
 mode at both corners. Plan review finding 12 (macro clocks early) is closed by
 the macro input hold of each mode.
 
-Open, each in `signoff/pending`:
+Open: the three items at the top, each in `signoff/pending` with its figure.
+Beside them:
 
-- Static IR drop of 5.7% against 3% (above). A third grid, with wider M8 bar
-  straps over the RAMs and more rail stacks in the narrow lane channels, was
-  not built; its estimated gain is 4 to 6 mV of the 36 mV.
+- A third grid, with wider M8 bar straps over the RAMs and more rail stacks
+  in the narrow lane channels, was not built; its estimated gain is 4 to
+  6 mV of the 36 mV.
 - The limits' `macro_mw` is added by the sign-off to each macro's Liberty
   power, so the drop takes 8.7 mW for each 128x64 macro where the
   requirements take 1.5 mW; the limits cannot be changed here.
-- The root's low phase in the annotated rate-change run (above).
 - Control mutant 94 (the CONFIG link copy loading without a flit boundary)
   survives: the interface specification allows what it does (run V07).
 

@@ -6,6 +6,11 @@
 include = ["signoff/frejus_ftx.limits.toml", "signoff/crossings.toml"]
 design  = "design.json"
 
+# The timing audits of S04 ran past the 60 minute time-out on a machine
+# shared with other runs (alone in S03 they took about 38 minutes), so every
+# time-out is doubled.
+patience = 2
+
 # a trial layout in another build folder: -D flow=FOLDER
 [vars]
 flow = "build/flow"

@@ -99,8 +99,8 @@ S05   release                    R21    ``--only slack`` on a copy of R21 made b
                                         second ECO round, same final DEF: setup +3.98 ps, hold +6.8 ps;
                                         failed only on the stale pending row for setup, which went
 S04   release                    R21    release run; setup +3.98 ps, hold +6.8 ps; IR drop 5.69% (open);
-                                        port_buffers fails on one port; the rest passed, timing audits
-                                        unfinished when recorded
+                                        port_buffers fails on one port; the timing audits ran past
+                                        their 60 minute time-out (clocks, sdc, constrained, exceptions)
 ===== ========================== ====== =================================================================
 
 Verification runs

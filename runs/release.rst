@@ -35,7 +35,7 @@ detailed route                  336
 ECO, first and second round     282, 205
 fill, views and GDS             about 170
 project's checks (V10)          166
-whole sign-off (S04)            over 5,200, timing audits unfinished
+whole sign-off (S04)            5,638
 =============================== ==========
 
 The final DEF of R21 is byte for byte that of the copy from which D04 and a
@@ -62,7 +62,7 @@ floorplan check passed, and ``make model`` passed both models and failed all
 seven planted faults (V12).
 
 The whole sign-off (S04), ``signoff run signoff/frejus_ftx.toml -j 8
---record``, had not printed its verdict when this record was written. Of the checks that had ended, every one passed but two: ``ir``, open on its
+--record``, ended with SIGNOFF FAIL after 94 minutes. Every check passed but six: ``ir``, open on its
 pending row (5.69% and 5.74%, the figures of D04), and ``electrical``, whose
 ``port_buffers`` item failed on one port, ``fab_mem_data[69]``: the setup
 repair of the clock-tree stage took out its port buffer, which the flow does
@@ -70,8 +70,15 @@ not mark dont_touch. That item was not on the pending list of the release
 commit; the list of the landing commit holds it. Setup passed at +3.98 ps
 and hold at +6.8 ps over all modes and corners, routing, DRC and LVS passed,
 coverage was 99.65% of lines and 99.69% of branches, and 29 of 30 mutants
-and 19 of 20 control mutants were caught. The timing audits (clocks, constrained, exceptions and sdc) were still running 87 minutes into the run when this record was written, so their result and the run's verdict are not recorded here; they passed on R15 in S03. Because the run had not ended, ``runs/signoff.csv`` still holds the
-figures of S03. The lock check was not
+and 19 of 20 control mutants were caught. The other four, ``clocks``,
+``constrained``, ``exceptions`` and ``sdc``, have no result: the timing
+audits behind them had not finished after the 60 minute time-out, on a
+machine that also ran D04, the annotated rate-change runs and the pictures
+(in S03, alone, they took about 38 minutes). They passed on R15 in S03,
+and the early sign-off's constraint checks run in CI on every landing; on
+R21 they were not completed, and the configuration now doubles the
+time-outs. ``runs/signoff.csv`` holds S04's figures, without the four that
+the audits give (exceptions, excepted and timed endpoints, max delays). The lock check was not
 applicable, since the clone had no lock folder beside it. The check lines,
 in the order the command finished them, are in the record Sign-off Report
 Excerpts.

@@ -13,10 +13,10 @@ Whole sign-off S04 on the release layout R21
 ``signoff run signoff/frejus_ftx.toml -j 8 --record`` in the release run of
 commit 50833a2 (record Release 1.0). The port that meets logic unbuffered
 was not on that commit's pending list; the list of the landing commit holds
-it, with the IR drop. The timing audits (clocks, constrained, exceptions,
-sdc) had not finished when these lines were taken, 87 minutes into the run,
-so the verdict line is not among them. The check lines in the order the
-command finished them::
+it, with the IR drop. The timing audits behind clocks, constrained,
+exceptions and sdc ran past their 60 minute time-out on a machine shared
+with other runs, so those four ended in errors. The check lines in the order
+the command finished them::
 
     N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   frozen       the configuration freezes nothing
@@ -47,6 +47,16 @@ command finished them::
     PASS  drc          3 of 3 items passed, 3412 s
     PASS  mutants      2 of 2 items passed, 3610 s
     PASS  routing      6 of 6 items passed, 3796 s
+    ERROR sdc          0 of 1 items passed, 5638 s
+            error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out); see build/signoff/frejus_ftx/timing/func_full/SS/audit.log
+    ERROR exceptions   0 of 1 items passed, 5638 s
+    ERROR constrained  0 of 1 items passed, 5638 s
+    ERROR clocks       0 of 1 items passed, 5638 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL frejus_ftx (not signed off): 21 passed; failed: clocks, electrical, sdc, constrained, exceptions; open: ir; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
 Whole sign-off S03 on the layout of R15
 =======================================

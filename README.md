@@ -14,10 +14,12 @@ two-clock 128x64 macros, which also form the fabric-to-link crossing.
 
 **Status: not signed off.** Release 1.0 is commit 50833a2, whose release run
 rebuilt everything from a clean checkout and ran the project's checks and the
-whole sign-off command (runs R21 and S04; the sign-off's timing audits had
-not ended when this README was written, and every other check passed but
-those below). Three items stay open, each in `signoff/pending` with its best
-figure:
+whole sign-off command (runs R21 and S04). In S04 the timing audits behind
+the clocks, sdc, constrained and exceptions checks ran past their 60 minute
+time-out on a shared machine, so those four have no result on R21 (they
+passed in S03, and the configuration now doubles the time-outs); every other
+check passed but those below. Three items stay open, each in
+`signoff/pending` with its best figure:
 
 - Static IR drop: 5.69% on VDD and 5.74% on VSS against 3% (run D04 on the
   release layout; 20.06% and 19.80% before the grid redesign). The drop is

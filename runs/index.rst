@@ -98,6 +98,8 @@ S03   first_signoff              R15    setup misses by 0.27 ps at one RAM input
 S05   release                    R21    ``--only slack`` on a copy of R21 made before the release run's
                                         second ECO round, same final DEF: setup +3.98 ps, hold +6.8 ps;
                                         failed only on the stale pending row for setup, which went
+S06   release                    R21    ``--only clocks,sdc,constrained,exceptions`` with doubled
+                                        time-outs: not finished after 85 minutes at landing, no result
 S04   release                    R21    release run; setup +3.98 ps, hold +6.8 ps; IR drop 5.69% (open);
                                         port_buffers fails on one port; the timing audits ran past
                                         their 60 minute time-out (clocks, sdc, constrained, exceptions)

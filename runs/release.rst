@@ -78,7 +78,15 @@ machine that also ran D04, the annotated rate-change runs and the pictures
 and the early sign-off's constraint checks run in CI on every landing; on
 R21 they were not completed, and the configuration now doubles the
 time-outs. ``runs/signoff.csv`` holds S04's figures, without the four that
-the audits give (exceptions, excepted and timed endpoints, max delays). The lock check was not
+the audits give (exceptions, excepted and timed endpoints, max delays).
+
+CI on a clean clone of the release code (record Sign-off Report Excerpts)
+rebuilt the same final DEF and passed all six steps; its early run passed
+the sdc, constrained and exceptions checks on R21 with the final DEF. The
+four audit checks were started again alone on R21 with the doubled
+time-outs (S06, ``--only clocks,sdc,constrained,exceptions``); its audits
+of ``func_full`` and ``func_half`` at the slow corner had not finished after
+85 minutes when this landed, so the clocks check has no result on R21. The lock check was not
 applicable, since the clone had no lock folder beside it. The check lines,
 in the order the command finished them, are in the record Sign-off Report
 Excerpts.

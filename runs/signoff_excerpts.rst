@@ -140,6 +140,29 @@ The two items of the IR check, each with the pending row it matched (cut)::
         fail drop/VSS: 19.804 % (at most 3), 125 mV at u_queue_io_ram_3_0.u_macro (175.144, 81.36)
         note: static, with ideal supplies: VDD at the 48 points of power.sources; VSS at the 51 points of power.sources
 
+CI run on a clean clone of the release code
+===========================================
+
+``.ci/run`` on a clean clone of commit 64febe8 (the release code, with the
+landing's pending list) with an empty home folder, while a sign-off run of
+the four timing audits of R21 used cores 11 to 14, gave::
+
+    --- function passed (291 s)
+    --- flow passed (2384 s)
+    --- floorplan passed (5 s)
+    --- equivalence passed (68 s)
+    --- early passed (892 s)
+    --- layout passed (1963 s)
+    ci: 6 passed, 0 failed
+
+The steps of each group ran side by side, so CI took about 73 minutes on
+the shared machine; the flow took about 40 minutes in the release run too,
+which also shared the machine.
+The clone's final DEF is byte for byte that of R21. Its early run passed
+``sdc``, ``constrained`` and ``exceptions`` on that layout (34 exceptions,
+1,252 excepted and 70,212 timed endpoints), and its layout run passed
+placement, macros, grid, routing and slack (72 of 72).
+
 CI run on a clean clone
 =======================
 

@@ -16,9 +16,11 @@ two-clock 128x64 macros, which also form the fabric-to-link crossing.
 rebuilt everything from a clean checkout and ran the project's checks and the
 whole sign-off command (runs R21 and S04). In S04 the timing audits behind
 the clocks, sdc, constrained and exceptions checks ran past their 60 minute
-time-out on a shared machine, so those four have no result on R21 (they
-passed in S03, and the configuration now doubles the time-outs); every other
-check passed but those below. Three items stay open, each in
+time-out on a shared machine, so those four have no result in S04 (they
+passed in S03; CI's early run passed sdc, constrained and exceptions on the
+same layout, and a rerun of the four had not finished at landing); every
+other check passed but those below. CI passed from a clean clone of the
+release code with an empty home folder. Three items stay open, each in
 `signoff/pending` with its best figure:
 
 - Static IR drop: 5.69% on VDD and 5.74% on VSS against 3% (run D04 on the

@@ -60,6 +60,29 @@ repair_timing -setup -skip_last_gasp
 detailed_placement
 check_placement -verbose
 
+# ------------------------------------------------------------------ port buffers kept
+
+# Later setup repair takes out a buffer whose removal gains time, and on
+# one port it took the port's own (fab_mem_data[69] in the release
+# layout), so each port buffer is kept from here on, at its placed size.
+set kept_buffers 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} {
+        continue
+    }
+    set inst [[lindex $iterms 0] getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+        set_dont_touch [get_cells [$inst getName]]
+        incr kept_buffers
+    }
+}
+puts "port buffers kept $kept_buffers"
+
 write_db  $out_dir/$design_top.odb
 write_def $out_dir/$design_top.def
 

@@ -63,6 +63,37 @@ proc under_trunk {x} {
     return [expr {$offset <= $trunk_reach || $trunk_step - $offset <= $trunk_reach}]
 }
 
+# In the lane channels of the queue RAM row the cells draw about 30 uA/um2,
+# and a rail carried a cell's current up to 4.75 um to its stack. There a
+# rail also keeps its stack under the strap of its net four straps past
+# each trunk, so that its stacks stand 2.16 and 3.24 um apart.
+set row_bottom ""
+set row_top    ""
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
+        set box [$inst getBBox]
+        if {$row_bottom eq "" || [$box yMin] < $row_bottom} {
+            set row_bottom [$box yMin]
+        }
+        if {$row_top eq "" || [$box yMax] > $row_top} {
+            set row_top [$box yMax]
+        }
+    }
+}
+set channel_offset [expr {round(4 * $strap_pitch / 10 * $dbu)}]
+
+proc kept_stack {x y} {
+    global trunk_first trunk_step trunk_reach row_bottom row_top channel_offset
+    if {[under_trunk $x]} {
+        return 1
+    }
+    if {$y < $row_bottom || $y > $row_top} {
+        return 0
+    }
+    set offset [expr {($x - $trunk_first - $channel_offset) % $trunk_step}]
+    return [expr {$offset <= $trunk_reach || $trunk_step - $offset <= $trunk_reach}]
+}
+
 # bottom layer of a via shape, or nothing for a wire
 proc via_bottom {shape} {
     if {![$shape isVia]} {
@@ -110,7 +141,7 @@ foreach net_name {VDD VSS} {
             foreach span [dict get $pieces $rail_y] {
                 if {$x >= [lindex $span 0] && $x <= [lindex $span 1]} {
                     set piece $rail_y/[lindex $span 0]
-                    if {[under_trunk $x]} {
+                    if {[kept_stack $x $y]} {
                         dict set held $piece 1
                     } elseif {![dict exists $spare $piece]} {
                         dict set spare $piece [list $x $y]
@@ -128,7 +159,7 @@ foreach net_name {VDD VSS} {
 
     foreach entry $shapes {
         lassign $entry box x y
-        if {[under_trunk $x]} {
+        if {[kept_stack $x $y]} {
             continue
         }
         set keep 0
@@ -365,10 +396,11 @@ foreach keepout $keepouts {
     odb::dbObstruction_destroy $keepout
 }
 
-# Over each macro an M8 strap lies on every supply bar, 0.3 um wide where
-# the bars stand 0.384 um apart, and joins the bar's stacks, so that M8
-# also carries current across the RAM row.
-set bar_width [expr {round(0.3 * $dbu)}]
+# Over each macro an M8 strap lies on every supply bar, 0.34 um wide where
+# the bars stand 0.384 um apart (the kit's 0.04 um spacing and the 4 nm
+# grid allow 0.344), and joins the bar's stacks, so that M8 also carries
+# current across the RAM row.
+set bar_width [expr {round(0.34 * $dbu)}]
 set bar_straps 0
 foreach inst [$block getInsts] {
     if {[lsearch $macro_masters [[$inst getMaster] getName]] < 0} {

@@ -115,7 +115,7 @@ define_mode_scenes func_full
 estimate_parasitics -placement
 
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_setup $setup_margin
 repair_timing -hold -hold_margin $cts_hold_margin -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose

@@ -162,7 +162,7 @@ foreach mode {func_full func_half} {
     }
 }
 puts $report "spare hold buffers removed [llength $spare_buffers]"
-repair_timing -setup -setup_margin $eco_setup_margin
+repair_setup $eco_setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin
 
 # Cells that the repair left as they were are locked while the rows are

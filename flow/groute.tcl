@@ -65,7 +65,7 @@ set report [open $out_dir/groute.rpt w]
 # ------------------------------------------------------------------ repair
 
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_setup $setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement
 global_route -end_incremental -guide_file $out_dir/route.guide

@@ -64,24 +64,11 @@ check_placement -verbose
 
 # Later setup repair takes out a buffer whose removal gains time, and on
 # one port it took the port's own (fab_mem_data[69] in the release
-# layout), so each port buffer is kept from here on, at its placed size.
-set kept_buffers 0
-foreach bterm [[ord::get_db_block] getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL"} {
-        continue
-    }
-    set iterms [$net getITerms]
-    if {[llength $iterms] != 1} {
-        continue
-    }
-    set inst [[lindex $iterms 0] getInst]
-    if {[string match BUF* [[$inst getMaster] getName]]} {
-        set_dont_touch [get_cells [$inst getName]]
-        incr kept_buffers
-    }
-}
-puts "port buffers kept $kept_buffers"
+# layout), so each port buffer is kept from here on; later stages may
+# still resize it (repair_setup).
+set kept_buffers [port_buffer_cells]
+set_dont_touch $kept_buffers
+puts "port buffers kept [llength $kept_buffers]"
 
 write_db  $out_dir/$design_top.odb
 write_def $out_dir/$design_top.def

@@ -182,6 +182,39 @@ proc define_mode_scenes {first_mode} {
     }
 }
 
+# The buffer that each port meets alone, port buffers of placement
+proc port_buffer_cells {} {
+    set names {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
+            continue
+        }
+        set inst [[lindex [$net getITerms] 0] getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            lappend names [$inst getName]
+        }
+    }
+    return [get_cells $names]
+}
+
+# Setup repair keeps the port buffers, which placement marks dont_touch
+# (later hold buffers can stand between a port and its buffer): a first
+# pass as usual, then a pass that may resize them but removes no buffer.
+proc repair_setup {margin} {
+    repair_timing -setup -setup_margin $margin
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst isDoNotTouch]} {
+            lappend names [$inst getName]
+        }
+    }
+    set buffers [get_cells $names]
+    unset_dont_touch $buffers
+    repair_timing -setup -setup_margin $margin -skip_buffer_removal
+    set_dont_touch $buffers
+}
+
 # markers in a router report; none when the router wrote no report
 proc router_markers {report_file} {
     if {![file exists $report_file]} {

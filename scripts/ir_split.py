@@ -106,8 +106,9 @@ def main():
     def drop_of(volts):
         return (arguments.supply - volts if arguments.net == "VDD" else volts) * 1000
 
-    logic = [pin for pin in pins if ".u_macro" not in pin[0]]
-    macros = [pin for pin in pins if ".u_macro" in pin[0]]
+    # cells that the flow names after a macro pin's net are logic
+    logic = [pin for pin in pins if pin[0].replace("\\", "") not in boxes]
+    macros = [pin for pin in pins if pin[0].replace("\\", "") in boxes]
     if not logic or not macros:
         fail("no logic cell or no macro pin in the voltage file")
 

@@ -50,31 +50,39 @@ end_group() {
 
 # ---------------------------------------------------------------- function and flow
 
-# The sign-off of the RTL and the bench runs beside the flow, on the cores
-# that the flow leaves free. The flow runs at full size through detailed
-# route, the two ECO rounds and the fill; the route and ECO stages stop on
-# any router marker and the fill on an unfilled row, whether or not
-# signoff/pending lists them.
+# The sign-off of the RTL and the bench, and then the early run on the
+# synthesized netlist, run beside the flow on the cores that the flow
+# leaves free. The early run holds the constraints to the specification's:
+# nothing unconstrained, every exception matched. The flow runs at full
+# size through detailed route, the two ECO rounds and the fill; the route
+# and ECO stages stop on any router marker and the fill on an unfilled
+# row, whether or not signoff/pending lists them.
 start_step function taskset -c 8-14 signoff run signoff/frejus_ftx.toml \
     --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 start_step flow make final
-end_group function flow
+while [ ! -s "$log/function.status" ]; do
+    sleep 10
+done
+# the floorplan's input stamp appears once synthesis has written the netlist
+while [ ! -e build/flow/hash/floorplan.sha ] && [ ! -s "$log/flow.status" ]; do
+    sleep 10
+done
+start_step early taskset -c 8-14 signoff run signoff/frejus_ftx.toml \
+    --early build/flow/synth/frejus_ftx.v --out build/signoff/ci-early
+end_group function flow early
 
 # ---------------------------------------------------------------- layout
 
-# The early run holds the constraints to the specification's: nothing
-# unconstrained, every exception matched. The layout run fails on an
-# illegal macro, a supply pin off its net, an unrouted net, a router
-# violation or negative slack unless signoff/pending lists the item.
+# The layout run fails on an illegal macro, a supply pin off its net, an
+# unrouted net, a router violation or negative slack unless signoff/pending
+# lists the item.
 if [ -s build/flow/final/frejus_ftx.def ]; then
     start_step floorplan make check-floorplan
     start_step equivalence make check-equivalence
-    start_step early signoff run signoff/frejus_ftx.toml --early build/flow/final/frejus_ftx.def \
-        --out build/signoff/ci-early
     start_step layout signoff run signoff/frejus_ftx.toml --only placement,macros,grid,routing,slack \
         --out build/signoff/ci-layout
 fi
-end_group floorplan equivalence early layout
+end_group floorplan equivalence layout
 
 echo
 for name in "${names[@]}"; do

@@ -297,11 +297,16 @@ M9 straps                       0.48 um every 0.54 um, VDD and    Rs 0.90 ohm pe
                                 begins
 M8 straps                       0.22 um on every rail, so 0.54    Rs 0.98 ohm per square
                                 um a net (41%); over each macro   across them
-                                0.3 um on every supply bar
+                                0.34 um on every supply bar
 spread from the bumps           both layers, 0.94 ohm per square  about 5 mV for 24 mA, 10 mV
                                                                   in the RAM row
 rail stacks, two cuts           on every fifth M9 strap, one a    40 ohm a stack, about 10 uA:
-                                rail every 5.4 um a net           0.4 mV
+                                rail every 5.4 um a net; in the   0.4 mV
+                                lane channels of the queue RAM
+                                row also four straps of the net
+                                past each trunk (2.16 and 3.24
+                                um apart), where the cells draw
+                                about 30 uA/um2
 RAM bar stacks, one cut         every bar under every M9 strap    46 ohm a stack, about 280 a
                                 of its net, none within 1.2 um    queue RAM and net: 2.3 mV at
                                 of the pin edge                   14 mA

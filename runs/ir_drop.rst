@@ -177,19 +177,22 @@ The drop maps of D04 are shown below.
 
 .. image:: ../doc/images/frejus_ftx_drop_vss.png
 
-The figures before and after are given in the table below.
+The figures before and after are given in the table below. The cell
+counts are of the logic cells, without fillers, taps and end caps; the first
+version of this table counted the filler cells too (2.97% and 3.21% above
+18.9 mV for D04), which halved the share.
 
-=================================== ================ ================
-Figure                              D01 (R16)        D04 (R21)
-=================================== ================ ================
-power on the workload               267.3 mW         267.8 mW
-drop VDD, worst                     20.06%, 126.4 mV 5.69%, 35.9 mV
-drop VSS, worst                     19.80%, 124.8 mV 5.74%, 36.2 mV
-logic cells above 18.9 mV, VDD/VSS  74.0% / 71.6%    2.97% / 3.21%
-median / 90% / 99%, VDD (mV)        29.7 / 52.7 / 83 6.4 / 13.4 / 22.7
-worst queue RAM, VDD                126.4 mV         33.7 mV
-worst cell below the RAM row, VDD   67.7 mV          23.7 mV
-=================================== ================ ================
+=================================== ================ ================ ================
+Figure                              D01 (R16)        D04 (R21)        D05 (R22)
+=================================== ================ ================ ================
+power on the workload               267.3 mW         267.8 mW         270.1 mW
+drop VDD, worst                     20.06%, 126.4 mV 5.69%, 35.9 mV   5.57%, 35.1 mV
+drop VSS, worst                     19.80%, 124.8 mV 5.74%, 36.2 mV   5.19%, 32.7 mV
+logic cells above 18.9 mV, VDD/VSS  88.8% / 83.0%    5.82% / 6.42%    5.23% / 6.18%
+median / 90% / 99%, VDD (mV)        32.6 / 61.3 / 92 7.1 / 16.2 / 26.2 7.2 / 16.2 / 25.6
+worst queue RAM, VDD                126.4 mV         33.1 mV          33.2 mV
+worst cell below the RAM row, VDD   67.7 mV          23.7 mV          25.6 mV
+=================================== ================ ================ ================
 
 The split of the worst VDD drop of D04, a hold buffer in the lane channel
 beside ``u_queue_io_ram_1_1``'s pin edge at (124.6, 96.9) um, is 5.8 mV on
@@ -214,14 +217,61 @@ about a fifth of its current. Gating each RAM's clocks with its enables
 would remove most of the Liberty power, but that is an RTL change, which the
 freeze does not allow here.
 
-Attempts not made
------------------
+Attempt 3: channel rail stacks and wider bar straps (R22)
+---------------------------------------------------------
 
-A third grid was not built in this session. The two sizes that are left
-are the M8 bar straps over the RAMs (0.3 um of 0.384 um, at most 0.34 um)
-and the rail stacks in the narrow lane channels (one a rail piece, each
-channel cell's current on one 40 ohm stack); together they could take an
-estimated 4 to 6 mV of the 36 mV, which would leave the drop near 5%.
+The third grid takes the two sizes that attempt 2 left, both at the lane
+channels where D04's worst cells stand (commit 7747849):
+
+- In the queue RAM row a rail keeps a second stack under the strap of its
+  net four straps past each trunk, so its stacks stand 2.16 and 3.24 um
+  apart where they stood 5.4 um apart; the cells in the pin bands still
+  give up theirs as before. This keeps about 2,900 more stacks (886 rail
+  stacks then come out beside the pin edges, 264 before).
+- The M8 straps on the macro supply bars widen from 0.30 to 0.34 um, 0.044
+  um from the next bar's strap against the kit's 0.04 um.
+
+R22 also marks each port buffer dont_touch after placement (see the record
+of the closure runs). Global route took 352 s and ended with 506 tracks over
+on 475 gcell edges, none short, as R21's global route (490 on 414); setup
++4.9 ps and hold +10.3 ps on the global routes. Detailed route left no
+marker. D05, ``signoff run --only slack,electrical,power,ir`` on R22's
+final layout, gave the figures in the table above: 5.57% on VDD and 5.19% on
+VSS. The split of the worst drops (``scripts/ir_split.py``) is given in the
+table below.
+
+=================================== ================== ==================
+Part                                VDD, logic         VDD, RAM
+=================================== ================== ==================
+worst drop (mV)                     35.1               33.2
+where                               clock leaf buffer  u_queue_io_ram_1_1
+                                    of the fabric tree
+                                    at (268.9, 96.4)
+rail, M2 to the stack               4.3 (2.42 um)      n/a
+stack, V2 to V7 (or the bar stack)  6.8                10.4
+M8 to M9 via                        0.2                1.1
+spread in M9 and M8                 23.8               21.6
+=================================== ================== ==================
+
+The rails now carry a cell's current at most 3.2 um, and the part of the
+rail fell from 5.8 to 4.3 mV at the worst cell; the worst VDD cell is now a
+clock leaf buffer, whose stack carries its neighbours' current as well. The
+spread in M9 and M8 is still two thirds of the drop, and it is the part that
+no grid on these two layers can take away: both are filled to 44% and 41% a
+net, the bar straps to 0.34 of 0.384 um, and the row's current per bump is
+set by the queue RAMs' Liberty power and the limits' macro_mw (see above).
+On VSS the worst cell's split found no rail current between the cell and
+the nearest stack with current, 22.8 um away, and gave 31.1 mV to the
+spread; that split is not reliable for the rail part.
+
+Three grids have now been built: attempt 1 gave no drop figure (its rail
+pieces were cut off, D02), attempt 2 gave 5.69% and 5.74% (D04) and attempt 3
+5.57% and 5.19% (D05). The best, attempt 3, misses 3% by 2.6 points on VDD.
+What would meet it lies outside the grid: the RAM row's current. At the
+specification's 1.5 mW a queue RAM, the row would draw about a fifth of its
+current and the spread would fall in proportion; gating each RAM's clocks
+with its enables would bring its Liberty power down, but that changes the
+frozen RTL.
 
 Setup into the queue RAMs
 =========================

@@ -58,8 +58,8 @@ Insertion delay
 ---------------
 
 The chip balances its trees against the insertion delay of each clock pin,
-given in the table below from the final stage report of the release layout
-(run R21) at the slow corner. Each figure is the latest arrival at a register
+given in the table below from the final stage report of the closed layout
+(run R23) at the slow corner. Each figure is the latest arrival at a register
 or macro clock pin of the domain, counted from the mode's own clock pin (for
 ``clk_link_half`` without its 70 ps source latency), with the 5% variation of
 the sign-off.
@@ -67,20 +67,20 @@ the sign-off.
 ============== ======== ========== ========== ==========
 Clock pin      Domain   func_full  func_half  scan
 ============== ======== ========== ========== ==========
-clk_link_full  link     305.6 ps   stopped    stopped
-clk_link_half  link     stopped    311.2 ps   stopped
-clk_fabric     fabric   203.4 ps   203.4 ps   stopped
-clk_ring       ring     302.7 ps   302.7 ps   stopped
-clk_scan       link     unused     unused     401.8 ps
-clk_scan       fabric   unused     unused     400.7 ps
-clk_scan       ring     unused     unused     400.6 ps
+clk_link_full  link     320.5 ps   stopped    stopped
+clk_link_half  link     stopped    317.6 ps   stopped
+clk_fabric     fabric   234.4 ps   234.4 ps   stopped
+clk_ring       ring     310.9 ps   310.9 ps   stopped
+clk_scan       link     unused     unused     403.6 ps
+clk_scan       fabric   unused     unused     407.4 ps
+clk_scan       ring     unused     unused     371.9 ps
 ============== ======== ========== ========== ==========
 
-The skew within a domain, macros included, is 31.1 ps on the link tree,
-17.9 ps on the fabric tree and 15.6 ps on the ring tree (run R21), against
+The skew within a domain, macros included, is 19.2 ps on the link tree,
+14.9 ps on the fabric tree and 10.5 ps on the ring tree (run R23), against
 60 ps in each. The macros' clock pins arrive with the registers, not 30 ps
-early; their inputs keep at least 20.7 ps of hold slack at the fast corner in
-the functional modes and 10.2 ps in scan mode (run R21). The timing views
+early; their inputs keep at least 16.7 ps of hold slack at the fast corner in
+the functional modes and 5.1 ps in scan mode (run R23). The timing views
 give the insertion delay of each corner without variation (section 7.4).
 
 Resets

@@ -38,6 +38,9 @@ R18   ir_drop                    fill           -4.5      -0.0045   +10.6     0 
 R19   ir_drop                    ECO            +6.4      0         +10.4     0         0         n/a
 R20   ir_drop                    global route   +4.5      0         -0.5      0         n/a       n/a
 R21   ir_drop                    GDS and views  +1.5      0         +10.2     0         0         n/a
+R22   closure                    fill           +0.1      0         +6.1      0         0         n/a
+R23   closure                    GDS and views  -0.5      -0.0005   +5.1      0         0         12,243
+R24   closure                    ECO            n/a       n/a       n/a       0         452       n/a
 ===== ========================== ============== ========= ========= ========= ========= ========= ===========
 
 For R11 the figures are those of the global route, since its detailed route
@@ -46,7 +49,10 @@ R16 rebuilt R15's flow with the die-area goal and repeated its figures. R17 to
 R21 are the power grid trials and the release layout (record ir_drop): R17
 was routed at 3 threads, R19 re-ran the ECO stage on R18's routes, R20 was
 stopped at global route, and R21 is the layout of the release run. Their
-hold figure is the worst over the modes, scan included.
+hold figure is the worst over the modes, scan included. R22 (port buffers
+kept, third grid) and R23 (port buffers resized) are the closure runs after
+the release (record closure); R24 re-ran R23's ECO with a larger setup
+margin and stopped on router markers. R23's area is the cell area.
 
 Drop runs
 =========
@@ -60,7 +66,9 @@ Run   Record                     Layout Result
 D01   ir_drop                    R16    267.3 mW; drop 20.06% VDD, 19.80% VSS; split into its parts
 D02   ir_drop                    R17    267.7 mW; no drop: rail pieces between the RAM groups cut off
 D03   ir_drop                    R18    267.6 mW; no drop: the same cut-off rail pieces
-D04   ir_drop                    R21    267.8 mW; drop 5.69% VDD, 5.74% VSS (3% of cells above 3%)
+D04   ir_drop                    R21    267.8 mW; drop 5.69% VDD, 5.74% VSS (5.8% of logic cells above 3%)
+D05   ir_drop                    R22    270.1 mW; drop 5.57% VDD, 5.19% VSS (third grid); port_buffers
+                                        passes; setup -0.7 ps at one RAM input
 ===== ========================== ====== ==================================================================
 
 Clock-tree trials
@@ -103,6 +111,10 @@ S06   release                    R21    ``--only clocks,sdc,constrained,exceptio
 S04   release                    R21    release run; setup +3.98 ps, hold +6.8 ps; IR drop 5.69% (open);
                                         port_buffers fails on one port; the timing audits ran past
                                         their 60 minute time-out (clocks, sdc, constrained, exceptions)
+S07   closure                    R21    ``--only clocks,sdc,constrained,exceptions``, patience 2: all
+                                        four pass (4,727 s)
+S08   closure                    R23    ``--only slack``: 72 of 72, setup +0.098 ps, hold +5.5 ps
+S09   closure                    R23    whole sign-off: see the record
 ===== ========================== ====== =================================================================
 
 Verification runs
@@ -130,6 +142,9 @@ V10   release                    own checks on the release layout R21: all pass
 V11   release                    rate-change run with SS and FF delays on R21: no flit error, gap 26.0
                                  and 27.0; root low phase 361.77 ps (SS), 368.49 ps (FF): fails
 V12   release                    protocol models on the release commit: both pass, seven faults found
+V13   closure                    own checks on R23: all pass (SLVT 19.1%, zero-delay rate change gap 25.5)
+V14   closure                    rate-change run with SS and FF delays on R23: no flit error, gap 27.0
+                                 and 26.5; root low phase 362.51 ps (SS), 368.86 ps (FF): fails
 ===== ========================== ==================================================================
 
 Hand-off views

@@ -1,0 +1,128 @@
+==========================================
+Closure after Release 1.0
+==========================================
+
+.. sectnum::
+
+Release 1.0 (layout R21, sign-off S04) left three rows open besides the drop:
+the four timing audits without a result, one port without its buffer, and
+the drop itself, after two grid attempts. This record gives the runs that
+followed: the audits on R21, the port buffers, the third grid attempt
+(whose drop figures are in the record Static Drop and the Power Grid) and
+the setup misses that the port-buffer change brought, with the whole
+sign-off of the layout that came out of them.
+
+The timing audits on R21 (S07)
+==============================
+
+S07 is ``signoff run --only clocks,sdc,constrained,exceptions`` on the final
+layout of the release build (R21), with the doubled time-outs of
+``patience = 2``, at ``-j 7`` on 7 cores while other runs used the rest. The
+four checks passed: clocks 30 of 30 items, constrained 26 of 26, exceptions
+3 of 3 and sdc 33 of 33. The audits took 4,727 s; each mode's audit session
+runs on one thread, and the three of them took about 79 minutes, which is
+why S04's, under their single 60 minute time-out, had no result. Figures:
+clock latency 368 ps (scan, SS), clock skew 25.6 ps, port skew 14.4 ps,
+clock slew 31.5 ps, 70,212 endpoints timed, 34 exceptions over 1,252
+endpoints.
+
+Port buffers (R22)
+==================
+
+In S04, ``fab_mem_data[69]`` met logic with no buffer: the clock-tree
+stage's setup repair had removed its port buffer, as it removes any buffer
+whose removal gains time. Placement now marks every port buffer dont_touch
+once its own repairs end (commit d0eaa18). On the release placement the
+tree stage then kept all 2,423 port buffers and ended at +5.1 ps setup, where
+it had ended at +7.8 ps.
+
+R22 is that change together with the third grid attempt (commit 7747849),
+built from nothing at 8 threads. D05, ``signoff run --only
+slack,electrical,power,ir`` on its final layout, passed every electrical
+item (port_buffers included) but failed on the electrical pending row, under
+which nothing failed any more, so the row went. Slack failed: setup missed by
+0.7 ps on ``fab_io_data[280]`` into ``u_queue_io_ram_2_0`` ``wdata_in[24]``,
+one endpoint, in both functional modes; hold passed with +3.9 ps. The path
+has its port buffer ``input510``, a BUFx2 of the low-threshold flavour,
+driving 12.4 fF at a 62 ps slew: the dont_touch had kept it at its placed
+size, which the later repairs could no longer raise. The flow's report read
++4.8 ps on the same path.
+
+Port buffers resized (R23)
+==========================
+
+The setup repair of the tree, global-route and ECO stages now runs a second
+pass that may resize the port buffers but removes no buffer (commit
+4310b87). R23 built it from nothing. Its stage figures are given in the table
+below, beside R22's (``func_full``, setup at SS and hold at FF, from the
+stage reports).
+
+======================= ============= ============= =============
+Stage                   R21           R22           R23
+======================= ============= ============= =============
+clock tree, setup/hold  +7.8 / +6.5   +5.1 / +6.6   +5.2 / +6.2
+global route            n/a           +4.9 / +10.3  +4.2 / +10.1
+final, extracted        +1.5 / +15.4  +0.1 / +14.5  -0.5 / +12.4
+======================= ============= ============= =============
+
+R23's routes were clean, and its ECO rounds took out 196 and 32 hold
+buffers. The first round's estimate read +9.9 ps and its extracted wires
+-4.8 ps; the second round's estimate read +10.0 ps and its extracted wires
+-0.5 ps, at ``fab_mem_data[420]`` into ``u_queue_mem_ram_3_0``, a path with
+three hold buffers ahead of its port buffer. The ECO's repairs are timed on
+estimated wires for the nets that they change, and on these RAM inputs that
+estimate runs about 10 ps ahead of the extracted wires.
+
+S08, ``signoff run --only slack`` on R23's final layout (999 s at ``-j 6``),
+passed 72 of 72 items: setup +0.098 ps and hold +5.5 ps over all modes and
+corners. The sign-off thus read R23 0.6 ps better than the flow's own report,
+where it had read R22 5.5 ps worse on its worst path; the margin is thin
+either way.
+
+The ECO with a larger margin (R24)
+==================================
+
+R24 ran the ECO stage on R23's routes with its setup margin at four times
+the flow's 5 ps, in place of twice, so that the 10 ps by which its estimate
+runs ahead would still leave margin on the extracted wires. Its first round
+took out many more hold buffers (638 removal steps, against 138 in R23),
+ran 22 minutes where R23's took 6, and its detailed route left 452 router
+markers, on which the stage stops. The margin went back to twice the flow's,
+and R23 stays the layout of this record. Rebuilt from its routes, R23's ECO
+and fill gave the same final DEF byte for byte.
+
+The project's checks on R23 (V13)
+=================================
+
+``make -k checks`` on R23's database (the ECO netlist, which the fill leaves
+as it is) passed every check: scan shift through all 16 chains (9,369 flops,
+lengths 631 down to 197), the four-state reset on the RTL, synthesized and
+ECO netlists, SLVT 19.1% of 88,195 cells (at most 32%), insertion and skew of
+each domain in both functional modes, equivalence of the ECO netlist to the
+RTL, and the zero-delay rate-change run (100 changes each way, 11,254 halves,
+gap at most 25.5 half-rate cycles, least pulse 370.35 ps at root and leaf).
+
+The rate-change run with routed delays on R23 (V14)
+===================================================
+
+``make check-rate-change-sdf-ss`` and ``-ff`` on R23, each on two cores of
+its own beside the sign-off, gave the figures in the table below (pulses in
+ps, shortest high and low).
+
+=============================== ================= =================
+Figure                          SS                FF
+=============================== ================= =================
+Halves checked, model errors    11,262, 0         11,264, 0
+Gap, worst and mean             27.0 and 19.6     26.5 and 19.3
+Root, full rate                 374.04 and 362.51 369.49 and 368.86
+Root, changes                   374.04 and 362.51 369.49 and 368.86
+Leaf, full rate                 386.78 and 349.78 376.46 and 361.89
+Timing violations, others       0                 0
+Verdict                         fail, pulses      fail, pulses
+=============================== ================= =================
+
+As on R21 (V11), no flit was lost or corrupted, every gap met the 48 cycles,
+and no change left a pulse shorter than the steady full-rate clock's; the
+steady clock's own low phase at the root stays below 370.35 ps at both
+corners, from the rise and fall delays of the clock path to the root
+(record Rate Change). The pending row carries these figures.

@@ -67,7 +67,7 @@ No. Severity Failing case                                 Fix                   
                                                           the tree is budgeted cell by cell in the     310.7 ps on R15 (V06)
                                                           specification.
 12  medium   At FF the macros need 63 ps of hold against  Macros balanced with the registers; hold     stage report: macro input
-             35 to 40 ps of flop clock-to-output.         repair pads the macro inputs (see below).    hold at FF (R21); S04
+             35 to 40 ps of flop clock-to-output.         repair pads the macro inputs (see below).    hold at FF (R23); S09
 === ======== ============================================ ============================================ ==========================
 
 Second review
@@ -126,9 +126,9 @@ registers, and setup of the fabric inputs into the queue RAMs fell to
 -91 ps. The macros are therefore balanced with the registers, and hold
 repair pads their inputs. The finding's hold risk is covered by the hold
 slack at every macro input pin at the fast corner with extracted wires, in
-each mode, which the stage report gives: on the release layout (run R21)
-it is +20.7 ps in ``func_full`` and ``func_half`` and +10.2 ps in scan,
+each mode, which the stage report gives: on the closed layout (run R23)
+it is +16.7 ps in ``func_full`` and ``func_half`` and +5.1 ps in scan,
 against the RAMs' 50 ps hold and 8 ps of uncertainty, and the sign-off's
-hold check passes in every mode (run S04). The ECO stage takes out the hold
+hold check passes in every mode (run S09). The ECO stage takes out the hold
 buffers that the routed wires no longer need on late paths (record Static
 Drop and the Power Grid).

@@ -214,20 +214,21 @@ on M8 or M9 over the block.
 
 The specification allows a static drop of 3% per rail (18.9 mV), and the
 chip's own drop adds to the block's. The block does not meet it: it uses
-5.7% of the supply, so none of the 3% is left to the chip, and the chip's
-drop comes on top of the block's. The figures of the release layout are
-given in the table below.
+5.5% of the supply, so none of the 3% is left to the chip, and the chip's
+drop comes on top of the block's. The figures of the closed layout (R23)
+are given in the table below.
 
 ================================ ============================================ ======
 Figure                           Value                                        Run
 ================================ ============================================ ======
-Power, sustained workload        267.8 mW (func_full, SS), 206 mW of it in    D04
+Power, sustained workload        266.6 mW (func_full, SS), most of it in S09
                                  the macros as the sign-off counts them
-Static drop, VDD                 5.69%, 35.9 mV in a lane channel of the      D04
-                                 queue RAM row (open)
-Static drop, VSS                 5.74%, 36.2 mV in the same row (open)        D04
-Cells above 3%                   2.97% (VDD), 3.21% (VSS); the rest of the    D04
-                                 block stays under 24 mV, 90% under 13.4 mV
+Static drop, VDD                 5.51%, 34.7 mV at a clock leaf buffer in a   S09
+                                 lane channel of the queue RAM row (open)
+Static drop, VSS                 5.17%, 32.6 mV at a queue RAM (open)         S09
+Logic cells above 3%             4.9% (VDD), 5.7% (VSS); below the RAM row    S09
+                                 the drop stays under 23.1 mV, and 90% of the
+                                 logic cells stay under 16.1 mV
 ================================ ============================================ ======
 
 The drop is worst in the queue RAM row under the north edge, where the RAMs
@@ -321,8 +322,8 @@ clk_ring       both       301.9 to 317.5   238.5 to 251.1   203.4 to 216.0
 
 The minimum periods of the views are given in the table below (run H01). Each
 stands for the paths inside the block, as the view's writer sums them up. The
-block itself is closed at its own periods with 3.98 ps of setup slack in the
-sign-off of the release layout (run S04),
+block itself is closed at its own periods with +0.1 ps of setup slack in the
+sign-off of the closed layout (run S09),
 so a minimum period below the clock's period is no margin for the chip. The
 half-rate figure is set by the rate mux's running-rate copy, which takes the
 half leg's enable on the falling edge of ``clk_link_half`` and so has half a

@@ -531,8 +531,8 @@ the table gives, for the reasons below.
   the flow's report, and the sign-off gave -0.27 ps on another such input (run
   S03). Those hold buffers were put in on the global routes and outlasted
   their need: the ECO stage now takes out the ones whose paths keep the hold
-  margin at the fast corner, and the release layout closes at +3.98 ps in the
-  sign-off (run S04).
+  margin at the fast corner, and the closed layout closes at +0.1 ps in the
+  sign-off (run S09).
 - ``phy_ready`` decides whether the 1024-bit output register loads, so it fans
   out to the enable of every bit. The PHY outputs leave that register directly,
   ``phy_valid`` through the port gate. The PHY budget is 40.5% of the period at
@@ -614,26 +614,27 @@ the 100-change netlist rate-change run, scan shift through every chain, a
 four-state reset run, insertion delay and skew per domain and mode, utilization
 and aspect, SLVT share, and the floorplan and scan rules.
 
-The results on the release layout (run R21) are given in the table below.
+The results on the closed layout (run R23) are given in the table below.
 
 =============================== ================================================ =====
 Check                           Result                                           Run
 =============================== ================================================ =====
-Testbench, coverage, mutants    every bench run passes; 99.65% of lines and      S04
-                                99.69% of branches; 29 of 30 mutants and 19 of
-                                20 control mutants caught
+Testbench, coverage, mutants    every bench run passes; coverage passes (99.65%  S09
+                                of lines and 99.69% of branches in S04, same
+                                RTL and bench); 29 of 30 mutants and 19 of 20
+                                control mutants caught
 Protocol models                 both pass; each of the seven faults found        V12
-Project's checks                pass: scan shift through 16 chains, no control    V10
+Project's checks                pass: scan shift through 16 chains, no control    V13
                                 output unknown after reset, final netlist equal
-                                to the RTL, 23.8% SLVT cells
-Rate-change netlist run         100 changes each way; zero delay: gap 25.5       V10
+                                to the RTL, 19.1% SLVT cells
+Rate-change netlist run         100 changes each way; zero delay: gap 25.5       V13
                                 half-rate cycles, shortest pulse 370.35 ps
-Rate-change run with delays     no flit error at SS and FF; root low phase       V11
-                                361.77 ps (SS) against 370.35 ps
-Insertion delay and skew        pass in every domain and both rate modes         V10
-Whole sign-off                  every check passes but the static IR drop        S04
-                                (5.69%) and one unbuffered fabric port; the
-                                timing audits ran past their time-out
+Rate-change run with delays     no flit error at SS and FF; root low phase       V14
+                                362.51 ps (SS) against 370.35 ps
+Insertion delay and skew        pass in every domain and both rate modes         V13
+Whole sign-off                  every check it finished passes but the static    S09
+                                IR drop (5.51%); its timing audits had not
+                                ended at landing (they pass on R21, S07)
 =============================== ================================================ =====
 
 The misses stand open in the sign-off's pending list.

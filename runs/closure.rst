@@ -126,3 +126,37 @@ and no change left a pulse shorter than the steady full-rate clock's; the
 steady clock's own low phase at the root stays below 370.35 ps at both
 corners, from the rise and fall delays of the clock path to the root
 (record Rate Change). The pending row carries these figures.
+
+The whole sign-off of R23 (S09)
+===============================
+
+S09 is ``signoff run signoff/frejus_ftx.toml -D flow=BUILD --record`` on
+R23's build, at ``-j 4`` on 8 cores, with the checks of V13 and the runs of
+V14 beside it on the other cores, and from about 60 minutes on a CI run from
+a clean clone (below). At landing, 2 hours 10 minutes in, it had not ended: the scan mode's
+timing audit was still running (each mode's audit runs on one thread and took
+about 79 minutes alone in S07), and with it the clocks, sdc, constrained and
+exceptions checks and the command's last checks (levels, goals, faults,
+record). Every check that it had finished passed but the IR drop, which is
+open in the pending list: lock, size, structure, design, grid, crossings,
+equiv, lvs, bench, coverage, placement, rtl, macros, electrical (port
+buffers included), parasitics, slack (72 of 72; setup +0.1 ps in both
+functional modes, hold +5.5 ps in scan mode at FF), corners, power, routing,
+gatesim (24 of 24), drc and mutants (survivors 6 and 94, as before). The IR
+drop is 5.51% on VDD and 5.17% on VSS (record Static Drop and the Power
+Grid). The instances draw 220.6 mW in ``power/instances.tsv``, to which the
+sign-off adds the limits' 46 mW of macro power. S09 has no verdict in this
+record, and ``runs/signoff.csv`` still holds S04's figures.
+
+CI on a clean clone (R23)
+=========================
+
+``.ci/run`` on a clean clone of commit 9d02a43 with an empty home folder,
+with the flow and the function steps on cores 8 to 14 while S09 ran on the
+others, passed all six steps: function 312 s, flow 2,394 s, early (on the
+synthesized netlist, beside the flow) 322 s, floorplan 5 s, equivalence
+55 s and layout 1,851 s (placement, macros, grid, routing and slack), about
+71 minutes in all on the shared machine. Its final DEF is byte for byte
+that of R23. CI is therefore well over the 30 minutes it once took: the two
+ECO rounds, the larger flow and the slack check on extracted wires take most
+of it.

@@ -91,7 +91,7 @@ Sign-off runs
 
 The runs of the whole sign-off command are listed in the table below. The
 file ``runs/signoff.csv`` is written by the command's ``--record`` option and
-holds the main figures of the last recorded run, S03, against which the
+holds the main figures of the last recorded run, S04, against which the
 command's record check compares later runs.
 
 ===== ========================== ====== =================================================================
@@ -107,14 +107,16 @@ S05   release                    R21    ``--only slack`` on a copy of R21 made b
                                         second ECO round, same final DEF: setup +3.98 ps, hold +6.8 ps;
                                         failed only on the stale pending row for setup, which went
 S06   release                    R21    ``--only clocks,sdc,constrained,exceptions`` with doubled
-                                        time-outs: not finished after 85 minutes at landing, no result
+                                        time-outs: not finished after 85 minutes at landing, ended with
+                                        the session, no result; S07 repeated it
 S04   release                    R21    release run; setup +3.98 ps, hold +6.8 ps; IR drop 5.69% (open);
                                         port_buffers fails on one port; the timing audits ran past
                                         their 60 minute time-out (clocks, sdc, constrained, exceptions)
 S07   closure                    R21    ``--only clocks,sdc,constrained,exceptions``, patience 2: all
                                         four pass (4,727 s)
 S08   closure                    R23    ``--only slack``: 72 of 72, setup +0.098 ps, hold +5.5 ps
-S09   closure                    R23    whole sign-off: see the record
+S09   closure                    R23    whole sign-off, not ended at landing (scan-mode audit running);
+                                        every finished check passes but ir (5.51%, open); setup +0.1 ps
 ===== ========================== ====== =================================================================
 
 Verification runs

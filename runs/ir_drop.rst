@@ -171,12 +171,6 @@ had shown the same global route. D04 is ``signoff run --only power,ir`` on
 R21's final layout, taken from a copy of the release build one ECO round
 ahead, whose second round and fill gave the same layout as R21.
 
-The drop maps of D04 are shown below.
-
-.. image:: ../doc/images/frejus_ftx_drop_vdd.png
-
-.. image:: ../doc/images/frejus_ftx_drop_vss.png
-
 The figures before and after are given in the table below. The cell
 counts are of the logic cells, without fillers, taps and end caps; the first
 version of this table counted the filler cells too (2.97% and 3.21% above
@@ -189,7 +183,7 @@ power on the workload               267.3 mW         267.8 mW         270.1 mW
 drop VDD, worst                     20.06%, 126.4 mV 5.69%, 35.9 mV   5.57%, 35.1 mV
 drop VSS, worst                     19.80%, 124.8 mV 5.74%, 36.2 mV   5.19%, 32.7 mV
 logic cells above 18.9 mV, VDD/VSS  88.8% / 83.0%    5.82% / 6.42%    5.23% / 6.18%
-median / 90% / 99%, VDD (mV)        32.6 / 61.3 / 92 7.1 / 16.2 / 26.2 7.2 / 16.2 / 25.6
+median / 90% / 99%, VDD (mV)        32.6 / 61 / 92   7.1 / 16 / 26    7.2 / 16 / 26
 worst queue RAM, VDD                126.4 mV         33.1 mV          33.2 mV
 worst cell below the RAM row, VDD   67.7 mV          23.7 mV          25.6 mV
 =================================== ================ ================ ================
@@ -273,6 +267,17 @@ current and the spread would fall in proportion; gating each RAM's clocks
 with its enables would bring its Liberty power down, but that changes the
 frozen RTL.
 
+The closed layout R23 has the same grid as R22, with the port buffers
+resized in the repairs (record of the closure runs). Its whole sign-off, S09,
+gave 5.51% on VDD (34.7 mV, the same clock leaf buffer) and 5.17% on VSS
+(32.6 mV, at ``u_queue_mem_ram_1_1``); 4.9% and 5.7% of the logic cells drop
+more than 18.9 mV, the median is 7.0 mV and 90% stay under 15.9 and
+16.1 mV. The drop maps of S09 are shown below (``make drop-map``).
+
+.. image:: ../doc/images/frejus_ftx_drop_vdd.png
+
+.. image:: ../doc/images/frejus_ftx_drop_vss.png
+
 Setup into the queue RAMs
 =========================
 
@@ -319,7 +324,8 @@ setup and +6.8 ps hold over all modes and corners (run S04).
 Open items
 ==========
 
-- ``frejus_ftx:ir`` stays in ``signoff/pending`` with D04's figures.
+- ``frejus_ftx:ir`` stays in ``signoff/pending`` with S09's figures, after
+  three grid attempts.
 - The limits' ``macro_mw`` is added by the sign-off to the macros' own
   Liberty power, so the check takes 8.7 mW for a 128x64 macro and 7.8 mW
   for a 256x256 macro, where the requirements take 1.5 mW and 4 mW for the

@@ -7,6 +7,56 @@ Sign-off Report Excerpts
 The excerpts below are lines of the sign-off command's output. Lines longer than
 300 characters are cut and marked with dots.
 
+Whole sign-off S09 on the closed layout R23
+===========================================
+
+S09 ran on R23's build with the pending list of commit 4b299cd. It had not
+ended at landing; the check lines that it had printed, in the order the
+command finished them (lines cut at 110 characters)::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    PASS  size         2 of 2 items passed, 67 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  structure    6 of 6 items passed, 83 s
+    PASS  design       14 of 14 items passed, 130 s
+    PASS  grid         7 of 7 items passed, 259 s
+    PASS  crossings    17 of 17 items passed, 350 s
+    PASS  equiv        6 of 6 items passed, 362 s
+    PASS  lvs          7 of 7 items passed, 851 s
+    PASS  bench        19 of 19 items passed, 1163 s
+    PASS  coverage     3 of 3 items passed, 1191 s
+    PASS  placement    4 of 4 items passed, 1199 s
+    PASS  rtl          7 of 7 items passed, 1378 s
+    PASS  macros       11 of 11 items passed, 1616 s
+    PASS  electrical   19 of 19 items passed, 1988 s
+    PASS  parasitics   3 of 3 items passed, 1992 s
+    PASS  slack        72 of 72 items passed, 1996 s
+    PASS  corners      14 of 14 items passed, 1998 s
+    PASS  power        7 of 7 items passed, 2238 s
+    OPEN  ir           0 of 2 items passed, 3707 s
+    PASS  routing      6 of 6 items passed, 4530 s
+    PASS  gatesim      24 of 24 items passed, 5141 s
+    PASS  drc          3 of 3 items passed, 5914 s
+    PASS  mutants      2 of 2 items passed, 6099 s
+
+CI run on a clean clone of the closure code
+===========================================
+
+``.ci/run`` on a clean clone of commit 9d02a43 with an empty home folder,
+with the flow and function steps on cores 8 to 14 beside S09, gave::
+
+    --- function passed (312 s)
+    --- flow passed (2394 s)
+    --- early passed (322 s)
+    --- floorplan passed (5 s)
+    --- equivalence passed (55 s)
+    --- layout passed (1851 s)
+    ci: 6 passed, 0 failed
+
+Its final DEF is byte for byte that of R23.
+
 Whole sign-off S04 on the release layout R21
 ============================================
 

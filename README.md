@@ -12,63 +12,64 @@ two-clock 128x64 macros, which also form the fabric-to-link crossing.
 
 ![Routed layout](doc/images/frejus_ftx_routed.png)
 
-**Status: not signed off.** Release 1.0 is commit 50833a2, whose release run
-rebuilt everything from a clean checkout and ran the project's checks and the
-whole sign-off command (runs R21 and S04). In S04 the timing audits behind
-the clocks, sdc, constrained and exceptions checks ran past their 60 minute
-time-out on a shared machine, so those four have no result in S04 (they
-passed in S03; CI's early run passed sdc, constrained and exceptions on the
-same layout, and a rerun of the four had not finished at landing); every
-other check passed but those below. CI passed from a clean clone of the
-release code with an empty home folder. Three items stay open, each in
-`signoff/pending` with its best figure:
+**Status: not signed off.** The closed layout is R23, built from commit
+4310b87 (RTL of commit 2632b08); S09 is the whole sign-off command on it.
+S09 had not ended at landing (its scan-mode timing audit was still running,
+so clocks, sdc, constrained and exceptions have no result on R23; they passed
+on R21 in S07). Every check that it had finished passed but the IR drop,
+which is open (record `runs/closure.rst`). CI passed from a clean clone with
+an empty home folder and rebuilt R23 byte for byte. Two items stay open,
+each in `signoff/pending` with its best figure:
 
-- Static IR drop: 5.69% on VDD and 5.74% on VSS against 3% (run D04 on the
-  release layout; 20.06% and 19.80% before the grid redesign). The drop is
-  worst in the queue RAM row, which draws about 19 W/mm2 as the sign-off
-  counts the RAMs, since it adds the specification's macro powers to the
-  RAMs' Liberty clock-pin energy.
-- The rate-change run with routed delays on the release layout sees the link
-  root's low phase at 361.77 ps (SS) and 368.49 ps (FF) against 370.35 ps, in
-  steady cycles as in changes, from unequal rise and fall delays on the clock
-  path (run V11); no flit is lost or corrupted.
-- One fabric port, `fab_mem_data[69]`, meets logic with no port buffer in
-  S04: the clock-tree stage's setup repair took the buffer out, since the
-  flow does not mark port buffers dont_touch.
+- Static IR drop: 5.51% on VDD and 5.17% on VSS against 3% (run S09 on R23,
+  after the third grid attempt; 5.69% and 5.74% on the release layout). The
+  drop is worst in the lane channels of the queue RAM row, which draws about 19 W/mm2 as the sign-off counts
+  the RAMs, since it adds the specification's macro powers to the RAMs'
+  Liberty clock-pin energy. Two thirds of the worst drop is spread in M8 and
+  M9, which are both filled.
+- The rate-change run with routed delays on R23 sees the link root's low
+  phase at 362.51 ps (SS) and 368.86 ps (FF) against 370.35 ps, in steady
+  cycles as in changes, from unequal rise and fall delays on the clock path
+  (run V14); no flit is lost or corrupted.
+
+Release 1.0 is commit 50833a2 (layout R21, sign-off S04, record
+`runs/release.rst`). Since then the port buffers are kept through the
+repairs (one port lost its buffer in S04), the grid had its third attempt,
+and the four timing audits that had no result in S04 passed on R21 (S07).
 
 ## Targets and results
 
 The figures below come from the runs named in the last column; records are in
-`runs/`. R21 is the release layout of commit 50833a2 (RTL of commit 2632b08),
-built by `make signoff` at 8 threads; S04 is the whole sign-off command on it;
-D04 its power and drop run.
+`runs/`. R23 is the closed layout of commit 4310b87, built at 8 threads; S09
+is the whole sign-off command on it, V13 the project's checks and V14 the
+rate-change run with routed delays.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, every mode, slow corner (sign-off) | 0 | +3.98 ps | S04 |
-| Hold, every mode, fast corner (sign-off) | 0 | +6.8 ps | S04 |
-| func_full / func_half / scan setup WNS (flow, extracted) | 0 | +1.5 / +1.5 / +324.8 ps | R21 |
-| Hold WNS at FF, functional / scan (flow, extracted) | 0 | +15.4 / +10.2 ps | R21 |
-| Hold at the macro inputs at FF, functional / scan | met | +20.7 / +10.2 ps | R21 |
-| Router markers, DRC, LVS | 0 | 0, pass, pass | R21, S04 |
-| Link insertion delay, full / half rate | 380 ps | 305.6 / 311.2 ps | R21 |
-| Fabric / ring insertion delay | 380 ps | 203.4 / 302.7 ps | R21 |
-| Skew, link / fabric / ring, macros included | 60 ps | 31.1 / 17.9 / 15.6 ps | R21 |
-| Static IR drop, VDD / VSS | 3% | 5.69 / 5.74% (open) | D04 |
-| Power on the sustained workload | none | 267.8 mW | D04 |
-| Die area | 45,790 to 45,810 um2 | 45,799 um2 (453.546 x 100.980 um) | R21 |
-| Cells without taps and fillers | about 80,000 | 89,662 (62,135 synthesized) | R21 |
-| Utilization, aspect | 63%, about 4.5:1 | 65.9% routed, 4.57 | R21 |
-| SLVT share | at most 32% | 23.8% | R21 |
-| Sustained fill (`bench_ready_fill_pct`) | 100% | 100% | S04 |
-| Idle latency (`bench_idle_latency_cycles`) | at most 12 | 12 | S04 |
+| Setup, every mode, slow corner (sign-off) | 0 | +0.1 ps | S09 |
+| Hold, every mode, fast corner (sign-off) | 0 | +5.5 ps | S09 |
+| func_full / func_half / scan setup WNS (flow, extracted) | 0 | -0.5 / -0.5 / +137.0 ps | R23 |
+| Hold WNS at FF, functional / scan (flow, extracted) | 0 | +12.4 / +5.1 ps | R23 |
+| Hold at the macro inputs at FF, functional / scan | met | +16.7 / +5.1 ps | R23 |
+| Router markers, DRC, LVS | 0 | 0, pass, pass | R23, S09 |
+| Link insertion delay, full / half rate | 380 ps | 320.5 / 317.6 ps | R23 |
+| Fabric / ring insertion delay | 380 ps | 234.4 / 310.9 ps | R23 |
+| Skew, link / fabric / ring, macros included | 60 ps | 19.2 / 14.9 / 10.5 ps | R23 |
+| Static IR drop, VDD / VSS | 3% | 5.51 / 5.17% (open) | S09 |
+| Power on the sustained workload | none | 220.6 mW in the instances, plus the limits' 46 mW of macro power | S09 |
+| Die area | 45,790 to 45,810 um2 | 45,799 um2 (453.546 x 100.980 um) | R23 |
+| Cells without taps and fillers | about 80,000 | 88,195 (62,135 synthesized) | R23 |
+| Utilization, aspect | 63%, about 4.5:1 | 65.6% routed, 4.57 | R23 |
+| SLVT share | at most 32% | 19.1% | V13 |
+| Sustained fill (`bench_ready_fill_pct`) | 100% | 100% | S09 |
+| Idle latency (`bench_idle_latency_cycles`) | at most 12 | 12 | S09 |
 | One backlogged queue at depth 8 | about 4 slots a cycle | 3.5 | S03 |
 | Replay timeout | 2048 link cycles | replay 2046 to 2055 cycles after the last acknowledge | bench `timeout` |
-| Rate-change gap, zero delay / SS / FF netlist run | 48 half-rate cycles | 25.5 / 26.0 / 27.0 | V10, V11 |
-| Shortest muxed-clock pulse at the root, zero delay / SS / FF | 370.35 ps | 370.35 / 361.77 / 368.49 ps (open) | V10, V11 |
-| Halves checked by the reference model, errors, zero delay / SS / FF | 0 errors | 11,254 / 11,274 / 11,270, 0 errors | V10, V11 |
-| Coverage, lines / branches | 90% | 99.65% / 99.69% | S04 |
-| Mutants, all / control | 26 of 30 / 14 of 20 | 29 / 19 | S04 |
+| Rate-change gap, zero delay / SS / FF netlist run | 48 half-rate cycles | 25.5 / 27.0 / 26.5 | V13, V14 |
+| Shortest muxed-clock pulse at the root, zero delay / SS / FF | 370.35 ps | 370.35 / 362.51 / 368.86 ps (open) | V13, V14 |
+| Halves checked by the reference model, errors, zero delay / SS / FF | 0 errors | 11,254 / 11,262 / 11,264, 0 errors | V13, V14 |
+| Coverage, lines / branches | 90% | pass; 99.65% / 99.69% in S04, same RTL and bench | S09 |
+| Mutants, all / control | 26 of 30 / 14 of 20 | 29 / 19 | S09 |
 
 ## RTL freeze
 
@@ -94,26 +95,32 @@ each way; insertion delay and skew in every domain; setup and hold in every
 mode at both corners. Plan review finding 12 (macro clocks early) is closed by
 the macro input hold of each mode.
 
-Open: the three items at the top, each in `signoff/pending` with its figure.
+Open: the two items at the top, each in `signoff/pending` with its figure.
 Beside them:
 
-- A third grid, with wider M8 bar straps over the RAMs and more rail stacks
-  in the narrow lane channels, was not built; its estimated gain is 4 to
-  6 mV of the 36 mV.
+- Three grids were built against the drop (record `runs/ir_drop.rst`); the
+  third took the last sizes that M8 and M9 allow. What would meet 3% lies in
+  the RAM row's current, not in the grid.
 - The limits' `macro_mw` is added by the sign-off to each macro's Liberty
   power, so the drop takes 8.7 mW for each 128x64 macro where the
   requirements take 1.5 mW; the limits cannot be changed here.
+- The sign-off's setup slack on R23 is +0.1 ps: closed, with no margin left.
+  The ECO's repairs are timed on estimated wires, which read about 10 ps
+  better than the extracted ones at the queue RAM inputs; a larger ECO
+  margin (R24) left 452 router markers and was not kept.
 - Control mutant 94 (the CONFIG link copy loading without a flit boundary)
   survives: the interface specification allows what it does (run V07).
 
 CI stops at any router marker even where `signoff/pending` would list it,
-which is stricter than the sign-off asks.
+which is stricter than the sign-off asks. CI took about 71 minutes on a
+shared machine (run of the closure record), well over the 30 minutes it
+once took.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `scripts/ci.sh` | the test command that CI runs: sign-off of lock, design, bench, coverage and mutants beside the flow at full size through detailed route, two ECO rounds and fill; then side by side the floorplan check, equivalence of the final netlist, the early sign-off on the final DEF and the sign-off's placement, macro, grid, routing and slack checks |
+| `scripts/ci.sh` | the test command that CI runs: sign-off of lock, design, bench, coverage and mutants, then the early sign-off on the synthesized netlist, beside the flow at full size through detailed route, two ECO rounds and fill; then side by side the floorplan check, equivalence of the final netlist and the sign-off's placement, macro, grid, routing and slack checks |
 | `make place` | synthesis, floorplan, scan, power grid and placement, into `build/flow` |
 | `make route` | on to clock tree, global and detailed route |
 | `make final` | on to the two ECO rounds and fill |

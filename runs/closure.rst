@@ -145,8 +145,9 @@ functional modes, hold +5.5 ps in scan mode at FF), corners, power, routing,
 gatesim (24 of 24), drc and mutants (survivors 6 and 94, as before). The IR
 drop is 5.51% on VDD and 5.17% on VSS (record Static Drop and the Power
 Grid). The instances draw 220.6 mW in ``power/instances.tsv``, to which the
-sign-off adds the limits' 46 mW of macro power. S09 has no verdict in this
-record, and ``runs/signoff.csv`` still holds S04's figures.
+sign-off adds the limits' 46 mW of macro power. S09 was stopped at landing, 2 hours 28 minutes in, so
+that CI had the machine; it has no verdict, and ``runs/signoff.csv`` still
+holds S04's figures.
 
 CI on a clean clone (R23)
 =========================

@@ -244,8 +244,8 @@ The views are built by ``make views gds`` from the final layout and the
 parasitics extracted after the ECO, and are written to ``build/flow/views``.
 None of them is kept in the repository. The table below lists them. Run H01
 built them in 3.3 minutes from a rebuild of the layout of R15, and the
-release run built them again on its own layout (R21); the view figures
-below are H01's.
+release run built them again on its own layout (R21), and ``make views gds``
+on the closed layout (R23); the view figures below are H01's.
 
 ============================== ============================================ ======================================
 File                           Contents                                     Made from

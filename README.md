@@ -23,10 +23,10 @@ each in `signoff/pending` with its best figure:
 
 - Static IR drop: 5.51% on VDD and 5.17% on VSS against 3% (run S09 on R23,
   after the third grid attempt; 5.69% and 5.74% on the release layout). The
-  drop is worst in the lane channels of the queue RAM row, which draws about 19 W/mm2 as the sign-off counts
-  the RAMs, since it adds the specification's macro powers to the RAMs'
-  Liberty clock-pin energy. Two thirds of the worst drop is spread in M8 and
-  M9, which are both filled.
+  drop is worst in the lane channels of the queue RAM row, which draws about
+  19 W/mm2 as the sign-off counts the RAMs, since it adds the specification's
+  macro powers to the RAMs' Liberty clock-pin energy. Two thirds of the worst
+  drop is spread in M8 and M9, which are both filled.
 - The rate-change run with routed delays on R23 sees the link root's low
   phase at 362.51 ps (SS) and 368.86 ps (FF) against 370.35 ps, in steady
   cycles as in changes, from unequal rise and fall delays on the clock path
@@ -56,7 +56,7 @@ rate-change run with routed delays.
 | Fabric / ring insertion delay | 380 ps | 234.4 / 310.9 ps | R23 |
 | Skew, link / fabric / ring, macros included | 60 ps | 19.2 / 14.9 / 10.5 ps | R23 |
 | Static IR drop, VDD / VSS | 3% | 5.51 / 5.17% (open) | S09 |
-| Power on the sustained workload | none | 220.6 mW in the instances, plus the limits' 46 mW of macro power | S09 |
+| Power on the sustained workload | none | 220.6 mW in the instances, to which the sign-off adds the limits' 46 mW of macro power | S09 |
 | Die area | 45,790 to 45,810 um2 | 45,799 um2 (453.546 x 100.980 um) | R23 |
 | Cells without taps and fillers | about 80,000 | 88,195 (62,135 synthesized) | R23 |
 | Utilization, aspect | 63%, about 4.5:1 | 65.6% routed, 4.57 | R23 |

@@ -147,6 +147,9 @@ V12   release                    protocol models on the release commit: both pas
 V13   closure                    own checks on R23: all pass (SLVT 19.1%, zero-delay rate change gap 25.5)
 V14   closure                    rate-change run with SS and FF delays on R23: no flit error, gap 27.0
                                  and 26.5; root low phase 362.51 ps (SS), 368.86 ps (FF): fails
+V15   rate_change                static timing of the path to the link root on R23: fall lags rise by
+                                 9.24 ps (SS) and 2.15 ps (FF); no other master of its four cells
+                                 gives zero (least 1.19 and 0.80 ps)
 ===== ========================== ==================================================================
 
 Hand-off views

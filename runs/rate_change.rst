@@ -233,3 +233,53 @@ verdict                                    pass       fail (pulses)   fail (puls
 The short pulses are the steady full-rate clock's own, as on R15: no change
 leaves a pulse shorter than the steady clock's. The miss stays listed in
 ``signoff/pending``.
+
+The path to the root in static timing (V15)
+===========================================
+
+V15 is ``make report-root-duty`` (``scripts/report_root_duty.tcl``) on R23's
+routed database with its extracted wires, one session at SS and one at FF in
+``func_full``. It gives the rising and falling arrivals at each cell of the
+full-rate path from the clock port to the link root, and the falling edge's
+lag behind half a period after the rising one, which is what the low phase at
+the root loses. It then puts each other drive strength and threshold flavour
+of the same function in place of each of the four cells, one at a time (77
+masters), and last keeps, cell by cell from the port on, the master that
+gives the least lag with the ones before it. The database is not written.
+The lags are given in the table below (ps).
+
+=================================== ======================= ======== ========
+Cell                                Master as built         SS       FF
+=================================== ======================= ======== ========
+clock pin buffer                    BUFx16f, SLVT           +1.77    n/a
+full-rate clock gate                ICGx3, LVT              +1.36    n/a
+rate-mux output gate                OR2x2, SLVT             +3.04    n/a
+link test mux                       AO22x2, SLVT            +3.07    n/a
+at the root, as built                                       9.24     2.15
+at the root, best single change     AO22x1, SLVT            5.90     1.48
+at the root, kept cell by cell      see below               1.19     0.80
+=================================== ======================= ======== ========
+
+Every one of the 77 changes leaves the falling edge later than the rising
+one at the root, at both corners: in these cells the output falls more
+slowly than it rises. The masters kept cell by cell differ between the
+corners (SS: BUFx2 SLVT, ICGx2p67DC RVT, OR2x2 SLVT, AO22x1 SLVT, with
+31.7 ps more insertion delay at the root; FF: BUFx8 SLVT, ICGx1 RVT, OR2x2
+SLVT, AO22x1 SLVT), and still leave 1.19 and 0.80 ps. The static lag at SS
+(9.24 ps) is the one of the annotated run with ``clk_scan`` high (about 9 ps,
+above); with it low the test mux's fall is about 3 ps shorter.
+
+The clock's period in the constraints is 740.7 ps, so the high and low
+phases at the root are both at least 370.35 ps only when the lag is zero.
+No choice among these cells gives that, at either corner, so the pulse limit
+with delays cannot be met by sizing the path, and the cell-by-cell choice
+would cost up to 31.7 ps of link insertion delay for a lag that would still
+fail. The layout was not changed; the pending row keeps V14's figures and
+names V15. What would meet the limit as written is a clock path whose rise and
+fall delays are equal at every corner, which the library does not offer, or
+a limit stated for the clock as it reaches the root (a duty-cycle budget),
+which only the specification's owner can set.
+
+Not run: inverter pairs or other structures in place of the four cells (the
+RTL names the gate and mux cells of the clock path), and the lag at the
+leaves, which the annotated run measures at one leaf (V14).

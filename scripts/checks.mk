@@ -184,6 +184,28 @@ check-rate-change-sdf-ss check-rate-change-sdf-ff: check-rate-change-sdf-%:
 	$(call rate_change_layout,$(if $(filter ss,$*),SS,FF)); \
 	$(call rate_change_annotated,$(if $(filter ss,$*),SS,FF),$(RATE_CHANGE_SDF)/$$corner,)
 
+# ------------------------------------------------------------------ duty cycle at the link root
+
+# Static timing of the full-rate path to the link root at SS and FF on the
+# routed database: the falling edge's lag behind the rising one, and what
+# every other master of each cell on the path would give. A report, not a
+# check: it fails only when it cannot run.
+.PHONY: report-root-duty
+
+report-root-duty:
+	@db=$$(scripts/last_database.sh $(BUILD) $(DESIGN)) || exit 1; \
+	spef=$$(dirname $$db)/$(DESIGN).spef; \
+	[ -s $$spef ] || { echo "report_root_duty: $$db has no extracted wires"; exit 1; }; \
+	mkdir -p $(CHECK_BUILD)/root_duty; \
+	for corner in SS FF; do \
+	    env CHECK_DB=$$db CHECK_SPEF=$$spef CHECK_CORNER=$$corner $(CHECK_LAYOUT) scripts/report_root_duty.tcl \
+	        > $(CHECK_BUILD)/root_duty/$$corner.log 2>&1 || { tail -n 20 $(CHECK_BUILD)/root_duty/$$corner.log; exit 1; }; \
+	    grep -q "^smallest difference" $(CHECK_BUILD)/root_duty/$$corner.log || \
+	        { echo "report_root_duty: no result at $$corner"; exit 1; }; \
+	    sed -n '/^corner /,$$p' $(CHECK_BUILD)/root_duty/$$corner.log > $(CHECK_BUILD)/root_duty/$$corner.txt; \
+	    grep -E "^(corner|root|smallest|kept)" $(CHECK_BUILD)/root_duty/$$corner.txt; \
+	done
+
 # ------------------------------------------------------------------ rate-change bad inputs
 
 # Each fault must fail the run with its own message: a PHY that answers

@@ -161,3 +161,31 @@ synthesized netlist, beside the flow) 322 s, floorplan 5 s, equivalence
 that of R23. CI is therefore well over the 30 minutes it once took: the two
 ECO rounds, the larger flow and the slack check on extracted wires take most
 of it.
+
+The whole sign-off of R23 to its verdict (S10)
+==============================================
+
+S10 is ``signoff run signoff/frejus_ftx.toml -D flow=BUILD -j 4 --record``
+on R23's build, on cores 0 to 7, with the pending list of commit 9bb9292,
+while the release run (record Release 1.1) used cores 8 to 14. It ended
+after 9,426 s with SIGNOFF OPEN: 27 checks passed and the IR drop alone is
+open, on its pending row. No check failed.
+
+The checks that S09 had not finished passed: clocks 30 of 30, constrained
+26 of 26, exceptions 3 of 3 and sdc 33 of 33; the scan mode's audit ended
+at 9,420 s. The others gave S09's results again: slack 72 of 72 (setup
++0.098 ps, hold +5.5 ps), electrical 19 of 19, routing, drc, lvs, gatesim
+24 of 24, coverage, mutants (survivors 6 and 94), and the drop 5.51% on VDD
+(34.7 mV at a link clock leaf buffer in a lane channel of the queue RAM
+row) and 5.17% on VSS (32.6 mV at ``u_queue_mem_ram_1_1``). Power is
+266.6 mW with the limits' macro power. 70,212 endpoints are timed, and 34
+exceptions cover 1,252 endpoints. S10 wrote its 22 figures to
+``runs/signoff.csv``, which now holds them in place of S04's; its check
+lines are in the record Sign-off Report Excerpts.
+
+With S10, the closed layout R23 has passed a whole sign-off run in which
+every check passed but the drop, and the drop stays open after the three
+grid attempts of the record Static Drop and the Power Grid, with its best
+figure and cause on its pending row. The other pending row, the pulse limit
+of the rate-change run with delays, is the project's own (record Rate
+Change, V14 and V15); the sign-off does not judge it.

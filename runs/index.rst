@@ -117,6 +117,8 @@ S07   closure                    R21    ``--only clocks,sdc,constrained,exceptio
 S08   closure                    R23    ``--only slack``: 72 of 72, setup +0.098 ps, hold +5.5 ps
 S09   closure                    R23    whole sign-off, not ended at landing (scan-mode audit running);
                                         every finished check passes but ir (5.51%, open); setup +0.1 ps
+S10   closure                    R23    whole sign-off to its verdict: SIGNOFF OPEN, 27 checks pass, ir
+                                        open (5.51% and 5.17%); setup +0.098 ps, hold +5.5 ps
 ===== ========================== ====== =================================================================
 
 Verification runs

@@ -7,6 +7,62 @@ Sign-off Report Excerpts
 The excerpts below are lines of the sign-off command's output. Lines longer than
 300 characters are cut and marked with dots.
 
+Whole sign-off S10 on the closed layout R23
+===========================================
+
+S10 is ``signoff run signoff/frejus_ftx.toml -D flow=BUILD -j 4 --record``
+on R23's build, on 8 cores, with the pending list of commit 9bb9292; the
+release run (its flow, checks and sign-off S11) ran beside it throughout on
+cores 8 to 14. It
+ended after 9,426 s with SIGNOFF OPEN, open on the IR drop alone. Its check
+lines, in the order the command finished them (lines cut at 110
+characters)::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    PASS  size         2 of 2 items passed, 77 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  structure    6 of 6 items passed, 103 s
+    PASS  placement    4 of 4 items passed, 114 s
+    PASS  design       14 of 14 items passed, 151 s
+    PASS  grid         7 of 7 items passed, 202 s
+    PASS  crossings    17 of 17 items passed, 324 s
+    PASS  equiv        6 of 6 items passed, 684 s
+    PASS  lvs          7 of 7 items passed, 817 s
+    PASS  macros       11 of 11 items passed, 1247 s
+    PASS  parasitics   3 of 3 items passed, 2382 s
+    PASS  electrical   19 of 19 items passed, 2382 s
+    PASS  slack        72 of 72 items passed, 2387 s
+    PASS  corners      14 of 14 items passed, 2390 s
+    PASS  coverage     3 of 3 items passed, 2421 s
+    PASS  rtl          7 of 7 items passed, 2500 s
+    PASS  bench        19 of 19 items passed, 2566 s
+    PASS  power        7 of 7 items passed, 2736 s
+    PASS  routing      6 of 6 items passed, 4548 s
+    OPEN  ir           0 of 2 items passed, 4779 s
+    PASS  gatesim      24 of 24 items passed, 5325 s
+    PASS  drc          3 of 3 items passed, 6389 s
+    PASS  mutants      2 of 2 items passed, 6530 s
+    PASS  clocks       30 of 30 items passed, 9420 s
+    PASS  constrained  26 of 26 items passed, 9421 s
+    PASS  exceptions   3 of 3 items passed, 9421 s
+    PASS  sdc          33 of 33 items passed, 9426 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       22 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN frejus_ftx (not signed off): 27 passed; open: ir; not applicable: frozen, antenna, rebuilt, le...
+
+The figures that it recorded in ``runs/signoff.csv`` (line cut)::
+
+    figures: bench_ready_fill_pct=100 bench_idle_latency_cycles=12 bench_idle_latency_alone_cycles=11 bench_ready_fill_half_pct=100 bench_rate_change_gap_half_cycles=23 bench_timeout_replay_cycles=2055 bench_single_queue0_slots_per_cycle=3.5 bench_single_queue1_slots_per_cycle=3.5 bench_single_queue2...
+
+The two items of the IR check, each with the pending row it matched (cut)::
+
+    fail drop/VDD: 5.5065 % (at most 3), 34.7 mV at clkbuf_leaf_184__011695_ (268.92, 96.39) [open: static drop 5.51% on VDD and 5.17% on VSS against 3% on the c...
+    fail drop/VSS: 5.1729 % (at most 3), 32.6 mV at u_queue_mem_ram_1_1.u_macro (248.476, 81.36) [open: static drop 5.51% on VDD and 5.17% on VSS against 3% on t...
+
 Whole sign-off S09 on the closed layout R23
 ===========================================
 

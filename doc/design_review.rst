@@ -67,7 +67,7 @@ No. Severity Failing case                                 Fix                   
                                                           the tree is budgeted cell by cell in the     310.7 ps on R15 (V06)
                                                           specification.
 12  medium   At FF the macros need 63 ps of hold against  Macros balanced with the registers; hold     stage report: macro input
-             35 to 40 ps of flop clock-to-output.         repair pads the macro inputs (see below).    hold at FF (R23); S09
+             35 to 40 ps of flop clock-to-output.         repair pads the macro inputs (see below).    hold at FF (R23); S10
 === ======== ============================================ ============================================ ==========================
 
 Second review
@@ -129,6 +129,6 @@ slack at every macro input pin at the fast corner with extracted wires, in
 each mode, which the stage report gives: on the closed layout (run R23)
 it is +16.7 ps in ``func_full`` and ``func_half`` and +5.1 ps in scan,
 against the RAMs' 50 ps hold and 8 ps of uncertainty, and the sign-off's
-hold check passes in every mode (run S09). The ECO stage takes out the hold
+hold check passes in every mode (run S10). The ECO stage takes out the hold
 buffers that the routed wires no longer need on late paths (record Static
 Drop and the Power Grid).

@@ -221,11 +221,11 @@ are given in the table below.
 ================================ ============================================ ======
 Figure                           Value                                        Run
 ================================ ============================================ ======
-Power, sustained workload        266.6 mW (func_full, SS), most of it in S09
+Power, sustained workload        266.6 mW (func_full, SS), most of it in S10
                                  the macros as the sign-off counts them
-Static drop, VDD                 5.51%, 34.7 mV at a clock leaf buffer in a   S09
+Static drop, VDD                 5.51%, 34.7 mV at a clock leaf buffer in a   S10
                                  lane channel of the queue RAM row (open)
-Static drop, VSS                 5.17%, 32.6 mV at a queue RAM (open)         S09
+Static drop, VSS                 5.17%, 32.6 mV at a queue RAM (open)         S10
 Logic cells above 3%             4.9% (VDD), 5.7% (VSS); below the RAM row    S09
                                  the drop stays under 23.1 mV, and 90% of the
                                  logic cells stay under 16.1 mV
@@ -244,8 +244,9 @@ The views are built by ``make views gds`` from the final layout and the
 parasitics extracted after the ECO, and are written to ``build/flow/views``.
 None of them is kept in the repository. The table below lists them. Run H01
 built them in 3.3 minutes from a rebuild of the layout of R15, and the
-release run built them again on its own layout (R21), and ``make views gds``
-on the closed layout (R23); the view figures below are H01's.
+release run of 1.0 built them again on its own layout (R21), ``make views
+gds`` on the closed layout (R23), and the release run of 1.1 on its rebuild
+of R23 (about 2 minutes); the view figures below are H01's.
 
 ============================== ============================================ ======================================
 File                           Contents                                     Made from
@@ -323,7 +324,7 @@ clk_ring       both       301.9 to 317.5   238.5 to 251.1   203.4 to 216.0
 The minimum periods of the views are given in the table below (run H01). Each
 stands for the paths inside the block, as the view's writer sums them up. The
 block itself is closed at its own periods with +0.1 ps of setup slack in the
-sign-off of the closed layout (run S09),
+sign-off of the closed layout (run S10),
 so a minimum period below the clock's period is no margin for the chip. The
 half-rate figure is set by the rate mux's running-rate copy, which takes the
 half leg's enable on the falling edge of ``clk_link_half`` and so has half a

@@ -532,7 +532,7 @@ the table gives, for the reasons below.
   S03). Those hold buffers were put in on the global routes and outlasted
   their need: the ECO stage now takes out the ones whose paths keep the hold
   margin at the fast corner, and the closed layout closes at +0.1 ps in the
-  sign-off (run S09).
+  sign-off (run S10).
 - ``phy_ready`` decides whether the 1024-bit output register loads, so it fans
   out to the enable of every bit. The PHY outputs leave that register directly,
   ``phy_valid`` through the port gate. The PHY budget is 40.5% of the period at
@@ -619,7 +619,7 @@ The results on the closed layout (run R23) are given in the table below.
 =============================== ================================================ =====
 Check                           Result                                           Run
 =============================== ================================================ =====
-Testbench, coverage, mutants    every bench run passes; coverage passes (99.65%  S09
+Testbench, coverage, mutants    every bench run passes; coverage passes (99.65%  S10
                                 of lines and 99.69% of branches in S04, same
                                 RTL and bench); 29 of 30 mutants and 19 of 20
                                 control mutants caught
@@ -630,11 +630,12 @@ Project's checks                pass: scan shift through 16 chains, no control  
 Rate-change netlist run         100 changes each way; zero delay: gap 25.5       V13
                                 half-rate cycles, shortest pulse 370.35 ps
 Rate-change run with delays     no flit error at SS and FF; root low phase       V14
-                                362.51 ps (SS) against 370.35 ps
+                                362.51 ps (SS) against 370.35 ps; no other
+                                master on the path to the root gives equal       V15
+                                rise and fall delays
 Insertion delay and skew        pass in every domain and both rate modes         V13
-Whole sign-off                  every check it finished passes but the static    S09
-                                IR drop (5.51%); its timing audits had not
-                                ended at landing (they pass on R21, S07)
+Whole sign-off                  SIGNOFF OPEN: 27 checks pass, and the static     S10
+                                IR drop (5.51%) is open on its pending row
 =============================== ================================================ =====
 
 The misses stand open in the sign-off's pending list.

@@ -119,6 +119,8 @@ S09   closure                    R23    whole sign-off, not ended at landing (sc
                                         every finished check passes but ir (5.51%, open); setup +0.1 ps
 S10   closure                    R23    whole sign-off to its verdict: SIGNOFF OPEN, 27 checks pass, ir
                                         open (5.51% and 5.17%); setup +0.098 ps, hold +5.5 ps
+S11   release_1_1                R23    release run of 1.1 from a clean clone: SIGNOFF OPEN, 26 checks
+                                        pass (lock not applicable), ir open; figures equal to S10's
 ===== ========================== ====== =================================================================
 
 Verification runs
@@ -152,6 +154,9 @@ V14   closure                    rate-change run with SS and FF delays on R23: n
 V15   rate_change                static timing of the path to the link root on R23: fall lags rise by
                                  9.24 ps (SS) and 2.15 ps (FF); no other master of its four cells
                                  gives zero (least 1.19 and 0.80 ps)
+V16   release_1_1                own checks on the release build of 1.1 (R23 rebuilt byte for byte):
+                                 all pass
+V17   release_1_1                protocol models on commit 9bb9292: both pass, seven faults found
 ===== ========================== ==================================================================
 
 Hand-off views

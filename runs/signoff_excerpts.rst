@@ -7,6 +7,51 @@ Sign-off Report Excerpts
 The excerpts below are lines of the sign-off command's output. Lines longer than
 300 characters are cut and marked with dots.
 
+Whole sign-off S11 in the release run of 1.1
+============================================
+
+S11 is the sign-off step of ``make signoff`` in a clean clone of commit
+9bb9292 (record Release 1.1), ``signoff run signoff/frejus_ftx.toml -j 4
+--record`` on cores 8 to 14. It ended after 10,667 s. Its lock check
+was not applicable, since the clone had no lock folder beside it; that line
+is left out below. Its other check lines, in the order the command finished
+them (lines cut at 110 characters)::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  size         2 of 2 items passed, 82 s
+    PASS  design       14 of 14 items passed, 85 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  structure    6 of 6 items passed, 110 s
+    PASS  grid         7 of 7 items passed, 303 s
+    PASS  crossings    17 of 17 items passed, 342 s
+    PASS  equiv        6 of 6 items passed, 763 s
+    PASS  lvs          7 of 7 items passed, 836 s
+    PASS  placement    4 of 4 items passed, 1052 s
+    PASS  rtl          7 of 7 items passed, 1422 s
+    PASS  coverage     3 of 3 items passed, 1769 s
+    PASS  macros       11 of 11 items passed, 1773 s
+    PASS  power        7 of 7 items passed, 2224 s
+    PASS  bench        19 of 19 items passed, 2549 s
+    PASS  electrical   19 of 19 items passed, 2779 s
+    PASS  parasitics   3 of 3 items passed, 2783 s
+    PASS  slack        72 of 72 items passed, 2788 s
+    PASS  corners      14 of 14 items passed, 2789 s
+    OPEN  ir           0 of 2 items passed, 2918 s
+    PASS  routing      6 of 6 items passed, 4091 s
+    PASS  gatesim      24 of 24 items passed, 4826 s
+    PASS  drc          3 of 3 items passed, 6083 s
+    PASS  mutants      2 of 2 items passed, 6295 s
+    PASS  clocks       30 of 30 items passed, 10656 s
+    PASS  exceptions   3 of 3 items passed, 10656 s
+    PASS  constrained  26 of 26 items passed, 10656 s
+    PASS  sdc          33 of 33 items passed, 10667 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       22 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN frejus_ftx (not signed off): 26 passed; open: ir; not applicable: lock, frozen, antenna, rebui...
+
 Whole sign-off S10 on the closed layout R23
 ===========================================
 

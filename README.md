@@ -13,63 +13,63 @@ two-clock 128x64 macros, which also form the fabric-to-link crossing.
 ![Routed layout](doc/images/frejus_ftx_routed.png)
 
 **Status: not signed off.** The closed layout is R23, built from commit
-4310b87 (RTL of commit 2632b08); S09 is the whole sign-off command on it.
-S09 had not ended at landing (its scan-mode timing audit was still running,
-so clocks, sdc, constrained and exceptions have no result on R23; they passed
-on R21 in S07). Every check that it had finished passed but the IR drop,
-which is open (record `runs/closure.rst`). CI passed from a clean clone with
-an empty home folder and rebuilt R23 byte for byte. Two items stay open,
-each in `signoff/pending` with its best figure:
+4310b87 (RTL of commit 2632b08). The whole sign-off command on it, S10,
+ended SIGNOFF OPEN: 27 checks passed and the static IR drop alone is open
+(record `runs/closure.rst`, excerpts in `runs/signoff_excerpts.rst`).
+Release 1.1 is commit 9bb9292 (record `runs/release_1_1.rst`): `make
+signoff` from a clean clone rebuilt R23's final DEF and netlist byte for
+byte, the project's checks passed (V16), and its whole sign-off S11 ended
+SIGNOFF OPEN with the drop alone open. Release 1.0 was commit 50833a2
+(layout R21, sign-off S04, record `runs/release.rst`).
+Two items stay open, each in `signoff/pending` with its best figure:
 
-- Static IR drop: 5.51% on VDD and 5.17% on VSS against 3% (run S09 on R23,
-  after the third grid attempt; 5.69% and 5.74% on the release layout). The
-  drop is worst in the lane channels of the queue RAM row, which draws about
-  19 W/mm2 as the sign-off counts the RAMs, since it adds the specification's
-  macro powers to the RAMs' Liberty clock-pin energy. Two thirds of the worst
-  drop is spread in M8 and M9, which are both filled.
+- Static IR drop: 5.51% on VDD and 5.17% on VSS against 3% (run S10 on R23,
+  after the third grid attempt; 5.69% and 5.74% on the layout of release
+  1.0). The drop is worst in the lane channels of the queue RAM row, which
+  draws about 19 W/mm2 as the sign-off counts the RAMs, since it adds the
+  specification's macro powers to the RAMs' Liberty clock-pin energy. Two
+  thirds of the worst drop is spread in M8 and M9, which are both filled.
 - The rate-change run with routed delays on R23 sees the link root's low
   phase at 362.51 ps (SS) and 368.86 ps (FF) against 370.35 ps, in steady
   cycles as in changes, from unequal rise and fall delays on the clock path
-  (run V14); no flit is lost or corrupted.
-
-Release 1.0 is commit 50833a2 (layout R21, sign-off S04, record
-`runs/release.rst`). Since then the port buffers are kept through the
-repairs (one port lost its buffer in S04), the grid had its third attempt,
-and the four timing audits that had no result in S04 passed on R21 (S07).
+  (run V14); no flit is lost or corrupted. With the 740.7 ps period both
+  phases reach 370.35 ps only with equal rise and fall delays, and no other
+  drive strength or threshold of the four cells on that path gives them
+  (run V15, `make report-root-duty`).
 
 ## Targets and results
 
 The figures below come from the runs named in the last column; records are in
-`runs/`. R23 is the closed layout of commit 4310b87, built at 8 threads; S09
+`runs/`. R23 is the closed layout of commit 4310b87, built at 8 threads; S10
 is the whole sign-off command on it, V13 the project's checks and V14 the
 rate-change run with routed delays.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, every mode, slow corner (sign-off) | 0 | +0.1 ps | S09 |
-| Hold, every mode, fast corner (sign-off) | 0 | +5.5 ps | S09 |
+| Setup, every mode, slow corner (sign-off) | 0 | +0.1 ps | S10 |
+| Hold, every mode, fast corner (sign-off) | 0 | +5.5 ps | S10 |
 | func_full / func_half / scan setup WNS (flow, extracted) | 0 | -0.5 / -0.5 / +137.0 ps | R23 |
 | Hold WNS at FF, functional / scan (flow, extracted) | 0 | +12.4 / +5.1 ps | R23 |
 | Hold at the macro inputs at FF, functional / scan | met | +16.7 / +5.1 ps | R23 |
-| Router markers, DRC, LVS | 0 | 0, pass, pass | R23, S09 |
+| Router markers, DRC, LVS | 0 | 0, pass, pass | R23, S10 |
 | Link insertion delay, full / half rate | 380 ps | 320.5 / 317.6 ps | R23 |
 | Fabric / ring insertion delay | 380 ps | 234.4 / 310.9 ps | R23 |
 | Skew, link / fabric / ring, macros included | 60 ps | 19.2 / 14.9 / 10.5 ps | R23 |
-| Static IR drop, VDD / VSS | 3% | 5.51 / 5.17% (open) | S09 |
-| Power on the sustained workload | none | 220.6 mW in the instances, to which the sign-off adds the limits' 46 mW of macro power | S09 |
+| Static IR drop, VDD / VSS | 3% | 5.51 / 5.17% (open) | S10 |
+| Power on the sustained workload | none | 266.6 mW: 220.6 mW in the instances (S09) and the limits' 46 mW of macro power, which the sign-off adds | S10 |
 | Die area | 45,790 to 45,810 um2 | 45,799 um2 (453.546 x 100.980 um) | R23 |
 | Cells without taps and fillers | about 80,000 | 88,195 (62,135 synthesized) | R23 |
 | Utilization, aspect | 63%, about 4.5:1 | 65.6% routed, 4.57 | R23 |
 | SLVT share | at most 32% | 19.1% | V13 |
-| Sustained fill (`bench_ready_fill_pct`) | 100% | 100% | S09 |
-| Idle latency (`bench_idle_latency_cycles`) | at most 12 | 12 | S09 |
+| Sustained fill (`bench_ready_fill_pct`) | 100% | 100% | S10 |
+| Idle latency (`bench_idle_latency_cycles`) | at most 12 | 12 | S10 |
 | One backlogged queue at depth 8 | about 4 slots a cycle | 3.5 | S03 |
 | Replay timeout | 2048 link cycles | replay 2046 to 2055 cycles after the last acknowledge | bench `timeout` |
 | Rate-change gap, zero delay / SS / FF netlist run | 48 half-rate cycles | 25.5 / 27.0 / 26.5 | V13, V14 |
 | Shortest muxed-clock pulse at the root, zero delay / SS / FF | 370.35 ps | 370.35 / 362.51 / 368.86 ps (open) | V13, V14 |
 | Halves checked by the reference model, errors, zero delay / SS / FF | 0 errors | 11,254 / 11,262 / 11,264, 0 errors | V13, V14 |
-| Coverage, lines / branches | 90% | pass; 99.65% / 99.69% in S04, same RTL and bench | S09 |
-| Mutants, all / control | 26 of 30 / 14 of 20 | 29 / 19 | S09 |
+| Coverage, lines / branches | 90% | pass; 99.65% / 99.69% in S04, same RTL and bench | S10 |
+| Mutants, all / control | 26 of 30 / 14 of 20 | 29 / 19 | S10 |
 
 ## RTL freeze
 
@@ -83,7 +83,7 @@ report, a review or a failing test.
 ## Closed and open
 
 Closed: the RTL of every unit; the testbench and reference model written from
-the interface specification; two protocol models (run V12 on the release);
+the interface specification; two protocol models (runs V12 and V17, on releases 1.0 and 1.1);
 the constraints of the three modes; the flow from synthesis to GDS with a
 power grid of full M8 and M9 meshes, stacks on every RAM supply bar and an
 ECO stage that takes out hold buffers the routed wires no longer need; the
@@ -110,6 +110,11 @@ Beside them:
   margin (R24) left 452 router markers and was not kept.
 - Control mutant 94 (the CONFIG link copy loading without a flit boundary)
   survives: the interface specification allows what it does (run V07).
+- The flow's repair sessions load every mode at both corners at once, and
+  the link clock is a generated clock at the rate mux. Where several corners
+  share a session, a generated clock's latency can mix them, so the flow may
+  repair hold that the sign-off, one corner at a time, does not see. Not
+  measured here; the sign-off's hold (+5.5 ps) is the figure that counts.
 
 CI stops at any router marker even where `signoff/pending` would list it,
 which is stricter than the sign-off asks. CI took about 71 minutes on a
@@ -130,6 +135,7 @@ once took.
 | `make signoff` | everything from nothing, the project's checks and the whole sign-off command (about 40 GB, outside CI) |
 | `make checks` | the project's own checks: scan shift, four-state reset, SLVT share, insertion and skew, equivalence, rate-change netlist run |
 | `make check-rate-change-sdf` | the rate-change run with routed delays at SS and FF (about 25 minutes a corner) |
+| `make report-root-duty` | rise and fall delays on the full-rate path to the link root at SS and FF, and what other masters of its cells would give |
 | `make model` | the protocol models (outside CI; needs the Debian package rumur) |
 
 The project needs the installed `signoff` command, which is its sign-off, and

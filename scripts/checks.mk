@@ -206,6 +206,37 @@ report-root-duty:
 	    grep -E "^(corner|root|smallest|kept)" $(CHECK_BUILD)/root_duty/$$corner.txt; \
 	done
 
+# ------------------------------------------------------------------ corners mixed in one session
+
+# The slack of the last routed database by capturing clock, as the flow's
+# repair sessions see it (all modes and both corners loaded at once) and as
+# the sign-off sees it (one mode and corner a session), side by side.
+.PHONY: report-scene-mix
+
+SCENE_MIX := $(CHECK_BUILD)/scene_mix
+
+report-scene-mix:
+	@db=$$(scripts/last_database.sh $(BUILD) $(DESIGN)) || exit 1; \
+	spef=$$(dirname $$db)/$(DESIGN).spef; \
+	[ -s $$spef ] || { echo "report_scene_mix: $$db has no extracted wires"; exit 1; }; \
+	rm -rf $(SCENE_MIX); mkdir -p $(SCENE_MIX); jobs=""; \
+	env CHECK_DB=$$db CHECK_SPEF=$$spef CHECK_SESSION=mixed $(CHECK_LAYOUT) scripts/report_scene_mix.tcl \
+	    > $(SCENE_MIX)/mixed.log 2>&1 & jobs="$$!"; \
+	for mode in func_full func_half scan; do for role in slow fast; do \
+	    env CHECK_DB=$$db CHECK_SPEF=$$spef CHECK_SESSION=alone CHECK_MODE=$$mode CHECK_ROLE=$$role \
+	        $(CHECK_LAYOUT) scripts/report_scene_mix.tcl > $(SCENE_MIX)/$${mode}_$$role.log 2>&1 & jobs="$$jobs $$!"; \
+	done; done; \
+	failed=0; for job in $$jobs; do wait $$job || failed=1; done; \
+	for log in $(SCENE_MIX)/*.log; do \
+	    grep -q "^done" $$log || { tail -n 10 $$log; echo "report_scene_mix: no result in $$log"; failed=1; }; \
+	done; \
+	[ $$failed -eq 0 ] || { echo "report_scene_mix: a session failed"; exit 1; }; \
+	grep -h "^slack " $(SCENE_MIX)/mixed.log > $(SCENE_MIX)/mixed.txt; \
+	grep -h "^slack " $(SCENE_MIX)/func_*.log $(SCENE_MIX)/scan_*.log > $(SCENE_MIX)/alone.txt; \
+	echo "report_scene_mix on $$db"; \
+	python3 scripts/compare_scene_mix.py $(SCENE_MIX)/alone.txt $(SCENE_MIX)/mixed.txt > $(SCENE_MIX)/report.txt; \
+	status=$$?; cat $(SCENE_MIX)/report.txt; exit $$status
+
 # ------------------------------------------------------------------ rate-change bad inputs
 
 # Each fault must fail the run with its own message: a PHY that answers

@@ -189,3 +189,60 @@ grid attempts of the record Static Drop and the Power Grid, with its best
 figure and cause on its pending row. The other pending row, the pulse limit
 of the rate-change run with delays, is the project's own (record Rate
 Change, V14 and V15); the sign-off does not judge it.
+
+CI on a clean clone of commit bb6572f
+=====================================
+
+``.ci/run`` on a clean clone of commit bb6572f with an empty home folder, on
+an otherwise idle machine, passed all six steps: function 204 s, flow
+1,468 s, early 185 s, floorplan 3 s, equivalence 34 s and layout 1,109 s,
+43 minutes in all. Its final DEF is byte for byte that of R23. The stage
+times were synthesis 12 s, grid 25 s, placement 29 s, clock tree 333 s,
+global route 402 s, detailed route 183 s and the two ECO rounds 331 s and
+133 s. The layout step's checks ran side by side: placement 54 s, grid
+88 s, macros 440 s, slack 719 s and routing 1,105 s.
+
+CI therefore takes the flow's 24 minutes and then the sign-off's routing
+check of 18 minutes, one after the other, and stays above the 30 minutes
+that it once took. Both are needed to judge a landing: the flow builds the
+layout at full size, and the routing check is the one that judges the final
+layout's wires. Neither can start earlier, and the flow's thread count is
+fixed, since the layout repeats exactly only at 8 threads.
+
+Corners mixed in one session (V18)
+==================================
+
+The flow's clock-tree, global-route and ECO sessions load every mode at both
+corners at once, while the sign-off and the stage reports time one mode at
+one corner a session. Where a generated clock's latency mixes the corners,
+the flow's repairs would see slack that the sign-off does not.
+``make report-scene-mix`` (``scripts/report_scene_mix.tcl``) loads the last
+routed database and its extracted wires both ways, as the ECO stage does
+and as the stage report does, and prints the worst setup slack at the slow
+corner and the worst hold slack at the fast one for each capturing clock of
+each mode (``scripts/compare_scene_mix.py`` sets them side by side).
+
+V18 ran it on the final database of the CI run above, which is R23. Of the
+28 figures, 24 are equal in both kinds of session, every hold figure among
+them. Four setup figures read worse with the corners mixed:
+
+========== ============= ============ ============ ======================================
+Mode       Clock         Alone (ps)   Mixed (ps)   Worst endpoint (alone / mixed)
+========== ============= ============ ============ ======================================
+func_full  clk_link      +18.7        +14.1        a CRC register / ``phy_data[593]``
+func_half  clk_link      +349.7       +348.7       ``u_return.ack_sample[0]``
+func_full  clk_ring      +3,742.2     +3,741.5     ``u_ring_node.out_valid``
+scan       clk_link      +3,965.5     +3,960.2     ``scan_out[13]``
+========== ============= ============ ============ ======================================
+
+``clk_link`` is the generated clock at the rate mux. With the corners mixed,
+the output ports that it times read up to 4.6 ps worse at the slow corner,
+so the flow's setup repair sees those outputs as tighter than the sign-off
+does, and hold is the same either way. On R23 the mixing therefore makes the
+flow's repairs err on the safe side, and the worst slack of each mode
+(-0.5 ps setup into a queue RAM, +12.4 and +5.1 ps hold) is the same in
+both. This holds for R23; the run does not show which way it falls on
+another layout. The comparison was seen to fail on four bad inputs (a clock
+missing from one session, an unparsed line, a slack that is no number and
+an empty file; ``tests/cases/scene_mix_bad_inputs.sh``), and the target
+stops on a database without extracted wires.

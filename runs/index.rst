@@ -157,6 +157,8 @@ V15   rate_change                static timing of the path to the link root on R
 V16   release_1_1                own checks on the release build of 1.1 (R23 rebuilt byte for byte):
                                  all pass
 V17   release_1_1                protocol models on commit 9bb9292: both pass, seven faults found
+V18   closure                    R23's slack with every mode and corner in one session against one a
+                                 session: hold equal, setup of link outputs 4.6 ps worse when mixed
 ===== ========================== ==================================================================
 
 Hand-off views

@@ -111,15 +111,19 @@ Beside them:
 - Control mutant 94 (the CONFIG link copy loading without a flit boundary)
   survives: the interface specification allows what it does (run V07).
 - The flow's repair sessions load every mode at both corners at once, and
-  the link clock is a generated clock at the rate mux. Where several corners
-  share a session, a generated clock's latency can mix them, so the flow may
-  repair hold that the sign-off, one corner at a time, does not see. Not
-  measured here; the sign-off's hold (+5.5 ps) is the figure that counts.
+  the link clock is a generated clock at the rate mux. On R23 (run V18,
+  `make report-scene-mix`) such a session reads every hold figure as the
+  sign-off's sessions of one corner do, and the link outputs' setup up to
+  4.6 ps worse, so the repairs err on the safe side there; another layout
+  may differ.
 
 CI stops at any router marker even where `signoff/pending` would list it,
-which is stricter than the sign-off asks. CI took about 71 minutes on a
-shared machine (run of the closure record), well over the 30 minutes it
-once took.
+which is stricter than the sign-off asks. CI took 43 minutes on a clean
+clone of commit bb6572f on an idle machine (record `runs/closure.rst`): the
+flow's 24 minutes and then the sign-off's routing check of 18 minutes, one
+after the other. That is over the 30 minutes it once took; both steps are
+needed to judge a landing, and the flow's thread count is fixed so that the
+layout repeats.
 
 ## Using the repository
 
@@ -136,6 +140,7 @@ once took.
 | `make checks` | the project's own checks: scan shift, four-state reset, SLVT share, insertion and skew, equivalence, rate-change netlist run |
 | `make check-rate-change-sdf` | the rate-change run with routed delays at SS and FF (about 25 minutes a corner) |
 | `make report-root-duty` | rise and fall delays on the full-rate path to the link root at SS and FF, and what other masters of its cells would give |
+| `make report-scene-mix` | the slack of the last routed database by clock, with every mode and corner in one session (as the flow's repairs) and one a session (as the sign-off) |
 | `make model` | the protocol models (outside CI; needs the Debian package rumur) |
 
 The project needs the installed `signoff` command, which is its sign-off, and

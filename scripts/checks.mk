@@ -237,6 +237,51 @@ report-scene-mix:
 	python3 scripts/compare_scene_mix.py $(SCENE_MIX)/alone.txt $(SCENE_MIX)/mixed.txt > $(SCENE_MIX)/report.txt; \
 	status=$$?; cat $(SCENE_MIX)/report.txt; exit $$status
 
+# ------------------------------------------------------------------ drop with the macro powers of the requirements
+
+# The static drop of the last routed database in the layout tool's own
+# analysis, with the activity of the bench's workload run on its netlist,
+# the sign-off configuration's window and bump feed points, and the macros
+# counted twice: at their Liberty power plus the requirements' figure, as
+# the sign-off counts them, and at the requirements' figure alone.
+.PHONY: report-drop-budget
+
+DROP_BUDGET   := $(CHECK_BUILD)/drop_budget
+DROP_CONFIG   := signoff/$(DESIGN).toml
+DROP_SUPPLY_V := 0.63
+DROP_WINDOW   = $(shell python3 -c 'import tomllib; p = tomllib.load(open("$(DROP_CONFIG)", "rb"))["power"]; print(int(p["from_ns"] * 1000), int(p["to_ns"] * 1000))')
+
+report-drop-budget:
+	@$(call last_netlist,report_drop_budget); \
+	spef=$$(dirname $$db)/$(DESIGN).spef; \
+	[ -s $$spef ] || { echo "report_drop_budget: $$db has no extracted wires"; exit 1; }; \
+	set -- $(DROP_WINDOW); [ $$# -eq 2 ] || { echo "report_drop_budget: no power window in $(DROP_CONFIG)"; exit 1; }; \
+	from_ps=$$1; to_ps=$$2; \
+	mkdir -p $(DROP_BUDGET); \
+	$(CHECK_PIN) python3 scripts/workload_vcd.py $$netlist $(DESIGN_JSON) $(DROP_BUDGET) || exit 1; \
+	python3 scripts/drop_sources.py $(DROP_CONFIG) VDD $(DROP_SUPPLY_V) 0.48 $(DROP_BUDGET)/VDD.vsrc || exit 1; \
+	python3 scripts/drop_sources.py $(DROP_CONFIG) VSS 0 0.48 $(DROP_BUDGET)/VSS.vsrc || exit 1; \
+	for power in liberty_plus_limit requirement; do \
+	    out=$(DROP_BUDGET)/$$power; rm -rf $$out; mkdir -p $$out; \
+	    env CHECK_DB=$$db CHECK_SPEF=$$spef CHECK_VCD=$(DROP_BUDGET)/workload.vcd CHECK_SCOPE=tb_frejus_ftx/dut \
+	        CHECK_FROM_PS=$$from_ps CHECK_TO_PS=$$to_ps CHECK_VSRC_VDD=$(DROP_BUDGET)/VDD.vsrc \
+	        CHECK_VSRC_VSS=$(DROP_BUDGET)/VSS.vsrc CHECK_OUT=$$out CHECK_MACRO_POWER=$$power CHECK_SUPPLY_V=$(DROP_SUPPLY_V) \
+	        $(CHECK_LAYOUT) scripts/report_drop_budget.tcl > $$out/report.log 2>&1 \
+	        || { tail -n 20 $$out/report.log; echo "report_drop_budget: the $$power session failed"; exit 1; }; \
+	    grep -q "^done" $$out/report.log || { echo "report_drop_budget: no result for $$power"; exit 1; }; \
+	    echo "=== macros at $$power"; \
+	    grep -E "^(activity|power|sources|drop)[: ]" $$out/report.log; \
+	    python3 scripts/drop_summary.py $$out/VDD.csv $(DROP_SUPPLY_V) 3 || exit 1; \
+	    python3 scripts/drop_summary.py $$out/VSS.csv -$(DROP_SUPPLY_V) 3 || exit 1; \
+	done
+
+# Bad inputs of the drop report, on the folder that it left
+.PHONY: checks-bad-inputs-drop-budget
+
+checks-bad-inputs-drop-budget:
+	@db=$$(scripts/last_database.sh $(BUILD) $(DESIGN)) || exit 1; \
+	PNR_TOOL="$(CHECK_PIN) $(PNR_TOOL)" tests/cases/drop_budget_bad_inputs.sh $(DROP_BUDGET) $$db $$(dirname $$db)/$(DESIGN).spef
+
 # ------------------------------------------------------------------ rate-change bad inputs
 
 # Each fault must fail the run with its own message: a PHY that answers

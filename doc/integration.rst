@@ -229,13 +229,20 @@ Static drop, VSS                 5.17%, 32.6 mV at a queue RAM (open)         S1
 Logic cells above 3%             4.9% (VDD), 5.7% (VSS); below the RAM row    S09
                                  the drop stays under 23.1 mV, and 90% of the
                                  logic cells stay under 16.1 mV
+Static drop with the macros at   3.11% on VDD, 19.6 mV at one clock leaf      D06
+the specification's powers       buffer (the next cell 18.65 mV), and 2.49%
+alone (own analysis)             on VSS
 ================================ ============================================ ======
 
 The drop is worst in the queue RAM row under the north edge, where the RAMs
 draw about 19 W/mm2 as the sign-off counts them (record Static Drop and the
 Power Grid). Those figures rest on the RAMs' typical Liberty power and on
 the macro powers that the specification's drop budget states, so they are
-estimates.
+estimates. The sign-off adds those macro powers to the RAMs' Liberty power;
+run D06 counts the macros at the specification's powers alone, in the layout
+tool's own analysis, which reads higher than the sign-off where both count
+the macros alike (5.95% against 5.51% on VDD). By that figure the block would
+use about 3.1% of the supply, and so leave none of the 3% to the chip.
 
 Hand-off views
 ==============
@@ -390,5 +397,6 @@ rest on them are estimates: every arc of the timing views that ends at a macro
 (the fabric data, count and valid inputs into the queue RAMs), the minimum
 periods of the link and fabric clocks where macro paths enter them, the hold at
 the macro pins, and the insertion delay and skew at the macro clock pins. The
-power and drop figures take each macro at the specification's power (4 mW for
-a 256x256 and 1.5 mW for a 128x64) rather than from a model.
+sign-off's power and drop figures take each macro at its typical Liberty power
+plus the specification's power (4 mW for a 256x256 and 1.5 mW for a 128x64);
+run D06 also gives the drop with the specification's power alone.

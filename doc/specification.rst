@@ -315,7 +315,10 @@ RAM bar stacks, one cut         every bar under every M9 strap    46 ohm a stack
 The RAM bar stacks are one cut wide and sit on the M6 track grid, so that all
 stacks of a bar take one M6 track from the wires that cross the RAM. The
 measured drop of each grid is given in the record Static Drop and the Power
-Grid.
+Grid. With the macros at the drop budget's powers alone (1.5 mW a queue RAM,
+about a sixth of the current above), the same grid gives 3.11% on VDD at one
+clock leaf buffer and 2.49% on VSS in the layout tool's own analysis (run
+D06).
 
 Clock trees
 -----------

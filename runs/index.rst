@@ -69,6 +69,9 @@ D03   ir_drop                    R18    267.6 mW; no drop: the same cut-off rail
 D04   ir_drop                    R21    267.8 mW; drop 5.69% VDD, 5.74% VSS (5.8% of logic cells above 3%)
 D05   ir_drop                    R22    270.1 mW; drop 5.57% VDD, 5.19% VSS (third grid); port_buffers
                                         passes; setup -0.7 ps at one RAM input
+D06   ir_drop                    R23    own drop analysis with the workload's netlist activity: 5.95% VDD,
+                                        5.97% VSS with the macros as the sign-off counts them; 3.11% VDD
+                                        (one cell over), 2.49% VSS with the requirements' macro powers
 ===== ========================== ====== ==================================================================
 
 Clock-tree trials

@@ -321,6 +321,74 @@ On the release layout R21 the two rounds took out 2 and 12 hold buffers and
 left +1.5 ps of setup in the flow's report, and the sign-off read +3.98 ps
 setup and +6.8 ps hold over all modes and corners (run S04).
 
+The drop with the requirements' macro powers (D06)
+==================================================
+
+The requirements set the drop budget at 3% a rail "taking 4 mW per 256x256
+and 1.5 mW per 128x64". The sign-off adds those figures to the power of the
+macros' Liberty views (the limits' ``macro_mw``), so a 128x64 macro counts
+8.7 mW, and 7.0 mW of that is the view's clock-pin energy. No setting of the
+sign-off puts a macro at the requirements' figure alone. D06 measures the
+drop of R23 both ways with the layout tool's own analysis
+(``make report-drop-budget``, ``scripts/report_drop_budget.tcl``):
+
+- the activity comes from the bench's workload run on R23's final netlist,
+  zero delay with the kit's cell models (``scripts/workload_vcd.py``; 87 s,
+  BENCH PASS), read over the sign-off configuration's window of 500 to
+  2,600 ns; 354,376 of 354,378 signal pins and ports take their activity
+  from it;
+- the slow corner (0.63 V) in func_full, with R23's extracted wires;
+- the feed points are the sign-off configuration's bump landings
+  (``scripts/drop_sources.py``; 250 on VDD and 252 on VSS, each a 0.48 um
+  square on its M9 strap);
+- the macros are counted once at their Liberty power plus the requirements'
+  figure, as the sign-off counts them, and once at the requirements' figure
+  alone (``set_pdnsim_inst_power``).
+
+=================================== ====================== ====================== ==================
+Figure                              Liberty plus the       Requirements' figure   S10 (sign-off)
+                                    requirements' figure   alone
+=================================== ====================== ====================== ==================
+power of cells and macros           267.9 mW               107.8 mW               266.6 mW
+macros                              206.1 mW               46.0 mW                n/a
+worst drop, VDD                     37.50 mV (5.95%)       19.60 mV (3.11%)       34.7 mV (5.51%)
+worst drop, VSS                     37.60 mV (5.97%)       15.70 mV (2.49%)       32.6 mV (5.17%)
+cells over 18.9 mV, VDD             3,722 (4.2%)           1                      n/a
+cells over 18.9 mV, VSS             4,116 (4.7%)           0                      n/a
+median drop, VDD / VSS              6.53 / 6.43 mV         3.84 / 3.65 mV         7.0 mV (VDD)
+worst instance, VDD                 a queue RAM            a clock leaf buffer    the same buffer
+=================================== ====================== ====================== ==================
+
+The worst VDD instance is ``u_queue_io_ram_1_1`` in the first count, and the
+clock leaf buffer ``clkbuf_leaf_184__011695_`` in the second count and in
+S10.
+
+Counted as the sign-off counts them, the layout tool's analysis reads 1.3 mW
+more power than S10 and a higher drop: 35.4 mV at the clock leaf buffer
+where S10 finds its worst VDD drop (34.7 mV), and 37.6 mV on VSS at
+``u_queue_mem_ram_1_1``, where S10 finds 32.6 mV. It therefore reads the
+drop higher than the sign-off does, most of all at the macros' pins.
+
+With the macros at the requirements' figures, the worst VDD drop is 19.6 mV
+(3.11%) at that one clock leaf buffer in a lane channel of the queue RAM
+row, 0.7 mV over 3%; the next cells are at 18.65 and 18.50 mV, under it.
+VSS is at 2.49%. So on R23, in this analysis, the drop with the
+requirements' macro powers misses 3% at one cell by 0.7 mV, which is the
+amount by which the analysis read that cell above the sign-off in the other
+count; whether the sign-off would pass it cannot be run, since its power
+check adds the macro power and has no setting that replaces it. This is a
+figure of the project's own analysis, not a sign-off result.
+
+The report was seen to fail on five bad inputs
+(``tests/cases/drop_budget_bad_inputs.sh``, ``make
+checks-bad-inputs-drop-budget``): the dump read under a scope that is not
+the block's, feed points moved 1 mm off the block, the VDD feed points
+given for VSS, a configuration without feed points and an empty voltage
+file. Its first version let the feed points off the block pass: the
+analysis moved them to the nearest nodes of the grid and gave a drop of
+229% without an error. The report now stops unless every feed point lies
+on an M9 wire of its own net.
+
 Open items
 ==========
 
@@ -330,7 +398,8 @@ Open items
   Liberty power, so the check takes 8.7 mW for a 128x64 macro and 7.8 mW
   for a 256x256 macro, where the requirements take 1.5 mW and 4 mW for the
   drop budget. The limits file cannot be changed here; the pending row says
-  so.
+  so. With the requirements' figures the project's own analysis gives
+  3.11% on VDD at one clock leaf buffer and 2.49% on VSS (D06).
 - The drop runs were taken on finished layouts only, since the power check
   reads the final netlist with its extracted parasitics; each grid was
   judged at global route for congestion and timing alone.

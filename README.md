@@ -29,6 +29,10 @@ Two items stay open, each in `signoff/pending` with its best figure:
   draws about 19 W/mm2 as the sign-off counts the RAMs, since it adds the
   specification's macro powers to the RAMs' Liberty clock-pin energy. Two
   thirds of the worst drop is spread in M8 and M9, which are both filled.
+  With the macros at the specification's powers alone, the project's own
+  drop analysis gives 3.11% on VDD, at one clock leaf buffer 0.7 mV over,
+  and 2.49% on VSS (run D06, `make report-drop-budget`); the sign-off has
+  no setting that counts them so.
 - The rate-change run with routed delays on R23 sees the link root's low
   phase at 362.51 ps (SS) and 368.86 ps (FF) against 370.35 ps, in steady
   cycles as in changes, from unequal rise and fall delays on the clock path
@@ -56,6 +60,7 @@ rate-change run with routed delays.
 | Fabric / ring insertion delay | 380 ps | 234.4 / 310.9 ps | R23 |
 | Skew, link / fabric / ring, macros included | 60 ps | 19.2 / 14.9 / 10.5 ps | R23 |
 | Static IR drop, VDD / VSS | 3% | 5.51 / 5.17% (open) | S10 |
+| Static IR drop with the specification's macro powers alone (own analysis) | 3% | 3.11 / 2.49% | D06 |
 | Power on the sustained workload | none | 266.6 mW: 220.6 mW in the instances (S09) and the limits' 46 mW of macro power, which the sign-off adds | S10 |
 | Die area | 45,790 to 45,810 um2 | 45,799 um2 (453.546 x 100.980 um) | R23 |
 | Cells without taps and fillers | about 80,000 | 88,195 (62,135 synthesized) | R23 |
@@ -103,7 +108,10 @@ Beside them:
   the RAM row's current, not in the grid.
 - The limits' `macro_mw` is added by the sign-off to each macro's Liberty
   power, so the drop takes 8.7 mW for each 128x64 macro where the
-  requirements take 1.5 mW; the limits cannot be changed here.
+  requirements take 1.5 mW; the limits cannot be changed here. Run D06
+  gives the drop both ways in the project's own analysis, which reads
+  higher than the sign-off where both count the macros alike (5.95% against
+  5.51% on VDD).
 - The sign-off's setup slack on R23 is +0.1 ps: closed, with no margin left.
   The ECO's repairs are timed on estimated wires, which read about 10 ps
   better than the extracted ones at the queue RAM inputs; a larger ECO
@@ -140,6 +148,7 @@ layout repeats.
 | `make checks` | the project's own checks: scan shift, four-state reset, SLVT share, insertion and skew, equivalence, rate-change netlist run |
 | `make check-rate-change-sdf` | the rate-change run with routed delays at SS and FF (about 25 minutes a corner) |
 | `make report-root-duty` | rise and fall delays on the full-rate path to the link root at SS and FF, and what other masters of its cells would give |
+| `make report-drop-budget` | the static drop of the last routed database in the layout tool's analysis, with the workload's activity from a netlist run and the macros counted as the sign-off counts them and at the specification's powers alone |
 | `make report-scene-mix` | the slack of the last routed database by clock, with every mode and corner in one session (as the flow's repairs) and one a session (as the sign-off) |
 | `make model` | the protocol models (outside CI; needs the Debian package rumur) |
 

@@ -242,8 +242,11 @@ report-scene-mix:
 # The static drop of the last routed database in the layout tool's own
 # analysis, with the activity of the bench's workload run on its netlist,
 # the sign-off configuration's window and bump feed points, and the macros
-# counted twice: at their Liberty power plus the requirements' figure, as
-# the sign-off counts them, and at the requirements' figure alone.
+# counted three ways: at their Liberty power plus the requirements' figure,
+# as the sign-off counts them; at the requirements' figure alone; and, as an
+# estimate of gating each macro clock by its enable (which the RTL does not
+# do), at their Liberty power times the enabled share of their clock edges
+# plus the requirements' figure.
 .PHONY: report-drop-budget
 
 DROP_BUDGET   := $(CHECK_BUILD)/drop_budget
@@ -261,11 +264,14 @@ report-drop-budget:
 	$(CHECK_PIN) python3 scripts/workload_vcd.py $$netlist $(DESIGN_JSON) $(DROP_BUDGET) || exit 1; \
 	python3 scripts/drop_sources.py $(DROP_CONFIG) VDD $(DROP_SUPPLY_V) 0.48 $(DROP_BUDGET)/VDD.vsrc || exit 1; \
 	python3 scripts/drop_sources.py $(DROP_CONFIG) VSS 0 0.48 $(DROP_BUDGET)/VSS.vsrc || exit 1; \
-	for power in liberty_plus_limit requirement; do \
+	$(CHECK_PIN) python3 scripts/ram_enable_duty.py $(DROP_BUDGET)/workload.vcd $$from_ps $$to_ps \
+	    $(DROP_BUDGET)/macro_enables.tsv $(DROP_BUDGET)/macro_scale.tsv || exit 1; \
+	for power in liberty_plus_limit requirement gated_plus_limit; do \
 	    out=$(DROP_BUDGET)/$$power; rm -rf $$out; mkdir -p $$out; \
 	    env CHECK_DB=$$db CHECK_SPEF=$$spef CHECK_VCD=$(DROP_BUDGET)/workload.vcd CHECK_SCOPE=tb_frejus_ftx/dut \
 	        CHECK_FROM_PS=$$from_ps CHECK_TO_PS=$$to_ps CHECK_VSRC_VDD=$(DROP_BUDGET)/VDD.vsrc \
 	        CHECK_VSRC_VSS=$(DROP_BUDGET)/VSS.vsrc CHECK_OUT=$$out CHECK_MACRO_POWER=$$power CHECK_SUPPLY_V=$(DROP_SUPPLY_V) \
+	        CHECK_MACRO_SCALE=$(DROP_BUDGET)/macro_scale.tsv \
 	        $(CHECK_LAYOUT) scripts/report_drop_budget.tcl > $$out/report.log 2>&1 \
 	        || { tail -n 20 $$out/report.log; echo "report_drop_budget: the $$power session failed"; exit 1; }; \
 	    grep -q "^done" $$out/report.log || { echo "report_drop_budget: no result for $$power"; exit 1; }; \

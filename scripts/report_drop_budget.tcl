@@ -17,6 +17,12 @@
 #   liberty_plus_limit  each macro at its Liberty power plus the requirements'
 #                       figure, as the sign-off counts it
 #   requirement         each macro at the requirements' figure alone
+#   gated_plus_limit    each macro at its Liberty power times the share of
+#                       its clock edges that meet its enable high (from
+#                       CHECK_MACRO_SCALE, a line an instance and share),
+#                       plus the requirements' figure: what the sign-off
+#                       would count if each macro clock were gated by its
+#                       enable, which the RTL does not do
 #
 # It prints the power, the worst drop of each rail in mV and as a share of
 # the supply (CHECK_SUPPLY_V, the slow corner's), and writes each rail's pin
@@ -28,7 +34,7 @@ set out_dir     $::env(CHECK_OUT)
 set macro_power $::env(CHECK_MACRO_POWER)
 set supply_v    $::env(CHECK_SUPPLY_V)
 set requirement_mw {fakeram7_256x256 4.0 fakeregfile_128x64 1.5}
-if {[lsearch {liberty_plus_limit requirement} $macro_power] < 0} {
+if {[lsearch {liberty_plus_limit requirement gated_plus_limit} $macro_power] < 0} {
     error "report_drop_budget: CHECK_MACRO_POWER is $macro_power"
 }
 
@@ -87,14 +93,37 @@ foreach item $macros {
     dict set liberty_w $name $total
 }
 
+# the enabled share of each macro's clock edges
+set scale [dict create]
+if {$macro_power eq "gated_plus_limit"} {
+    set handle [open $::env(CHECK_MACRO_SCALE)]
+    foreach line [split [read $handle] "\n"] {
+        if {[llength $line] == 2 && [string is double -strict [lindex $line 1]]} {
+            dict set scale [lindex $line 0] [lindex $line 1]
+        } elseif {[string trim $line] ne ""} {
+            error "report_drop_budget: unparsed line in $::env(CHECK_MACRO_SCALE): $line"
+        }
+    }
+    close $handle
+}
+
 set macro_total_w 0.0
 foreach item $macros {
     lassign $item name master
     set added [expr {[dict get $requirement_mw $master] * 1e-3}]
-    if {$macro_power eq "liberty_plus_limit"} {
-        set power [expr {[dict get $liberty_w $name] + $added}]
-    } else {
-        set power $added
+    switch -- $macro_power {
+        liberty_plus_limit {
+            set power [expr {[dict get $liberty_w $name] + $added}]
+        }
+        requirement {
+            set power $added
+        }
+        gated_plus_limit {
+            if {![dict exists $scale $name]} {
+                error "report_drop_budget: no enabled share for $name"
+            }
+            set power [expr {[dict get $liberty_w $name] * [dict get $scale $name] + $added}]
+        }
     }
     set_pdnsim_inst_power -inst $name -power $power
     set macro_total_w [expr {$macro_total_w + $power}]

@@ -16,6 +16,7 @@ tool=${PNR_TOOL:?PNR_TOOL names the layout tool}
 bad=$folder/bad
 mkdir -p "$bad"
 [ -s "$folder/workload.vcd" ] && [ -s "$folder/VDD.vsrc" ] && [ -s "$folder/VSS.vsrc" ] \
+    && [ -s "$folder/macro_scale.tsv" ] \
     || { echo "FAIL: no finished report in $folder"; exit 1; }
 
 session() {
@@ -31,7 +32,7 @@ expect_fail() {
     if "$@" > "$bad/$name.log" 2>&1 && ! grep -q "Error" "$bad/$name.log"; then
         echo "bad input $name PASSED"
     else
-        echo "bad input $name failed as expected: $(grep -m1 -E "^(Error|drop_|FAIL)" "$bad/$name.log")"
+        echo "bad input $name failed as expected: $(grep -m1 -E "^(Error|drop_|ram_|FAIL)" "$bad/$name.log")"
         failed=$((failed + 1))
     fi
 }
@@ -46,8 +47,13 @@ expect_fail sources_off_block session CHECK_SCOPE=tb_frejus_ftx/dut \
     CHECK_VSRC_VDD="$bad/VDD_off_block.vsrc" CHECK_VSRC_VSS="$folder/VSS.vsrc"
 expect_fail sources_other_net session CHECK_SCOPE=tb_frejus_ftx/dut \
     CHECK_VSRC_VDD="$folder/VDD.vsrc" CHECK_VSRC_VSS="$folder/VDD.vsrc"
+sed '1d' "$folder/macro_scale.tsv" > "$bad/scale_missing.tsv"
+expect_fail gated_share_missing session CHECK_SCOPE=tb_frejus_ftx/dut CHECK_MACRO_POWER=gated_plus_limit \
+    CHECK_MACRO_SCALE="$bad/scale_missing.tsv" CHECK_VSRC_VDD="$folder/VDD.vsrc" CHECK_VSRC_VSS="$folder/VSS.vsrc"
+expect_fail window_past_dump python3 scripts/ram_enable_duty.py "$folder/workload.vcd" 500000 900000000 \
+    "$bad/enables.tsv" "$bad/scale.tsv"
 expect_fail no_sources python3 scripts/drop_sources.py "$bad/no_sources.toml" VDD 0.63 0.48 "$bad/none.vsrc"
 expect_fail empty_voltages python3 scripts/drop_summary.py "$bad/empty.csv" 0.63 3
 
-echo "drop_budget_bad_inputs: $failed of 5 bad inputs failed"
-[ "$failed" -eq 5 ]
+echo "drop_budget_bad_inputs: $failed of 7 bad inputs failed"
+[ "$failed" -eq 7 ]

@@ -72,6 +72,8 @@ D05   ir_drop                    R22    270.1 mW; drop 5.57% VDD, 5.19% VSS (thi
 D06   ir_drop                    R23    own drop analysis with the workload's netlist activity: 5.95% VDD,
                                         5.97% VSS with the macros as the sign-off counts them; 3.11% VDD
                                         (one cell over), 2.49% VSS with the requirements' macro powers
+D07   ir_drop                    R23    estimate of gating each macro clock by its enable (not in the RTL):
+                                        4.30% VDD, 4.54% VSS with the macros as the sign-off counts them
 ===== ========================== ====== ==================================================================
 
 Clock-tree trials

@@ -379,15 +379,55 @@ count; whether the sign-off would pass it cannot be run, since its power
 check adds the macro power and has no setting that replaces it. This is a
 figure of the project's own analysis, not a sign-off result.
 
-The report was seen to fail on five bad inputs
+The report was seen to fail on seven bad inputs
 (``tests/cases/drop_budget_bad_inputs.sh``, ``make
 checks-bad-inputs-drop-budget``): the dump read under a scope that is not
 the block's, feed points moved 1 mm off the block, the VDD feed points
-given for VSS, a configuration without feed points and an empty voltage
-file. Its first version let the feed points off the block pass: the
+given for VSS, a gated count (D07) whose share file lacks a macro, enable
+shares asked for past the end of the dump, a configuration without feed
+points and an empty voltage file. Its first version let the feed points off the block pass: the
 analysis moved them to the nearest nodes of the grid and gave a drop of
 229% without an error. The report now stops unless every feed point lies
 on an M9 wire of its own net.
+
+Gating the macro clocks, an estimate (D07)
+==========================================
+
+The queue RAMs' Liberty views charge their clock-pin energy on every edge,
+so gating each RAM's clocks with its enables would lower the power that the
+sign-off counts. The RTL does not gate them, and the RTL is frozen; D07
+estimates what such gating would give, with the same analysis as D06
+(``make report-drop-budget``, third count).
+
+``scripts/ram_enable_duty.py`` counts, in the workload run's dump over the
+same window, the rising edges of each macro clock pin and those that meet
+the pin's enable high (``wen_in`` for ``wclk``, ``ren_in`` for ``rclk``,
+``ce_in`` for a replay RAM's ``clk``). Under the sustained workload 44 to
+51% of a pin's edges are enabled on the I/O and .mem queue RAMs, 73 to 75%
+on the .cache queue RAMs and 74% on the replay RAMs (54.6% of all 120,580
+edges). Each
+macro is then counted at its Liberty power times its enabled share, plus the
+requirements' figure as the sign-off adds it. The gates' own power is left
+out.
+
+=================================== ====================== ======================
+Figure                              As the sign-off counts Gated (estimate)
+                                    (D06)
+=================================== ====================== ======================
+power of cells and macros           267.9 mW               195.4 mW
+macros                              206.1 mW               133.6 mW
+worst drop, VDD                     37.50 mV (5.95%)       27.10 mV (4.30%)
+worst drop, VSS                     37.60 mV (5.97%)       28.60 mV (4.54%)
+cells over 18.9 mV, VDD / VSS       3,722 / 4,116          367 / 272
+=================================== ====================== ======================
+
+Gating the macro clocks would take about a quarter off the worst drop and
+still leave it near 4.3% on VDD in this analysis, or about 4% scaled by the
+amount that the analysis reads above the sign-off. Of the changes that lie
+in the design, none that has been tried or estimated brings the drop to 3%
+while the sign-off adds the requirements' macro powers to the Liberty
+power; with those powers counted alone (D06) the layout is within 0.7 mV of
+3% at one cell.
 
 Open items
 ==========
@@ -399,7 +439,9 @@ Open items
   for a 256x256 macro, where the requirements take 1.5 mW and 4 mW for the
   drop budget. The limits file cannot be changed here; the pending row says
   so. With the requirements' figures the project's own analysis gives
-  3.11% on VDD at one clock leaf buffer and 2.49% on VSS (D06).
+  3.11% on VDD at one clock leaf buffer and 2.49% on VSS (D06); gating the
+  macro clocks by their enables, which the frozen RTL does not do, would
+  leave about 4.3% as the sign-off counts the macros (D07, an estimate).
 - The drop runs were taken on finished layouts only, since the power check
   reads the final netlist with its extracted parasitics; each grid was
   judged at global route for congestion and timing alone.

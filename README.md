@@ -105,7 +105,9 @@ Beside them:
 
 - Three grids were built against the drop (record `runs/ir_drop.rst`); the
   third took the last sizes that M8 and M9 allow. What would meet 3% lies in
-  the RAM row's current, not in the grid.
+  the RAM row's current, not in the grid. Gating each RAM clock by its
+  enable, which the frozen RTL does not do, would leave about 4.3% as the
+  sign-off counts the macros (run D07, an estimate).
 - The limits' `macro_mw` is added by the sign-off to each macro's Liberty
   power, so the drop takes 8.7 mW for each 128x64 macro where the
   requirements take 1.5 mW; the limits cannot be changed here. Run D06
@@ -148,7 +150,7 @@ layout repeats.
 | `make checks` | the project's own checks: scan shift, four-state reset, SLVT share, insertion and skew, equivalence, rate-change netlist run |
 | `make check-rate-change-sdf` | the rate-change run with routed delays at SS and FF (about 25 minutes a corner) |
 | `make report-root-duty` | rise and fall delays on the full-rate path to the link root at SS and FF, and what other masters of its cells would give |
-| `make report-drop-budget` | the static drop of the last routed database in the layout tool's analysis, with the workload's activity from a netlist run and the macros counted as the sign-off counts them and at the specification's powers alone |
+| `make report-drop-budget` | the static drop of the last routed database in the layout tool's analysis, with the workload's activity from a netlist run and the macros counted as the sign-off counts them, at the specification's powers alone, and with their clocks gated by their enables (an estimate) |
 | `make report-scene-mix` | the slack of the last routed database by clock, with every mode and corner in one session (as the flow's repairs) and one a session (as the sign-off) |
 | `make model` | the protocol models (outside CI; needs the Debian package rumur) |
 

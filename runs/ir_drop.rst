@@ -329,7 +329,8 @@ and 1.5 mW per 128x64". The sign-off adds those figures to the power of the
 macros' Liberty views (the limits' ``macro_mw``), so a 128x64 macro counts
 8.7 mW, and 7.0 mW of that is the view's clock-pin energy. No setting of the
 sign-off puts a macro at the requirements' figure alone. D06 measures the
-drop of R23 both ways with the layout tool's own analysis
+drop of R23, as the CI run of commit bb6572f rebuilt it byte for byte
+(record of the closure runs), both ways with the layout tool's own analysis
 (``make report-drop-budget``, ``scripts/report_drop_budget.tcl``):
 
 - the activity comes from the bench's workload run on R23's final netlist,

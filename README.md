@@ -46,7 +46,8 @@ Two items stay open, each in `signoff/pending` with its best figure:
 The figures below come from the runs named in the last column; records are in
 `runs/`. R23 is the closed layout of commit 4310b87, built at 8 threads; S10
 is the whole sign-off command on it, V13 the project's checks and V14 the
-rate-change run with routed delays.
+rate-change run with routed delays. D06 and V18 were taken on R23 as CI
+rebuilt it, byte for byte, from a clean clone of commit bb6572f.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|

@@ -202,6 +202,11 @@ global route 402 s, detailed route 183 s and the two ECO rounds 331 s and
 133 s. The layout step's checks ran side by side: placement 54 s, grid
 88 s, macros 440 s, slack 719 s and routing 1,105 s.
 
+A second clean clone, of commit c9cc02f (the scripts and records of runs
+D06, D07 and V18 added), passed all six steps again with the same final
+DEF: function 214 s, flow 1,523 s, early 239 s, floorplan 2 s, equivalence
+27 s and layout 968 s, 42 minutes in all.
+
 CI therefore takes the flow's 24 minutes and then the sign-off's routing
 check of 18 minutes, one after the other, and stays above the 30 minutes
 that it once took. Both are needed to judge a landing: the flow builds the

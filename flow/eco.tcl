@@ -17,16 +17,7 @@ read_db $in_db
 set ::clock_tree_built 1
 read_sdc -mode func_full $sdc_dir/${design_top}_func_full.sdc
 read_spef -name routed $in_spef
-foreach mode $modes {
-    if {$mode ne "func_full"} {
-        read_sdc -mode $mode $sdc_dir/${design_top}_$mode.sdc
-    }
-}
-foreach mode $modes {
-    foreach {role corner} $corner_of_role {
-        define_scene ${mode}_$role -mode $mode -liberty [corner_liberty $corner] -spef routed
-    }
-}
+define_mode_scenes func_full routed
 set_wire_values
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -166,18 +166,20 @@ proc set_wire_values {} {
     set_wire_rc -clock -layer $clock_wire_layer
 }
 
-# Every mode at both corners, each scene timed by one corner's Liberty. The
-# first mode must already hold its constraints.
-proc define_mode_scenes {first_mode} {
+# Every mode at both corners, each scene timed by one corner's Liberty and,
+# where a name is given, by the parasitics read under it. The first mode
+# must already hold its constraints.
+proc define_mode_scenes {first_mode {spef_name ""}} {
     global modes sdc_dir design_top corner_of_role
     foreach mode $modes {
         if {$mode ne $first_mode} {
             read_sdc -mode $mode $sdc_dir/${design_top}_$mode.sdc
         }
     }
+    set parasitics [expr {$spef_name eq "" ? {} : [list -spef $spef_name]}]
     foreach mode $modes {
         foreach {role corner} $corner_of_role {
-            define_scene ${mode}_$role -mode $mode -liberty [corner_liberty $corner]
+            define_scene ${mode}_$role -mode $mode -liberty [corner_liberty $corner] {*}$parasitics
         }
     }
 }

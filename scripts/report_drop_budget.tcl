@@ -78,19 +78,11 @@ if {[llength $macros] != 24} {
     error "report_drop_budget: [llength $macros] macros, not 24"
 }
 
-# each macro's Liberty power, in watts, from the json report
-set json_file $out_dir/macro_power_$macro_power.json
-report_power -instances [get_cells [lmap item $macros {lindex $item 0}]] -format json -digits 6 > $json_file
-set text [read [set handle [open $json_file]]]
-close $handle
+# each macro's Liberty power in watts: internal, switching, leakage, total
 set liberty_w [dict create]
 foreach item $macros {
-    lassign $item name master
-    # one instance's entry: its name, then its total
-    if {![regexp "\"[string map {. \\. [ \\[ ] \\]} $name]\"\[^\}\]*\"total\"\\s*:\\s*(\[-+0-9.eE\]+)" $text -> total]} {
-        error "report_drop_budget: no total power for $name in $json_file"
-    }
-    dict set liberty_w $name $total
+    set name [lindex $item 0]
+    dict set liberty_w $name [lindex [sta::instance_power [sta::find_instance $name] [sta::cmd_scene]] 3]
 }
 
 # the enabled share of each macro's clock edges

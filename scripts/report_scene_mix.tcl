@@ -28,16 +28,7 @@ switch -- $session {
         set ::clock_tree_built 1
         read_sdc -mode func_full $sdc_dir/${design_top}_func_full.sdc
         read_spef -name routed $::env(CHECK_SPEF)
-        foreach mode $modes {
-            if {$mode ne "func_full"} {
-                read_sdc -mode $mode $sdc_dir/${design_top}_$mode.sdc
-            }
-        }
-        foreach mode $modes {
-            foreach {role corner} $corner_of_role {
-                define_scene ${mode}_$role -mode $mode -liberty [corner_liberty $corner] -spef routed
-            }
-        }
+        define_mode_scenes func_full routed
         set_wire_values
         set scenes {}
         foreach mode $modes {

@@ -205,7 +205,10 @@ global route 402 s, detailed route 183 s and the two ECO rounds 331 s and
 A second clean clone, of commit c9cc02f (the scripts and records of runs
 D06, D07 and V18 added), passed all six steps again with the same final
 DEF: function 214 s, flow 1,523 s, early 239 s, floorplan 2 s, equivalence
-27 s and layout 968 s, 42 minutes in all.
+27 s and layout 968 s, 42 minutes in all. A third, of commit a3a6ea2 (the
+ECO stage's scene loading folded into ``define_mode_scenes``), passed all
+six steps with the same final DEF: function 198 s, flow 1,311 s, early
+203 s, floorplan 1 s, equivalence 20 s and layout 931 s, 38 minutes in all.
 
 CI therefore takes the flow's 24 minutes and then the sign-off's routing
 check of 18 minutes, one after the other, and stays above the 30 minutes

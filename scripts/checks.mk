@@ -18,7 +18,8 @@ export CHECK_SIMULATOR CHECK_SIMULATOR_NETLIST
 .PHONY: checks check-scan-shift check-reset-unknown check-slvt check-clock-tree check-equivalence \
         checks-bad-inputs
 
-checks: check-scan-shift check-reset-unknown check-slvt check-clock-tree check-equivalence check-rate-change
+checks: check-scan-shift check-reset-unknown check-slvt check-clock-tree check-equivalence check-rate-change \
+        report-drop-budget
 
 # ------------------------------------------------------------------ netlist of the last stage
 
@@ -247,11 +248,20 @@ report-scene-mix:
 # estimate of gating each macro clock by its enable (which the RTL does not
 # do), at their Liberty power times the enabled share of their clock edges
 # plus the requirements' figure.
+#
+# The count at the requirements' figure alone stands in for the sign-off's
+# drop check, which adds the macro powers to the Liberty power and has no
+# setting that replaces it: the target fails when any pin of either rail
+# drops more than 3% of the slow corner's supply in that count, as well as
+# on any session that fails or leaves no result.
 .PHONY: report-drop-budget
 
 DROP_BUDGET   := $(CHECK_BUILD)/drop_budget
 DROP_CONFIG   := signoff/$(DESIGN).toml
 DROP_SUPPLY_V := 0.63
+DROP_LIMIT_PCT := 3
+DROP_COUNTS   := liberty_plus_limit requirement gated_plus_limit
+DROP_DECIDES  := requirement
 DROP_WINDOW   = $(shell python3 -c 'import tomllib; p = tomllib.load(open("$(DROP_CONFIG)", "rb"))["power"]; print(int(p["from_ns"] * 1000), int(p["to_ns"] * 1000))')
 
 report-drop-budget:
@@ -266,20 +276,34 @@ report-drop-budget:
 	python3 scripts/drop_sources.py $(DROP_CONFIG) VSS 0 0.48 $(DROP_BUDGET)/VSS.vsrc || exit 1; \
 	$(CHECK_PIN) python3 scripts/ram_enable_duty.py $(DROP_BUDGET)/workload.vcd $$from_ps $$to_ps \
 	    $(DROP_BUDGET)/macro_enables.tsv $(DROP_BUDGET)/macro_scale.tsv || exit 1; \
-	for power in liberty_plus_limit requirement gated_plus_limit; do \
+	jobs=""; for power in $(DROP_COUNTS); do \
 	    out=$(DROP_BUDGET)/$$power; rm -rf $$out; mkdir -p $$out; \
 	    env CHECK_DB=$$db CHECK_SPEF=$$spef CHECK_VCD=$(DROP_BUDGET)/workload.vcd CHECK_SCOPE=tb_frejus_ftx/dut \
 	        CHECK_FROM_PS=$$from_ps CHECK_TO_PS=$$to_ps CHECK_VSRC_VDD=$(DROP_BUDGET)/VDD.vsrc \
 	        CHECK_VSRC_VSS=$(DROP_BUDGET)/VSS.vsrc CHECK_OUT=$$out CHECK_MACRO_POWER=$$power CHECK_SUPPLY_V=$(DROP_SUPPLY_V) \
 	        CHECK_MACRO_SCALE=$(DROP_BUDGET)/macro_scale.tsv \
-	        $(CHECK_LAYOUT) scripts/report_drop_budget.tcl > $$out/report.log 2>&1 \
-	        || { tail -n 20 $$out/report.log; echo "report_drop_budget: the $$power session failed"; exit 1; }; \
-	    grep -q "^done" $$out/report.log || { echo "report_drop_budget: no result for $$power"; exit 1; }; \
+	        $(CHECK_LAYOUT) scripts/report_drop_budget.tcl > $$out/report.log 2>&1 & jobs="$$jobs $$!"; \
+	done; \
+	failed=0; for job in $$jobs; do wait $$job || failed=1; done; \
+	decided=0; over=0; \
+	for power in $(DROP_COUNTS); do \
+	    out=$(DROP_BUDGET)/$$power; \
+	    grep -q "^done" $$out/report.log || { tail -n 20 $$out/report.log; echo "report_drop_budget: no result for $$power"; failed=1; continue; }; \
 	    echo "=== macros at $$power"; \
 	    grep -E "^(activity|power|sources|drop)[: ]" $$out/report.log; \
-	    python3 scripts/drop_summary.py $$out/VDD.csv $(DROP_SUPPLY_V) 3 || exit 1; \
-	    python3 scripts/drop_summary.py $$out/VSS.csv -$(DROP_SUPPLY_V) 3 || exit 1; \
-	done
+	    decide=""; [ $$power = $(DROP_DECIDES) ] && decide=--decide; \
+	    for rail in VDD:$(DROP_SUPPLY_V) VSS:-$(DROP_SUPPLY_V); do \
+	        python3 scripts/drop_summary.py $$out/$${rail%%:*}.csv $${rail#*:} $(DROP_LIMIT_PCT) $$decide; \
+	        status=$$?; \
+	        case $$status in 0) [ -n "$$decide" ] && decided=$$((decided + 1));; \
+	            3) if [ -n "$$decide" ]; then decided=$$((decided + 1)); over=1; else failed=1; fi;; \
+	            *) failed=1;; esac; \
+	    done; \
+	done; \
+	[ $$failed -eq 0 ] || { echo "report_drop_budget: a session failed or left no result"; exit 1; }; \
+	[ $$decided -eq 2 ] || { echo "report_drop_budget: no decision on both rails at $(DROP_DECIDES)"; exit 1; }; \
+	if [ $$over -ne 0 ]; then echo "report_drop_budget: FAIL, a rail drops more than $(DROP_LIMIT_PCT)% with the macros at the requirements' powers"; exit 1; fi; \
+	echo "report_drop_budget: PASS, both rails within $(DROP_LIMIT_PCT)% with the macros at the requirements' powers"
 
 # Bad inputs of the drop report, on the folder that it left
 .PHONY: checks-bad-inputs-drop-budget

@@ -55,5 +55,18 @@ expect_fail window_past_dump python3 scripts/ram_enable_duty.py "$folder/workloa
 expect_fail no_sources python3 scripts/drop_sources.py "$bad/no_sources.toml" VDD 0.63 0.48 "$bad/none.vsrc"
 expect_fail empty_voltages python3 scripts/drop_summary.py "$bad/empty.csv" 0.63 3
 
-echo "drop_budget_bad_inputs: $failed of 7 bad inputs failed"
-[ "$failed" -eq 7 ]
+# the first pin of the requirement count's VDD file set 19.9 mV below the supply
+requirement=$folder/requirement/VDD.csv
+[ -s "$requirement" ] || { echo "FAIL: no requirement count in $folder"; exit 1; }
+awk -F, 'NR == 2 { $6 = "0.6101" } { print }' OFS=, "$requirement" > "$bad/over_limit.csv"
+python3 scripts/drop_summary.py "$bad/over_limit.csv" 0.63 3 --decide > "$bad/over_limit.log" 2>&1
+status=$?
+if [ $status -eq 3 ] && grep -q "OVER THE LIMIT" "$bad/over_limit.log"; then
+    echo "bad input over_limit failed as expected: $(grep -m1 "OVER THE LIMIT" "$bad/over_limit.log")"
+    failed=$((failed + 1))
+else
+    echo "bad input over_limit ended with status $status, not the decision's 3"
+fi
+
+echo "drop_budget_bad_inputs: $failed of 8 bad inputs failed"
+[ "$failed" -eq 8 ]

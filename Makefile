@@ -103,7 +103,7 @@ $(BUILD)/hash/cts.sha: FORCE | $(PLACE)
 	$(call hash_inputs,$(PLACE) $(SDC_FULL) $(SDC_HALF) $(SDC_SCAN) $(SDC_COMMON) flow/cts.tcl $(SETTINGS))
 
 $(BUILD)/hash/groute.sha: FORCE | $(CTS)
-	$(call hash_inputs,$(CTS) $(SDC_FULL) $(SDC_HALF) $(SDC_SCAN) $(SDC_COMMON) flow/groute.tcl $(SETTINGS))
+	$(call hash_inputs,$(CTS) $(SDC_FULL) $(SDC_HALF) $(SDC_SCAN) $(SDC_COMMON) flow/groute.tcl flow/rail_stacks.tcl $(SETTINGS))
 
 $(BUILD)/hash/route.sha: FORCE | $(GROUTE)
 	$(call hash_inputs,$(GROUTE) $(SDC_FULL) $(SDC_COMMON) flow/route.tcl $(SETTINGS))

@@ -20,6 +20,20 @@ set_wire_values
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# ------------------------------------------------------------------ rail stacks
+
+# Where a net's trunk and channel stack fell in or beyond a pin band, a lane
+# channel's rail piece kept one stack, and its cells stood up to 3.48 um from
+# it along the rail (run D08). Each rail piece of the queue RAM row gets
+# copies of its stack under the straps of its net nearest the point
+# furthest from a stack, until none lies further than 2.16 um; at 1.62 and
+# 1.9 um the trials of D08 gave the same drop with more stacks. They come
+# after the tree: built in the grid stage, they moved the whole placement
+# (R25), whose routes then missed setup by 24 ps and left the ECO 557 router
+# markers.
+source [file dirname [info script]]/rail_stacks.tcl
+cover_rail_pieces 2.16
+
 # ------------------------------------------------------------------ global route
 
 # M6 is the only horizontal layer over the queue RAMs, and the read and

@@ -305,6 +305,46 @@ report-drop-budget:
 	if [ $$over -ne 0 ]; then echo "report_drop_budget: FAIL, a rail drops more than $(DROP_LIMIT_PCT)% with the macros at the requirements' powers"; exit 1; fi; \
 	echo "report_drop_budget: PASS, both rails within $(DROP_LIMIT_PCT)% with the macros at the requirements' powers"
 
+# How far the rail pieces of the queue RAM row reach from their stacks, on
+# the last database of the flow
+.PHONY: report-rail-cover
+
+RAIL_COVER_UM := 2.16
+
+report-rail-cover:
+	@db=$$(scripts/last_database.sh $(BUILD) $(DESIGN)) || exit 1; \
+	mkdir -p $(CHECK_BUILD)/rail_cover; \
+	env CHECK_DB=$$db CHECK_COVER_UM=$(RAIL_COVER_UM) $(CHECK_LAYOUT) scripts/report_rail_cover.tcl \
+	    > $(CHECK_BUILD)/rail_cover/report.log 2>&1 || { tail -n 20 $(CHECK_BUILD)/rail_cover/report.log; exit 1; }; \
+	grep -q "^done" $(CHECK_BUILD)/rail_cover/report.log || { echo "report_rail_cover: no result"; exit 1; }; \
+	echo "report_rail_cover on $$db"; grep "^cover " $(CHECK_BUILD)/rail_cover/report.log
+
+# The drop of the last routed database with the queue RAM row's rail stacks
+# copied to more straps (TRIAL_MODE cover or all), judged by the drop report
+# at the requirements' macro powers before a grid is built
+.PHONY: trial-rail-stacks
+
+TRIAL_MODE := cover
+
+trial-rail-stacks:
+	@$(call last_netlist,trial_rail_stacks); \
+	spef=$$(dirname $$db)/$(DESIGN).spef; \
+	[ -s $$spef ] || { echo "trial_rail_stacks: $$db has no extracted wires"; exit 1; }; \
+	[ -s $(DROP_BUDGET)/workload.vcd ] || { echo "trial_rail_stacks: run make report-drop-budget first"; exit 1; }; \
+	set -- $(DROP_WINDOW); from_ps=$$1; to_ps=$$2; \
+	out=$(CHECK_BUILD)/trial_rail_stacks; rm -rf $$out; mkdir -p $$out; \
+	env TRIAL_MODE=$(TRIAL_MODE) TRIAL_COVER_UM=$(RAIL_COVER_UM) TRIAL_IN=$$db TRIAL_OUT=$$out/trial.odb \
+	    $(CHECK_LAYOUT) scripts/trial_rail_stacks.tcl > $$out/trial.log 2>&1 || { tail -n 20 $$out/trial.log; exit 1; }; \
+	grep "^rail stacks copied" $$out/trial.log; \
+	env CHECK_DB=$$out/trial.odb CHECK_SPEF=$$spef CHECK_VCD=$(DROP_BUDGET)/workload.vcd CHECK_SCOPE=tb_frejus_ftx/dut \
+	    CHECK_FROM_PS=$$from_ps CHECK_TO_PS=$$to_ps CHECK_VSRC_VDD=$(DROP_BUDGET)/VDD.vsrc \
+	    CHECK_VSRC_VSS=$(DROP_BUDGET)/VSS.vsrc CHECK_OUT=$$out CHECK_MACRO_POWER=requirement CHECK_SUPPLY_V=$(DROP_SUPPLY_V) \
+	    $(CHECK_LAYOUT) scripts/report_drop_budget.tcl > $$out/report.log 2>&1 || { tail -n 20 $$out/report.log; exit 1; }; \
+	grep -q "^done" $$out/report.log || { echo "trial_rail_stacks: no drop result"; exit 1; }; \
+	grep -E "^drop " $$out/report.log; \
+	python3 scripts/drop_summary.py $$out/VDD.csv $(DROP_SUPPLY_V) $(DROP_LIMIT_PCT) && \
+	python3 scripts/drop_summary.py $$out/VSS.csv -$(DROP_SUPPLY_V) $(DROP_LIMIT_PCT)
+
 # Bad inputs of the drop report, on the folder that it left
 .PHONY: checks-bad-inputs-drop-budget
 

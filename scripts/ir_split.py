@@ -6,8 +6,11 @@
 """Split the worst drop of a supply net into the parts of its path.
 
 usage: ir_split.py IR_DIR NET DEF --supply 0.63 [--rail-cuts 2] [--macro-cuts 1]
+                   [--cells N] [--voltage-file FILE] [--current-file FILE]
 
-IR_DIR holds the sign-off's NET.voltage.csv and NET.current.csv. Each part is
+IR_DIR holds the sign-off's NET.voltage.csv and NET.current.csv; the layout
+tool's own analysis writes files of the same form, which --voltage-file and
+--current-file name. --cells splits the N worst logic cells. Each part is
 the current that the report gives for an element times the element's
 resistance (sheet resistance times length over width for a wire, resistance
 of a cut over the cuts of a via). The rest of the drop, between the feed
@@ -97,10 +100,13 @@ def main():
     parser.add_argument("--supply", type=float, required=True)
     parser.add_argument("--rail-cuts", type=int, default=2)
     parser.add_argument("--macro-cuts", type=int, default=1)
+    parser.add_argument("--cells", type=int, default=1)
+    parser.add_argument("--voltage-file")
+    parser.add_argument("--current-file")
     arguments = parser.parse_args()
 
-    vias, rails = read_currents(f"{arguments.ir_dir}/{arguments.net}.current.csv")
-    pins = read_voltages(f"{arguments.ir_dir}/{arguments.net}.voltage.csv")
+    vias, rails = read_currents(arguments.current_file or f"{arguments.ir_dir}/{arguments.net}.current.csv")
+    pins = read_voltages(arguments.voltage_file or f"{arguments.ir_dir}/{arguments.net}.voltage.csv")
     boxes = macro_boxes(arguments.def_file)
 
     def drop_of(volts):
@@ -112,28 +118,36 @@ def main():
     if not logic or not macros:
         fail("no logic cell or no macro pin in the voltage file")
 
-    # worst logic cell: its rail to the nearest stack, the stack, the rest
-    name, x, y, volts = max(logic, key=lambda pin: drop_of(pin[3]))
-    total = drop_of(volts)
-    rail_y = min(rails, key=lambda candidate: abs(candidate - y))
-    if abs(rail_y - y) > 0.02:
-        fail(f"no M2 rail at the worst cell {name} ({x}, {y})")
-    stacks = [key for key, levels in vias.items() if abs(key[1] - rail_y) < 0.03 and "M2" in levels and "M3" in levels]
-    if not stacks:
-        fail(f"no stack on the rail of {name}")
-    stack = min(stacks, key=lambda key: abs(key[0] - x))
-    low, high = sorted((stack[0], x))
-    rail = sum(amps * OHMS_PER_SQUARE["M2"] * (right - left) / RAIL_WIDTH
-               for left, right, amps in rails[rail_y] if left >= low - 1e-6 and right <= high + 1e-6) * 1000
-    parts = stack_drop(vias[stack], arguments.rail_cuts)
-    riser = sum(value for cut, value in parts.items() if cut != "V8") * 1000
-    top_via = parts.get("V8", 0.0) * 1000
-    spread = total - rail - riser - top_via
-    print(f"{arguments.net} worst logic cell {name} at ({x:.3f}, {y:.3f}): {total:.1f} mV")
-    print(f"  rail (M2 and M1) over {abs(stack[0] - x):.2f} um to the stack   {rail:7.1f} mV")
-    print(f"  stack V2 to V7 at ({stack[0]:.2f}, {stack[1]:.2f})              {riser:7.1f} mV")
-    print(f"  M8 to M9 via of that stack                        {top_via:7.1f} mV")
-    print(f"  spread in M9 and M8 from the feed points          {spread:7.1f} mV")
+    # worst logic cells: the rail to the nearest stack, the stack, the rest
+    worst = {}
+    for pin in logic:
+        if pin[0].startswith(("FILLER", "PHY_EDGE", "TAP")):
+            continue
+        if pin[0] not in worst or drop_of(pin[3]) > drop_of(worst[pin[0]][3]):
+            worst[pin[0]] = pin
+    ranked = sorted(worst.values(), key=lambda pin: -drop_of(pin[3]))[:arguments.cells]
+    for name, x, y, volts in ranked:
+        total = drop_of(volts)
+        rail_y = min(rails, key=lambda candidate: abs(candidate - y))
+        if abs(rail_y - y) > 0.02:
+            fail(f"no M2 rail at the cell {name} ({x}, {y})")
+        stacks = [key for key, levels in vias.items()
+                  if abs(key[1] - rail_y) < 0.03 and "M2" in levels and "M3" in levels]
+        if not stacks:
+            fail(f"no stack on the rail of {name}")
+        stack = min(stacks, key=lambda key: abs(key[0] - x))
+        low, high = sorted((stack[0], x))
+        rail = sum(amps * OHMS_PER_SQUARE["M2"] * (right - left) / RAIL_WIDTH
+                   for left, right, amps in rails[rail_y] if left >= low - 1e-6 and right <= high + 1e-6) * 1000
+        parts = stack_drop(vias[stack], arguments.rail_cuts)
+        riser = sum(value for cut, value in parts.items() if cut != "V8") * 1000
+        top_via = parts.get("V8", 0.0) * 1000
+        spread = total - rail - riser - top_via
+        print(f"{arguments.net} logic cell {name} at ({x:.3f}, {y:.3f}): {total:.1f} mV")
+        print(f"  rail (M2 and M1) over {abs(stack[0] - x):.2f} um to the stack   {rail:7.1f} mV")
+        print(f"  stack V2 to V7 at ({stack[0]:.2f}, {stack[1]:.2f})              {riser:7.1f} mV")
+        print(f"  M8 to M9 via of that stack                        {top_via:7.1f} mV")
+        print(f"  spread in M9 and M8 from the feed points          {spread:7.1f} mV")
 
     # worst macro: its stacks, the rest
     name, x, y, volts = max(macros, key=lambda pin: drop_of(pin[3]))

@@ -26,7 +26,8 @@
 #
 # It prints the power, the worst drop of each rail in mV and as a share of
 # the supply (CHECK_SUPPLY_V, the slow corner's), and writes each rail's pin
-# voltages to CHECK_OUT/NET.csv.
+# voltages to CHECK_OUT/NET.csv and the current in each piece of its grid to
+# CHECK_OUT/NET.current.csv.
 
 source [file dirname [info script]]/../flow/settings.tcl
 
@@ -183,7 +184,8 @@ proc check_sources {net_name source_file} {
 foreach {net source} [list VDD $::env(CHECK_VSRC_VDD) VSS $::env(CHECK_VSRC_VSS)] {
     check_sources $net $source
     sta::redirect_string_begin
-    analyze_power_grid -net $net -vsrc $source -voltage_file $out_dir/$net.csv
+    analyze_power_grid -net $net -vsrc $source -voltage_file $out_dir/$net.csv \
+        -enable_em -em_outfile $out_dir/$net.current.csv
     set text [sta::redirect_string_end]
     puts $text
     if {![regexp -line {Worstcase IR drop\s*:\s*([-+0-9.eE]+)\s*(m?V)} $text -> drop unit]} {

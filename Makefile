@@ -45,7 +45,7 @@ LIBERTY     := $(foreach mode,$(LIBERTY_MODES),$(foreach corner,$(CORNERS),$(VIE
 VIEW_FILES  := $(VIEWS)/$(DESIGN).lef $(LIBERTY) $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).def $(VIEWS)/$(DESIGN).odb
 
 .PHONY: all flow synth floorplan scan grid place cts groute route eco final gds views \
-        model picture drop-map check-floorplan clean FORCE
+        model picture drop-map drop-map-budget check-floorplan clean FORCE
 .DELETE_ON_ERROR:
 .PRECIOUS: $(BUILD)/hash/%-report.sha
 
@@ -302,6 +302,16 @@ drop-map:
 	python3 scripts/drop_map.py $(DROP_RUN)/ir/VDD.voltage.csv doc/images/$(DESIGN)_drop_vdd.png \
 	    --net VDD --supply 0.63 --die 453.546 100.980
 	python3 scripts/drop_map.py $(DROP_RUN)/ir/VSS.voltage.csv doc/images/$(DESIGN)_drop_vss.png \
+	    --net VSS --supply 0.63 --die 453.546 100.980
+
+# the same maps from the drop report's count at the specification's macro
+# powers (make report-drop-budget)
+DROP_BUDGET_RUN ?= build/checks/drop_budget/requirement
+
+drop-map-budget:
+	python3 scripts/drop_map.py $(DROP_BUDGET_RUN)/VDD.csv doc/images/$(DESIGN)_drop_vdd_budget.png \
+	    --net VDD --supply 0.63 --die 453.546 100.980
+	python3 scripts/drop_map.py $(DROP_BUDGET_RUN)/VSS.csv doc/images/$(DESIGN)_drop_vss_budget.png \
 	    --net VSS --supply 0.63 --die 453.546 100.980
 
 # Pictures are drawn at full detail and averaged down to half the width,

@@ -58,8 +58,8 @@ Insertion delay
 ---------------
 
 The chip balances its trees against the insertion delay of each clock pin,
-given in the table below from the final stage report of the closed layout
-(run R23) at the slow corner. Each figure is the latest arrival at a register
+given in the table below from the final stage report of the layout of
+release 1.2 (run R26) at the slow corner. Each figure is the latest arrival at a register
 or macro clock pin of the domain, counted from the mode's own clock pin (for
 ``clk_link_half`` without its 70 ps source latency), with the 5% variation of
 the sign-off.
@@ -67,20 +67,20 @@ the sign-off.
 ============== ======== ========== ========== ==========
 Clock pin      Domain   func_full  func_half  scan
 ============== ======== ========== ========== ==========
-clk_link_full  link     320.5 ps   stopped    stopped
+clk_link_full  link     320.3 ps   stopped    stopped
 clk_link_half  link     stopped    317.6 ps   stopped
-clk_fabric     fabric   234.4 ps   234.4 ps   stopped
-clk_ring       ring     310.9 ps   310.9 ps   stopped
-clk_scan       link     unused     unused     403.6 ps
-clk_scan       fabric   unused     unused     407.4 ps
-clk_scan       ring     unused     unused     371.9 ps
+clk_fabric     fabric   237.1 ps   237.1 ps   stopped
+clk_ring       ring     314.6 ps   314.6 ps   stopped
+clk_scan       link     unused     unused     404.7 ps
+clk_scan       fabric   unused     unused     410.3 ps
+clk_scan       ring     unused     unused     376.6 ps
 ============== ======== ========== ========== ==========
 
-The skew within a domain, macros included, is 19.2 ps on the link tree,
-14.9 ps on the fabric tree and 10.5 ps on the ring tree (run R23), against
+The skew within a domain, macros included, is 22.8 ps on the link tree,
+14.3 ps on the fabric tree and 10.8 ps on the ring tree (run R26), against
 60 ps in each. The macros' clock pins arrive with the registers, not 30 ps
-early; their inputs keep at least 16.7 ps of hold slack at the fast corner in
-the functional modes and 5.1 ps in scan mode (run R23). The timing views
+early; their inputs keep at least 14.3 ps of hold slack at the fast corner in
+the functional modes and 2.7 ps in scan mode (run R26). The timing views
 give the insertion delay of each corner without variation (section 7.4).
 
 Resets
@@ -212,37 +212,35 @@ VDD in turn from x = 2.43 um, over the whole height of the block, and M8
 carries straps of both nets under them. The chip routes nothing of its own
 on M8 or M9 over the block.
 
-The specification allows a static drop of 3% per rail (18.9 mV), and the
-chip's own drop adds to the block's. The block does not meet it: it uses
-5.5% of the supply, so none of the 3% is left to the chip, and the chip's
-drop comes on top of the block's. The figures of the closed layout (R23)
+The specification allows a static drop of 3% per rail (18.9 mV), taking 1.5
+mW for each 128x64 macro and 4 mW for each 256x256 macro, and the chip's own
+drop adds to the block's. The sign-off cannot judge that budget: it counts
+each macro at its Liberty power plus those figures (8.7 mW for a 128x64 queue
+RAM at the sustained workload) and has no setting that counts a macro at a
+stated power, so its drop check stays open as a ``tool:`` row and the
+project's own check stands in. The figures of the layout of release 1.2 (R26)
 are given in the table below.
 
 ================================ ============================================ ======
 Figure                           Value                                        Run
 ================================ ============================================ ======
-Power, sustained workload        266.6 mW (func_full, SS), most of it in S10
-                                 the macros as the sign-off counts them
-Static drop, VDD                 5.51%, 34.7 mV at a clock leaf buffer in a   S10
-                                 lane channel of the queue RAM row (open)
-Static drop, VSS                 5.17%, 32.6 mV at a queue RAM (open)         S10
-Logic cells above 3%             4.9% (VDD), 5.7% (VSS); below the RAM row    S09
-                                 the drop stays under 23.1 mV, and 90% of the
-                                 logic cells stay under 16.1 mV
-Static drop with the macros at   3.11% on VDD, 19.6 mV at one clock leaf      D06
-the specification's powers       buffer (the next cell 18.65 mV), and 2.49%
-alone (own analysis)             on VSS
+Static drop with the macros at   2.75% on VDD, 17.30 mV at a buffer in the    D09
+the specification's powers       rails above the queue RAM row, and 1.84%
+(own check, stands in)           on VSS, 11.60 mV; passes
+Static drop as the sign-off      5.25% on VDD, 33.1 mV at a queue RAM, and    D10
+counts the macros                5.18% on VSS, 32.6 mV at a queue RAM
+Power, sustained workload        268.0 mW (func_full, SS), most of it in the  D10
+                                 macros as the sign-off counts them
 ================================ ============================================ ======
 
-The drop is worst in the queue RAM row under the north edge, where the RAMs
-draw about 19 W/mm2 as the sign-off counts them (record Static Drop and the
-Power Grid). Those figures rest on the RAMs' typical Liberty power and on
-the macro powers that the specification's drop budget states, so they are
-estimates. The sign-off adds those macro powers to the RAMs' Liberty power;
-run D06 counts the macros at the specification's powers alone, in the layout
-tool's own analysis, which reads higher than the sign-off where both count
-the macros alike (5.95% against 5.51% on VDD). By that figure the block would
-use about 3.1% of the supply, and so leave none of the 3% to the chip.
+By the own check, the block takes 2.75% of the 3% on VDD and 1.84% on VSS
+from the bump landings to its cells, which leaves the chip 0.25% (1.6 mV) on
+VDD and 1.16% (7.3 mV) on VSS for its supply up to the bumps, with the
+bumps of the table above. Those figures rest on the specification's macro
+powers and on the cells' Liberty power at the sustained workload, and they
+are the project's own analysis, not a sign-off result. The drop is worst in
+the queue RAM row under the north edge and in the rails just above it
+(record Static Drop and the Power Grid).
 
 Hand-off views
 ==============
@@ -252,8 +250,8 @@ parasitics extracted after the ECO, and are written to ``build/flow/views``.
 None of them is kept in the repository. The table below lists them. Run H01
 built them in 3.3 minutes from a rebuild of the layout of R15, and the
 release run of 1.0 built them again on its own layout (R21), ``make views
-gds`` on the closed layout (R23), and the release run of 1.1 on its rebuild
-of R23 (about 2 minutes); the view figures below are H01's.
+gds`` on the closed layout (R23), and the release runs of 1.1 and 1.2 on
+their own layouts (about 2 minutes); the view figures below are H01's.
 
 ============================== ============================================ ======================================
 File                           Contents                                     Made from
@@ -399,4 +397,4 @@ periods of the link and fabric clocks where macro paths enter them, the hold at
 the macro pins, and the insertion delay and skew at the macro clock pins. The
 sign-off's power and drop figures take each macro at its typical Liberty power
 plus the specification's power (4 mW for a 256x256 and 1.5 mW for a 128x64);
-run D06 also gives the drop with the specification's power alone.
+the project's drop check (run D09) takes the specification's power alone.

@@ -306,7 +306,12 @@ rail stacks, two cuts           on every fifth M9 strap, one a    40 ohm a stack
                                 row also four straps of the net
                                 past each trunk (2.16 and 3.24
                                 um apart), where the cells draw
-                                about 30 uA/um2
+                                about 30 uA/um2, and, added
+                                before global route, more on
+                                each rail piece of the row,
+                                until no point of the piece
+                                lies more than 2.16 um from one
+                                outside the pin bands
 RAM bar stacks, one cut         every bar under every M9 strap    46 ohm a stack, about 280 a
                                 of its net, none within 1.2 um    queue RAM and net: 2.3 mV at
                                 of the pin edge                   14 mA

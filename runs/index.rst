@@ -41,6 +41,9 @@ R21   ir_drop                    GDS and views  +1.5      0         +10.2     0 
 R22   closure                    fill           +0.1      0         +6.1      0         0         n/a
 R23   closure                    GDS and views  -0.5      -0.0005   +5.1      0         0         12,243
 R24   closure                    ECO            n/a       n/a       n/a       0         452       n/a
+R25   ir_drop                    ECO            n/a       n/a       n/a       0         557       n/a
+R26   ir_drop                    GDS            +2.2      0         +2.7      0         0         12,336
+R27   ir_drop                    ECO            n/a       n/a       n/a       0         51        n/a
 ===== ========================== ============== ========= ========= ========= ========= ========= ===========
 
 For R11 the figures are those of the global route, since its detailed route
@@ -52,7 +55,11 @@ stopped at global route, and R21 is the layout of the release run. Their
 hold figure is the worst over the modes, scan included. R22 (port buffers
 kept, third grid) and R23 (port buffers resized) are the closure runs after
 the release (record closure); R24 re-ran R23's ECO with a larger setup
-margin and stopped on router markers. R23's area is the cell area.
+margin and stopped on router markers. R23's area is the cell area. R25 to
+R27 carry more rail stacks in the queue RAM row (record ir_drop): R25 built
+them in the grid stage, and R26 and R27 before global route on R23's
+placement and tree; R25 and R27 stopped on the first ECO round's router
+markers. R26 is the layout of release 1.2; its area is the cell area.
 
 Drop runs
 =========
@@ -74,6 +81,13 @@ D06   ir_drop                    R23    own drop analysis with the workload's ne
                                         (one cell over), 2.49% VSS with the requirements' macro powers
 D07   ir_drop                    R23    estimate of gating each macro clock by its enable (not in the RTL):
                                         4.30% VDD, 4.54% VSS with the macros as the sign-off counts them
+D08   ir_drop                    R23    the own check now decides and fails (19.58 mV VDD); worst ten cells
+                                        split; 848 VDD rail pieces with cells over 1.62 um from a stack;
+                                        trials with more stacks: 17.50 mV VDD, 11.30 mV VSS
+D09   ir_drop                    R26    own check passes: 2.75% VDD, 1.84% VSS with the requirements' macro
+                                        powers; 5.95% / 5.98% with the macros as the sign-off counts them
+D10   ir_drop                    R26    268.0 mW; drop 5.25% VDD, 5.18% VSS as the sign-off counts the
+                                        macros
 ===== ========================== ====== ==================================================================
 
 Clock-tree trials
@@ -126,6 +140,8 @@ S10   closure                    R23    whole sign-off to its verdict: SIGNOFF O
                                         open (5.51% and 5.17%); setup +0.098 ps, hold +5.5 ps
 S11   release_1_1                R23    release run of 1.1 from a clean clone: SIGNOFF OPEN, 26 checks
                                         pass (lock not applicable), ir open; figures equal to S10's
+S12   ir_drop                    R26    placement, grid, macros, slack, corners, electrical, parasitics,
+                                        routing, DRC and LVS: all pass; setup +3.26 ps, hold +3.05 ps
 ===== ========================== ====== =================================================================
 
 Verification runs

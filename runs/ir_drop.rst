@@ -272,11 +272,8 @@ resized in the repairs (record of the closure runs). Its whole sign-off, S09,
 gave 5.51% on VDD (34.7 mV, the same clock leaf buffer) and 5.17% on VSS
 (32.6 mV, at ``u_queue_mem_ram_1_1``); 4.9% and 5.7% of the logic cells drop
 more than 18.9 mV, the median is 7.0 mV and 90% stay under 15.9 and
-16.1 mV. The drop maps of S09 are shown below (``make drop-map``).
-
-.. image:: ../doc/images/frejus_ftx_drop_vdd.png
-
-.. image:: ../doc/images/frejus_ftx_drop_vss.png
+16.1 mV. The drop maps of the layouts after it are shown in the section The
+layout with the new stacks.
 
 Setup into the queue RAMs
 =========================
@@ -430,19 +427,194 @@ while the sign-off adds the requirements' macro powers to the Liberty
 power; with those powers counted alone (D06) the layout is within 0.7 mV of
 3% at one cell.
 
+The check that stands in for the sign-off's drop
+================================================
+
+The sign-off counts each macro at its Liberty power plus the limits'
+``macro_mw`` and has no setting that counts a macro at a stated power, so it
+cannot judge the requirements' drop budget. ``make report-drop-budget`` now
+decides in its place: with the macros at the requirements' powers alone it
+fails when any pin of either rail, filler and tap cells included, drops more
+than 3% of 0.63 V (18.9 mV), and it fails on a session that ends in an error
+or leaves no result. ``make checks`` runs it. Its three counts now run side
+by side, about 7 minutes in all.
+
+On R23 it fails, as it should (D08): the worst VDD pin is
+``clkbuf_leaf_184__011695_`` at 19.58 mV, over the limit, and VSS is
+within it at 15.69 mV. Its bad inputs (``make
+checks-bad-inputs-drop-budget``) now include a voltage file of that count
+with one pin set 19.9 mV below the supply, which the decision fails with its
+own status; 8 of 8 bad inputs failed.
+
+The worst ten cells on R23 (D08)
+--------------------------------
+
+The report now also writes the current in each piece of the grid, in the
+form of the sign-off's current files, and ``scripts/ir_split.py --cells 10``
+splits the ten worst logic cells of a rail. The split of R23's VDD rail at
+the requirements' macro powers is given in the table below (mV).
+
+=========================== ===== =========== ====== ======== ======
+Cell                        Drop  Rail (um)   Rail   Stack    Spread
+=========================== ===== =========== ====== ======== ======
+clkbuf_leaf_184__011695_    19.6  2.42        3.6    6.7      9.2
+clkbuf_leaf_26__011696_     18.6  1.72        1.9    6.7      9.9
+clkbuf_leaf_179__011695_    18.5  2.04        3.5    6.2      8.8
+clkbuf_leaf_19__011696_     18.5  2.04        3.5    6.2      8.8
+hold34915                   18.1  1.53        1.9    6.7      9.4
+input846                    18.0  2.77        4.0    6.2      7.7
+hold28476                   18.0  2.72        4.0    6.2      7.7
+clkbuf_leaf_185__011695_    17.6  1.09        1.4    6.7      9.4
+clkbuf_leaf_25__011696_     17.6  1.09        1.4    6.7      9.4
+input798                    17.5  4.81        8.5    3.3      5.5
+=========================== ===== =========== ====== ======== ======
+
+Nine of the ten stand in the top rows of two lane channels of the queue RAM
+row (x 263 to 271 um and 209 to 217 um), where the link and fabric trees
+each put a leaf buffer for the two RAMs' clock pins side by side on one
+VDD rail. Each of those VDD rail pieces holds a single stack (6.2 to 6.7 mV
+in it, since it carries the whole piece's current), and the cells stand up
+to 2.8 um along the rail from it. The cause is the grid's stack pattern: the
+trunk stack and the channel stack of a net fall 2.16 um apart, but where one
+of them lands in the 1.6 um band beside a RAM's pin edge, the band gives it
+up, and the piece is left with one. ``make report-rail-cover`` counts, in
+the row, 848 VDD and 799 VSS rail pieces whose furthest point lies more than
+1.62 um from a stack, 434 VDD pieces up to 3.48 um. The tenth cell, a port
+buffer in the top rail above the row (4.81 um from its stack), is another
+class, and stays under the limit.
+
+The fix and its trials (D08, R25)
+---------------------------------
+
+The fix gives each rail piece of the queue RAM row more stacks outside the
+pin bands: the stack under its net's strap nearest the point furthest from
+a stack, repeated until no point lies further than a set distance. A trial
+(``make trial-rail-stacks``, ``flow/rail_stacks.tcl``) copies those stacks
+into R23's routed database for the drop analysis alone. The results are
+given in the table below.
+
+=========================== ============ ============ ==========
+Furthest point allowed      Stacks added VDD (mV)     VSS (mV)
+=========================== ============ ============ ==========
+none (R23)                  0            19.60        15.70
+2.16 um                     1,849        17.50        11.30
+1.9 um                      1,856        17.50        11.30
+1.62 um                     2,463        17.50        11.30
+every strap of its net      5,526        17.50        11.30
+=========================== ============ ============ ==========
+
+At each distance the worst VDD cell is the port buffer above the row
+(17.51 mV), so 2.16 um serves with the fewest stacks.
+
+R25 built the rule (at 1.62 um) into the grid stage. The stacks moved the
+whole global placement (72,611 of R23's placed components differ), the new
+placement's routes missed setup by 24 ps at the CRC, and the first ECO round
+changed 708 nets and left 557 router markers, so R25 was stopped there and
+not kept. The stacks are therefore added before global route
+(``flow/groute.tcl``), on the placement and clock tree of R23, which the
+grid stage without them repeats byte for byte.
+
+The layout with the new stacks (R26)
+------------------------------------
+
+R26 is R23's flow with the stacks added before global route at 2.16 um
+(1,849 copies). Its placement and tree DEFs equal R23's byte for byte. The
+global route ended with 415 tracks over on 395 edges, none short, as R23's;
+the detailed route and both ECO rounds left no marker. The stage figures
+are given in the table below.
+
+=================================== ============== ==============
+Figure                              R23            R26
+=================================== ============== ==============
+setup, func_full (flow, extracted)  -0.5 ps        +2.2 ps
+hold at FF, functional / scan       +12.4 / +5.1   +14.3 / +2.7
+macro input hold at FF, func / scan +16.7 / +5.1   +14.3 / +2.7
+insertion link / fabric / ring      320.5 / 234.4  320.3 / 237.1
+                                    / 310.9 ps     / 314.6 ps
+skew link / fabric / ring           19.2 / 14.9    22.8 / 14.3
+                                    / 10.5 ps      / 10.8 ps
+cells, SLVT share                   88,195, 19.1%  88,343, 21.0%
+=================================== ============== ==============
+
+D09 is ``make report-drop-budget`` on R26, and D10 ``signoff run --only
+power,ir`` on its final layout (16 minutes at ``-j 2``). Their figures are
+given in the table below, against R23's (D06 or D08, and S10).
+
+=================================== ================= =================
+Figure                              R23               R26
+=================================== ================= =================
+own check, requirements' macro      19.60 mV (3.11%)  17.30 mV (2.75%)
+powers, VDD                         FAIL              PASS
+same, VSS                           15.70 mV (2.49%)  11.60 mV (1.84%)
+own analysis, macros as the         5.95 / 5.97%      5.95 / 5.98%
+sign-off counts them, VDD / VSS
+gated estimate (D07), VDD / VSS     4.30 / 4.54%      3.81 / 4.56%
+sign-off, power                     266.6 mW (S10)    268.0 mW (D10)
+sign-off, VDD                       5.5065%, 34.7 mV  5.2484%, 33.1 mV
+                                    at the clock leaf at the queue RAM
+                                    buffer            io_ram_1_1
+sign-off, VSS                       5.1729%, 32.6 mV  5.1813%, 32.6 mV
+                                    at mem_ram_1_1    at mem_ram_1_1
+=================================== ================= =================
+
+With the macros at the requirements' powers R26 passes the own check on
+both rails, with 1.6 mV to spare on VDD. Its ten worst VDD cells now stand in
+the rails above the queue RAM row's first lane channel (x 100 to 102 um, y
+99.63 um), where the rails are cut at the channel's edges as in the row but
+the rule does not reach, since it covers the row's height alone: each piece
+keeps one stack, and their rail part is 7.1 to 8.3 mV over 3.0 to 4.8 um.
+As the sign-off counts the macros, its VDD figure fell by 0.26 points,
+since S10's worst cell now has stacks beside it, and its VSS figure rose by
+0.008 points (0.05 mV) at the same RAM pin, which the new stacks do not
+reach, with 1.4 mW more power in the cells of R26's ECO. The requirement
+that the sign-off's figure not rise above R23's is therefore met on VDD and
+missed by 0.008 points on VSS.
+
+The drop maps of D10, as the sign-off counts the macros, are shown below
+(``make drop-map``), VDD first; green turns to yellow at 18.9 mV.
+
+.. image:: ../doc/images/frejus_ftx_drop_vdd.png
+
+.. image:: ../doc/images/frejus_ftx_drop_vss.png
+
+The maps of D09, with the macros at the requirements' powers (``make
+drop-map-budget``), are shown below.
+
+.. image:: ../doc/images/frejus_ftx_drop_vdd_budget.png
+
+.. image:: ../doc/images/frejus_ftx_drop_vss_budget.png
+
+S12, ``signoff run --only`` placement, grid, macros, slack, corners,
+electrical, parasitics, routing, DRC and LVS on R26 (21 minutes at ``-j
+6``), passed all ten: setup +3.26 ps and hold +3.05 ps over every mode and
+corner (S10: +0.098 and +5.48 ps).
+
+Extending the rule to the rails above the row (R27)
+---------------------------------------------------
+
+A trial on R23's database with the rule reaching up to the north edge of
+the core (1,931 stacks) gave 13.94 mV on VDD. R27 built it: its global
+route read setup at -0.8 ps (R26: +4.3 ps), and its first ECO round changed
+5,230 cells, rerouted 9,909 nets and left 51 router markers, so it was
+stopped and not kept. R26 is the layout of release 1.2, and the rails above
+the row are the next class that a grid change would take.
+
 Open items
 ==========
 
-- ``frejus_ftx:ir`` stays in ``signoff/pending`` with S09's figures, after
-  three grid attempts.
-- The limits' ``macro_mw`` is added by the sign-off to the macros' own
-  Liberty power, so the check takes 8.7 mW for a 128x64 macro and 7.8 mW
-  for a 256x256 macro, where the requirements take 1.5 mW and 4 mW for the
-  drop budget. The limits file cannot be changed here; the pending row says
-  so. With the requirements' figures the project's own analysis gives
-  3.11% on VDD at one clock leaf buffer and 2.49% on VSS (D06); gating the
-  macro clocks by their enables, which the frozen RTL does not do, would
-  leave about 4.3% as the sign-off counts the macros (D07, an estimate).
-- The drop runs were taken on finished layouts only, since the power check
-  reads the final netlist with its extracted parasitics; each grid was
-  judged at global route for congestion and timing alone.
+- ``frejus_ftx:ir`` is a ``tool:`` row in ``signoff/pending``. The sign-off
+  counts each macro at its Liberty power plus the limits' ``macro_mw`` (8.7
+  mW for a 128x64 macro, 7.8 mW for a 256x256 macro at this workload),
+  where the requirements take 1.5 mW and 4 mW for the drop budget, and it
+  has no setting that counts a macro at a stated power. On R26 it reads
+  5.25% on VDD and 5.18% on VSS (D10). The own check that stands in, ``make
+  report-drop-budget``, gives 2.75% and 1.84% (D09).
+- The sign-off's VSS figure on R26 is 0.008 points above R23's.
+- The rails above the queue RAM row's channels keep one stack a piece; the
+  own check's worst VDD cells stand there at 17.30 mV.
+- Gating the macro clocks by their enables, which the frozen RTL does not
+  do, would leave about 3.8% on VDD and 4.6% on VSS as the sign-off counts
+  the macros (D07's estimate, taken again on R26).
+- The own analysis was judged on finished layouts and on trials in a routed
+  database, not at global route: the power check and the workload run read
+  the final netlist with its extracted parasitics.

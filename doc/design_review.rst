@@ -126,9 +126,9 @@ registers, and setup of the fabric inputs into the queue RAMs fell to
 -91 ps. The macros are therefore balanced with the registers, and hold
 repair pads their inputs. The finding's hold risk is covered by the hold
 slack at every macro input pin at the fast corner with extracted wires, in
-each mode, which the stage report gives: on the closed layout (run R23)
-it is +16.7 ps in ``func_full`` and ``func_half`` and +5.1 ps in scan,
+each mode, which the stage report gives: on the layout of release 1.2 (run
+R26) it is +14.3 ps in ``func_full`` and ``func_half`` and +2.7 ps in scan,
 against the RAMs' 50 ps hold and 8 ps of uncertainty, and the sign-off's
-hold check passes in every mode (run S10). The ECO stage takes out the hold
+hold check passes in every mode (runs S12 and S13). The ECO stage takes out the hold
 buffers that the routed wires no longer need on late paths (record Static
 Drop and the Power Grid).

@@ -110,7 +110,7 @@ Sign-off runs
 
 The runs of the whole sign-off command are listed in the table below. The
 file ``runs/signoff.csv`` is written by the command's ``--record`` option and
-holds the main figures of the last recorded run, S04, against which the
+holds the main figures of the last recorded run, S13, against which the
 command's record check compares later runs.
 
 ===== ========================== ====== =================================================================
@@ -142,6 +142,8 @@ S11   release_1_1                R23    release run of 1.1 from a clean clone: S
                                         pass (lock not applicable), ir open; figures equal to S10's
 S12   ir_drop                    R26    placement, grid, macros, slack, corners, electrical, parasitics,
                                         routing, DRC and LVS: all pass; setup +3.26 ps, hold +3.05 ps
+S13   release_1_2                R26    release run of 1.2 from a clean clone: SIGNOFF OPEN, 26 checks
+                                        pass (lock not applicable), ir open on its tool: row
 ===== ========================== ====== =================================================================
 
 Verification runs
@@ -180,6 +182,8 @@ V16   release_1_1                own checks on the release build of 1.1 (R23 reb
 V17   release_1_1                protocol models on commit 9bb9292: both pass, seven faults found
 V18   closure                    R23's slack with every mode and corner in one session against one a
                                  session: hold equal, setup of link outputs 4.6 ps worse when mixed
+V19   release_1_2                own checks on the release build of 1.2 (R26 rebuilt byte for byte):
+                                 all pass, the drop check at the requirements' macro powers included
 ===== ========================== ==================================================================
 
 Hand-off views

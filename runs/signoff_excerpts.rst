@@ -7,6 +7,65 @@ Sign-off Report Excerpts
 The excerpts below are lines of the sign-off command's output. Lines longer than
 300 characters are cut and marked with dots.
 
+Whole sign-off S13 in the release run of 1.2
+============================================
+
+S13 is the sign-off step of ``make signoff`` in a clean clone of commit
+4806516 (record Release 1.2), ``signoff run signoff/frejus_ftx.toml -j 6
+--record`` on cores 0 to 11. It ended after 4,577 s. Its lock check was not
+applicable, since the clone had no lock folder beside it; that line is left
+out below. Its other check lines, with the two drop items, in the order the
+command finished them (lines cut at 110 characters)::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  size         2 of 2 items passed, 28 s
+    PASS  structure    6 of 6 items passed, 31 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 83 s
+    PASS  crossings    17 of 17 items passed, 108 s
+    PASS  equiv        6 of 6 items passed, 108 s
+    PASS  design       14 of 14 items passed, 115 s
+    PASS  coverage     3 of 3 items passed, 163 s
+    PASS  lvs          7 of 7 items passed, 340 s
+    PASS  grid         7 of 7 items passed, 367 s
+    PASS  rtl          7 of 7 items passed, 384 s
+    PASS  bench        19 of 19 items passed, 555 s
+    PASS  parasitics   3 of 3 items passed, 881 s
+    PASS  electrical   19 of 19 items passed, 882 s
+    PASS  slack        72 of 72 items passed, 884 s
+    PASS  corners      14 of 14 items passed, 884 s
+    PASS  power        7 of 7 items passed, 918 s
+    PASS  macros       11 of 11 items passed, 1178 s
+    OPEN  ir           0 of 2 items passed, 1715 s
+            fail drop/VDD: 5.2484 % (at most 3), 33.1 mV at u_queue_io_ram_1_1.u_macro (134.86, 81.744) [open: ...
+            fail drop/VSS: 5.1813 % (at most 3), 32.6 mV at u_queue_mem_ram_1_1.u_macro (248.476, 81.36) [open:...
+    PASS  gatesim      24 of 24 items passed, 1748 s
+    PASS  routing      6 of 6 items passed, 1818 s
+    PASS  drc          3 of 3 items passed, 1952 s
+    PASS  mutants      2 of 2 items passed, 2067 s
+    PASS  clocks       30 of 30 items passed, 4570 s
+    PASS  exceptions   3 of 3 items passed, 4570 s
+    PASS  constrained  26 of 26 items passed, 4570 s
+    PASS  sdc          33 of 33 items passed, 4577 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       22 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN frejus_ftx (not signed off): 26 passed; open: ir; not applicable: lock, frozen, antenna, rebui...
+
+The drop items' pending reason, cut above, is the ``tool:`` row of
+``signoff/pending`` at that commit. The run's slack by mode and corner, from
+its ``report.json``, is given in the table below (ps).
+
+=========== ======== ======== ======== ======== ======== ========
+Mode        Setup SS Setup TT Setup FF Hold SS  Hold TT  Hold FF
+=========== ======== ======== ======== ======== ======== ========
+func_full   +3.3     +112.0   +124.5   +37.0    +23.3    +14.3
+func_half   +3.3     +112.0   +162.1   +37.0    +23.3    +14.3
+scan        +210.7   +345.6   +426.1   +37.0    +23.3    +3.1
+=========== ======== ======== ======== ======== ======== ========
+
 Whole sign-off S11 in the release run of 1.1
 ============================================
 

@@ -12,27 +12,22 @@ two-clock 128x64 macros, which also form the fabric-to-link crossing.
 
 ![Routed layout](doc/images/frejus_ftx_routed.png)
 
-**Status: not signed off.** The closed layout is R23, built from commit
-4310b87 (RTL of commit 2632b08). The whole sign-off command on it, S10,
-ended SIGNOFF OPEN: 27 checks passed and the static IR drop alone is open
-(record `runs/closure.rst`, excerpts in `runs/signoff_excerpts.rst`).
-Release 1.1 is commit 9bb9292 (record `runs/release_1_1.rst`): `make
-signoff` from a clean clone rebuilt R23's final DEF and netlist byte for
-byte, the project's checks passed (V16), and its whole sign-off S11 ended
-SIGNOFF OPEN with the drop alone open. Release 1.0 was commit 50833a2
-(layout R21, sign-off S04, record `runs/release.rst`).
-Two items stay open, each in `signoff/pending` with its best figure:
+**Status: not signed off.** Release 1.2 is commit 4806516, whose layout is
+R26 (RTL of commit 2632b08); its release run from a clean checkout is
+recorded in `runs/release_1_2.rst`. Two items stay open in `signoff/pending`:
 
-- Static IR drop: 5.51% on VDD and 5.17% on VSS against 3% (run S10 on R23,
-  after the third grid attempt; 5.69% and 5.74% on the layout of release
-  1.0). The drop is worst in the lane channels of the queue RAM row, which
-  draws about 19 W/mm2 as the sign-off counts the RAMs, since it adds the
-  specification's macro powers to the RAMs' Liberty clock-pin energy. Two
-  thirds of the worst drop is spread in M8 and M9, which are both filled.
-  With the macros at the specification's powers alone, the project's own
-  drop analysis gives 3.11% on VDD, at one clock leaf buffer 0.7 mV over,
-  and 2.49% on VSS (run D06, `make report-drop-budget`); the sign-off has
-  no setting that counts them so.
+- Static IR drop, a `tool:` row. The sign-off's drop check counts each macro
+  at its Liberty power plus the limits' `macro_mw` (8.7 mW for a 128x64
+  queue RAM, 7.0 mW of it clock-pin energy on every edge, enabled or not),
+  where the specification's drop budget takes 1.5 mW for each 128x64 and
+  4 mW for each 256x256 macro, and it has no setting that counts a macro at
+  a stated power. On R26 it reads 5.25% on VDD and 5.18% on VSS (run D10).
+  The project's own check stands in: `make report-drop-budget`, with the
+  macros at the specification's powers alone, gives 2.75% on VDD (17.30 mV)
+  and 1.84% on VSS (11.60 mV) on R26 and fails above 3% (run D09). The block
+  thus takes 2.75% of the 3% budget from the bump landings to its cells,
+  which leaves 0.25% (1.6 mV) on VDD and 1.16% (7.3 mV) on VSS to the chip's
+  supply up to the bumps.
 - The rate-change run with routed delays on R23 sees the link root's low
   phase at 362.51 ps (SS) and 368.86 ps (FF) against 370.35 ps, in steady
   cycles as in changes, from unequal rise and fall delays on the clock path
@@ -41,41 +36,49 @@ Two items stay open, each in `signoff/pending` with its best figure:
   drive strength or threshold of the four cells on that path gives them
   (run V15, `make report-root-duty`).
 
+The release run of 1.2 (`make signoff` from a clean clone of commit 4806516,
+1 hour 47 minutes) rebuilt R26's final DEF byte for byte, passed the
+project's checks (V19, the drop check included) and ended its whole sign-off,
+S13, SIGNOFF OPEN: 26 checks passed and the drop's `tool:` row alone is
+open. Release 1.1 was commit 9bb9292 (layout R23, sign-off S11) and release
+1.0 commit 50833a2 (layout R21, sign-off S04).
+
 ## Targets and results
 
 The figures below come from the runs named in the last column; records are in
-`runs/`. R23 is the closed layout of commit 4310b87, built at 8 threads; S10
-is the whole sign-off command on it, V13 the project's checks and V14 the
-rate-change run with routed delays. D06 and V18 were taken on R23 as CI
-rebuilt it, byte for byte, from a clean clone of commit bb6572f.
+`runs/`. R26 is the layout of release 1.2 (commit 4806516), built at 8
+threads; D09, D10 and S12 were taken on it, and its release run rebuilt it
+byte for byte and ran the project's checks (V19) and the whole sign-off
+(S13). R23 is the layout of release 1.1, whose placement and clock tree R26
+keeps; the rate-change run with routed delays (V14) was taken on it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, every mode, slow corner (sign-off) | 0 | +0.1 ps | S10 |
-| Hold, every mode, fast corner (sign-off) | 0 | +5.5 ps | S10 |
-| func_full / func_half / scan setup WNS (flow, extracted) | 0 | -0.5 / -0.5 / +137.0 ps | R23 |
-| Hold WNS at FF, functional / scan (flow, extracted) | 0 | +12.4 / +5.1 ps | R23 |
-| Hold at the macro inputs at FF, functional / scan | met | +16.7 / +5.1 ps | R23 |
-| Router markers, DRC, LVS | 0 | 0, pass, pass | R23, S10 |
-| Link insertion delay, full / half rate | 380 ps | 320.5 / 317.6 ps | R23 |
-| Fabric / ring insertion delay | 380 ps | 234.4 / 310.9 ps | R23 |
-| Skew, link / fabric / ring, macros included | 60 ps | 19.2 / 14.9 / 10.5 ps | R23 |
-| Static IR drop, VDD / VSS | 3% | 5.51 / 5.17% (open) | S10 |
-| Static IR drop with the specification's macro powers alone (own analysis) | 3% | 3.11 / 2.49% | D06 |
-| Power on the sustained workload | none | 266.6 mW: 220.6 mW in the instances (S09) and the limits' 46 mW of macro power, which the sign-off adds | S10 |
-| Die area | 45,790 to 45,810 um2 | 45,799 um2 (453.546 x 100.980 um) | R23 |
-| Cells without taps and fillers | about 80,000 | 88,195 (62,135 synthesized) | R23 |
-| Utilization, aspect | 63%, about 4.5:1 | 65.6% routed, 4.57 | R23 |
-| SLVT share | at most 32% | 19.1% | V13 |
-| Sustained fill (`bench_ready_fill_pct`) | 100% | 100% | S10 |
-| Idle latency (`bench_idle_latency_cycles`) | at most 12 | 12 | S10 |
-| One backlogged queue at depth 8 | about 4 slots a cycle | 3.5 | S03 |
+| Setup, every mode, slow corner (sign-off) | 0 | +3.26 ps | S13 |
+| Hold, every mode, fast corner (sign-off) | 0 | +3.05 ps | S13 |
+| func_full / func_half / scan setup WNS (flow, extracted) | 0 | +2.2 / +2.2 / +191.7 ps | R26 |
+| Hold WNS at FF, functional / scan (flow, extracted) | 0 | +14.3 / +2.7 ps | R26 |
+| Hold at the macro inputs at FF, functional / scan | met | +14.3 / +2.7 ps | R26 |
+| Router markers, DRC, LVS | 0 | 0, pass, pass | R26, S13 |
+| Link insertion delay, full / half rate | 380 ps | 320.3 / 317.6 ps | R26 |
+| Fabric / ring insertion delay | 380 ps | 237.1 / 314.6 ps | R26 |
+| Skew, link / fabric / ring, macros included | 60 ps | 22.8 / 14.3 / 10.8 ps | R26 |
+| Static IR drop as the sign-off counts the macros, VDD / VSS | 3% | 5.25 / 5.18% (open, `tool:` row) | D10, S13 |
+| Static IR drop with the specification's macro powers alone (own check, stands in) | 3% | 2.75 / 1.84% | D09, V19 |
+| Power on the sustained workload | none | 268.0 mW, with the limits' 46 mW of macro power, which the sign-off adds to the instances' | S13 |
+| Die area | 45,790 to 45,810 um2 | 45,799 um2 (453.546 x 100.980 um) | R26 |
+| Cells without taps and fillers | about 80,000 | 88,343 (62,135 synthesized) | R26 |
+| Utilization, aspect | 63%, about 4.5:1 | 65.8% routed, 4.57 | R26 |
+| SLVT share | at most 32% | 21.0% | V19 |
+| Sustained fill (`bench_ready_fill_pct`) | 100% | 100% | S13 |
+| Idle latency (`bench_idle_latency_cycles`) | at most 12 | 12 | S13 |
+| One backlogged queue at depth 8 | about 4 slots a cycle | 3.5 | S13 |
 | Replay timeout | 2048 link cycles | replay 2046 to 2055 cycles after the last acknowledge | bench `timeout` |
-| Rate-change gap, zero delay / SS / FF netlist run | 48 half-rate cycles | 25.5 / 27.0 / 26.5 | V13, V14 |
-| Shortest muxed-clock pulse at the root, zero delay / SS / FF | 370.35 ps | 370.35 / 362.51 / 368.86 ps (open) | V13, V14 |
-| Halves checked by the reference model, errors, zero delay / SS / FF | 0 errors | 11,254 / 11,262 / 11,264, 0 errors | V13, V14 |
-| Coverage, lines / branches | 90% | pass; 99.65% / 99.69% in S04, same RTL and bench | S10 |
-| Mutants, all / control | 26 of 30 / 14 of 20 | 29 / 19 | S10 |
+| Rate-change gap, zero delay (R26) / SS / FF (R23) netlist run | 48 half-rate cycles | 25.5 / 27.0 / 26.5 | V19, V14 |
+| Shortest muxed-clock pulse at the root, zero delay (R26) / SS / FF (R23) | 370.35 ps | 370.35 / 362.51 / 368.86 ps (open) | V19, V14 |
+| Halves checked by the reference model, errors, zero delay (R26) / SS / FF (R23) | 0 errors | 11,254 / 11,262 / 11,264, 0 errors | V19, V14 |
+| Coverage, lines / branches | 90% | 99.65% / 99.68% | S13 |
+| Mutants, all / control | 26 of 30 / 14 of 20 | 29 / 19 | S13 |
 
 ## RTL freeze
 
@@ -104,18 +107,21 @@ the macro input hold of each mode.
 Open: the two items at the top, each in `signoff/pending` with its figure.
 Beside them:
 
-- Three grids were built against the drop (record `runs/ir_drop.rst`); the
-  third took the last sizes that M8 and M9 allow. What would meet 3% lies in
-  the RAM row's current, not in the grid. Gating each RAM clock by its
-  enable, which the frozen RTL does not do, would leave about 4.3% as the
-  sign-off counts the macros (run D07, an estimate).
-- The limits' `macro_mw` is added by the sign-off to each macro's Liberty
-  power, so the drop takes 8.7 mW for each 128x64 macro where the
-  requirements take 1.5 mW; the limits cannot be changed here. Run D06
-  gives the drop both ways in the project's own analysis, which reads
-  higher than the sign-off where both count the macros alike (5.95% against
-  5.51% on VDD).
-- The sign-off's setup slack on R23 is +0.1 ps: closed, with no margin left.
+- Three grids were built against the drop as the sign-off counts it, and a
+  fourth change (R26) keeps each rail piece of the queue RAM row within
+  2.16 um of a stack (record `runs/ir_drop.rst`). As the sign-off counts the
+  macros, what would meet 3% lies in the RAM row's current, not in the grid.
+  Gating each RAM clock by its enable, which the frozen RTL does not do,
+  would leave about 3.8% on VDD and 4.6% on VSS so counted (D07's estimate,
+  taken again on R26).
+- On R26 the sign-off's VSS figure is 0.008 points above R23's (5.1813%
+  against 5.1729%, at the same RAM pin, with 1.4 mW more power in the ECO's
+  cells), while its VDD figure fell by 0.26 points.
+- The own check's worst VDD cells on R26 stand in the rails above the queue
+  RAM row's first lane channel, which keep one stack a piece (17.30 mV).
+  Extending the rule there (R27) gave 13.94 mV in a trial, but its first ECO
+  round left 51 router markers, and it was not kept.
+- The sign-off's hold slack on R26 is +3.05 ps and its setup slack +3.26 ps.
   The ECO's repairs are timed on estimated wires, which read about 10 ps
   better than the extracted ones at the queue RAM inputs; a larger ECO
   margin (R24) left 452 router markers and was not kept.
@@ -148,10 +154,13 @@ layout repeats.
 | `make picture` | the placed and routed pictures and the congestion map in `doc/images` |
 | `make drop-map DROP_RUN=build/signoff/NAME` | the drop maps of both rails from a sign-off run |
 | `make signoff` | everything from nothing, the project's checks and the whole sign-off command (about 40 GB, outside CI) |
-| `make checks` | the project's own checks: scan shift, four-state reset, SLVT share, insertion and skew, equivalence, rate-change netlist run |
+| `make checks` | the project's own checks: scan shift, four-state reset, SLVT share, insertion and skew, equivalence, rate-change netlist run, and the drop check at the specification's macro powers |
 | `make check-rate-change-sdf` | the rate-change run with routed delays at SS and FF (about 25 minutes a corner) |
 | `make report-root-duty` | rise and fall delays on the full-rate path to the link root at SS and FF, and what other masters of its cells would give |
-| `make report-drop-budget` | the static drop of the last routed database in the layout tool's analysis, with the workload's activity from a netlist run and the macros counted as the sign-off counts them, at the specification's powers alone, and with their clocks gated by their enables (an estimate) |
+| `make report-drop-budget` | the static drop of the last routed database in the layout tool's analysis, with the workload's activity from a netlist run and the macros counted as the sign-off counts them, at the specification's powers alone, and with their clocks gated by their enables (an estimate); fails when a rail drops more than 3% in the second count, the check that stands in for the sign-off's |
+| `make drop-map-budget` | the drop maps of both rails from the drop report's count at the specification's macro powers |
+| `make report-rail-cover` | how far each rail piece of the queue RAM row reaches from its stacks |
+| `make trial-rail-stacks` | the drop of the last routed database with the row's rail stacks copied to more straps, for the drop analysis alone |
 | `make report-scene-mix` | the slack of the last routed database by clock, with every mode and corner in one session (as the flow's repairs) and one a session (as the sign-off) |
 | `make model` | the protocol models (outside CI; needs the Debian package rumur) |
 

@@ -67,7 +67,7 @@ No. Severity Failing case                                 Fix                   
                                                           the tree is budgeted cell by cell in the     310.7 ps on R15 (V06)
                                                           specification.
 12  medium   At FF the macros need 63 ps of hold against  Macros balanced with the registers; hold     stage report: macro input
-             35 to 40 ps of flop clock-to-output.         repair pads the macro inputs (see below).    hold at FF (R23); S10
+             35 to 40 ps of flop clock-to-output.         repair pads the macro inputs (see below).    hold at FF (R26); S13
 === ======== ============================================ ============================================ ==========================
 
 Second review
@@ -132,3 +132,38 @@ against the RAMs' 50 ps hold and 8 ps of uncertainty, and the sign-off's
 hold check passes in every mode (runs S12 and S13). The ECO stage takes out the hold
 buffers that the routed wires no longer need on late paths (record Static
 Drop and the Power Grid).
+
+RAM clock gates
+===============
+
+The proposal Frejus-FTX RAM Clock Gates was read once against the requirements,
+the specifications and the reports of the closed layout R23. The findings are
+listed in the table below.
+
+=== ======== ============================================ ============================================ ==========================
+No. Severity Failing case                                 Fix                                          Covered by
+=== ======== ============================================ ============================================ ==========================
+21  medium   The budgets keep each macro pin at R23's     Each gate takes the net of the leaf buffer   clock-tree stage report of
+             arrival with the gate one level higher, as   that it replaces, found by query in the tree gate and macro pin
+             in run C03 (fabric setup -91 ps). On the     stage, and all 44 are ICGx5 SLVT, so the pin arrivals, macro input hold
+             leaf buffer's net an LVT gate leaves the pin is 11 to 18 ps late and the enable costs 18  at FF in every mode,
+             21 to 29 ps late at SS, and the scan hold at to 25 ps. Hold repair at the fabric RAM      sign-off slack, insertion
+             the fabric RAM inputs falls from +5.1 ps to  inputs in scan mode is planned within the    and skew script
+             about -3 to -7 ps with no repair planned.    setup that the later clock gains.
+22  medium   The write gates' enable still holds          The write gates take ``ready`` and           enabled share of that
+             ``fab_X_valid``, which the transaction layer ``port_open`` of their queue, both           enable counted on the
+             can clear between edges on ``fab_rst_n``. A  registers, so no asynchronous term and no    bench ``workload`` run
+             fall in the gate's setup window during a     port path reach a gate.                      before the change is
+             write gives ``wclk`` a short pulse while the                                              taken, sign-off slack,
+             link side still reads the queue.                                                          bench ``reset_each``
+23  medium   No open check passes after the change. The   The purpose is stated as a lower power       drop-budget check and the
+             drop-budget check counts the macros at the   (267.9 to about 195.4 mW) and sign-off drop, sign-off's power and drop
+             requirements' powers, which gating does not  to be weighed against reopening the fabric   checks on the gated
+             change, and D07 leaves the sign-off's        setup and scan hold. The gates' own power is layout, against D07
+             figures at 4.30% and 4.54% on R23 without    added to the estimate.
+             the gates' own power.
+24  low      The sizing rule keeps DC variants from every The 44 instances stay as the tree stage      final netlist listing of
+             clock gate, but 174 of R23's 932 gates are   sizes them, the library's exclusions are     the 44 gates' cells,
+             DC variants, and its reason, the 60 ps slew  unchanged, and the reason given is the       sign-off electrical and
+             check, does not reach the macro pins.        gate's delay.                                slack
+=== ======== ============================================ ============================================ ==========================

@@ -125,6 +125,13 @@ Beside them:
   The ECO's repairs are timed on estimated wires, which read about 10 ps
   better than the extracted ones at the queue RAM inputs; a larger ECO
   margin (R24) left 452 router markers and was not kept.
+- Every RAM clock takes an edge in every cycle, although the requirements
+  ask for clock gating throughout; only the RAMs' enable pins decide whether
+  anything happens. A change that gates each RAM clock by its enable is
+  proposed and reviewed (`doc/ram_clock_gates.rst`, review findings 21 to
+  24) but not built; by D07's estimate it would lower the power as the
+  sign-off counts it from about 268 to 197 mW, but it would not bring the
+  sign-off's drop to 3%.
 - Control mutant 94 (the CONFIG link copy loading without a flit boundary)
   survives: the interface specification allows what it does (run V07).
 - The flow's repair sessions load every mode at both corners at once, and
@@ -175,5 +182,6 @@ folder elsewhere.
 - `doc/interface.rst`: ports, flit format, credits, replay, rate change, resets and registers
 - `doc/integration.rst`: what the chip level provides and receives, and the hand-off views
 - `doc/design_review.rst`: the plan review and the run that covers each finding
+- `doc/ram_clock_gates.rst`: a proposal, reviewed but not built, to gate every RAM clock by its enable
 - `doc/model_checking.rst`: the protocol models and their findings
 - `runs/index.rst`: every run that decided something

@@ -122,11 +122,15 @@ Frejus-FTX Integration Notes stay as they are. The write still takes place at
 F0, so the latency is kept.
 
 Its cost is a smaller saving, since a write gate is open in every cycle in which
-its port is ready, idle cycles and unwritten lanes included. Under the sustained
-workload the ports are backlogged, so the loss is expected to be small. Before
-the change is taken, the share of fabric edges with ``ready & port_open`` high
-must be counted at each write pin on the workload run, as run D07 counted the
-exact enables. If the loss proves large, the integration rule is the fallback.
+its port is ready, idle cycles and unwritten lanes included. Run D11 counted it
+on the workload run of release 1.2. ``ready & port_open`` is high at 81% of the
+write edges of the I/O queue, 79% of the .mem queue and 100% of the .cache
+queue, against 49 to 75% for the exact enables, so the macros would count
+154.8 mW in place of 134.6 mW, and the registered enable gives up 20.2 of the
+71.3 mW that gating saves. That loss is not small. The choice between the two
+enables is therefore open: the integration rule keeps the whole saving at the
+cost of a rule on the transaction layer's reset, and the registered enable
+keeps the block independent of it.
 
 Hazards
 =======
@@ -215,14 +219,14 @@ to read at the gate that replaces its worst cell.
 Verification
 ============
 
-The runs and checks that cover the change are listed in the table below. None of
-them has been run.
+The runs and checks that cover the change are listed in the table below. Only
+the first has been run (D11).
 
 ============================== ============================================================ ================
 Run or check                   What it must show                                            Point
 ============================== ============================================================ ================
 Workload run, enabled share    share of edges with ``ready & port_open`` high at each write write-gate
-                               pin, before the change is taken                              enable
+                               pin (run D11: 79 to 100%)                                    enable
 Clock-tree and stage reports   each gate on the net of the buffer it replaces, hold met at  gate place,
                                FF at every macro input in all three modes                   hold
 Insertion and skew check       within 380 ps and 60 ps in every domain and both rate modes  clock tree

@@ -88,6 +88,8 @@ D09   ir_drop                    R26    own check passes: 2.75% VDD, 1.84% VSS w
                                         powers; 5.95% / 5.98% with the macros as the sign-off counts them
 D10   ir_drop                    R26    268.0 mW; drop 5.25% VDD, 5.18% VSS as the sign-off counts the
                                         macros
+D11   ir_drop                    R26    write gates enabled by the ready ports pass 79 to 100% of the write
+                                        edges: macros 154.8 mW against 134.6 mW with exact enables
 ===== ========================== ====== ==================================================================
 
 Clock-tree trials

@@ -427,6 +427,34 @@ while the sign-off adds the requirements' macro powers to the Liberty
 power; with those powers counted alone (D06) the layout is within 0.7 mV of
 3% at one cell.
 
+A registered write enable (D11)
+-------------------------------
+
+The proposal Frejus-FTX RAM Clock Gates takes each write gate's enable from
+the queue's registered ``ready`` and ``port_open``, which the block drives
+out as ``fab_*_ready``, in place of the exact write condition, and asks for
+its enabled share to be counted first. D11 counts it on the workload dump of
+the release build of 1.2 (``scripts/ram_enable_duty.py``, which now also reads
+each enable as it stood before the edge's time step and the ready ports), and
+``scripts/gated_macro_power.py`` scales each macro's Liberty power from D10's
+instance table by those shares. The results are given in the table below.
+
+=================================== ============== ============== ==============
+Figure                              I/O queue      .mem queue     .cache queue
+=================================== ============== ============== ==============
+write edges with the exact enable   0.509 to 0.510 0.494          0.749
+write edges with ``fab_*_ready``    0.812          0.793          1.000
+=================================== ============== ============== ==============
+
+The macros count 205.9 mW with free clocks as the sign-off adds the
+requirements' figures, 134.6 mW with every clock gated by its exact enable,
+and 154.8 mW with the write clocks gated by the ready ports instead, so the
+registered enable gives up 20.2 of the 71.3 mW that gating would save. Read at
+the edge's own time step, as D07 read them, the exact enables of the write
+clocks of the I/O queue's lanes 0 and 1 count 0.464 to 0.467 where they stood
+at 0.509 before the edge; D07's estimate of the macros (134.0 mW) was
+therefore 0.6 mW low.
+
 The check that stands in for the sign-off's drop
 ================================================
 

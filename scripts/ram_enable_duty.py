@@ -15,7 +15,11 @@ instance, clock pin, edges, enabled edges, share. SCALE.tsv gets one line a
 macro: its instance and the share of all its clock edges that are enabled,
 by which its clock-pin energy would scale if each clock were gated by its
 enable (every edge of a macro's clocks carries the same energy in these
-views). Fails when the dump holds
+views). The enable is read as the dump gives it at the edge's own time.
+OUT.tsv also gives the share with the enable read as it stood before that
+time, and, for the write clock of a queue RAM, the share of edges with the
+queue's fab_*_ready port high before it, the enable of a write clock gate
+taken from registers. Fails when the dump holds
 no macro, a clock has no edge in the window, or the dump has no time past
 the window's end."""
 
@@ -23,6 +27,8 @@ import re
 import sys
 
 PAIRS = {"wclk": "wen_in", "rclk": "ren_in", "clk": "ce_in"}
+READY = re.compile(r"^fab_(io|mem|cache)_ready$")
+QUEUE = re.compile(r"u_queue_(io|mem|cache)_ram")
 SCOPE = re.compile(r"^\$scope module (\S+) \$end")
 VAR = re.compile(r"^\$var \S+ 1 (\S+) (\S+) \$end")
 
@@ -34,6 +40,8 @@ def main():
     clocks = {}     # id -> list of (instance, clock pin)
     enables = {}    # (instance, clock pin) -> enable id
     values = {}     # id -> current value
+    settled = {}    # id -> value before the current time
+    readies = {}    # port name -> id
     scope = None
     with open(path, errors="replace") as handle:
         for line in handle:
@@ -47,6 +55,9 @@ def main():
                 scope = None
                 continue
             match = VAR.match(line)
+            if match and scope == "dut" and READY.match(match.group(2)):
+                readies[match.group(2)] = match.group(1)
+                continue
             if match and scope and re.search(r"_ram(_\d+)+\.u_macro$", scope):
                 code, name = match.groups()
                 if name in PAIRS:
@@ -57,9 +68,15 @@ def main():
                             enables[(scope, clock)] = code
         if not clocks:
             sys.exit(f"ram_enable_duty: no macro clock pin in {path}")
-        watched = set(clocks) | set(enables.values())
+        for key in [key for ids in clocks.values() for key in ids if key[1] == "wclk"]:
+            queue = QUEUE.search(key[0])
+            if queue and f"fab_{queue.group(1)}_ready" not in readies:
+                sys.exit(f"ram_enable_duty: no fab_{queue.group(1)}_ready port in {path}")
+        watched = set(clocks) | set(enables.values()) | set(readies.values())
         edges = {key: 0 for ids in clocks.values() for key in ids}
         enabled = dict(edges)
+        enabled_before = dict(edges)
+        ready_before = dict(edges)
         time = 0
         last_time = 0
         for line in handle:
@@ -67,6 +84,7 @@ def main():
             if first == "#":
                 time = int(line[1:])
                 last_time = time
+                settled.update(values)
                 if time > stop:
                     break
                 continue
@@ -80,15 +98,22 @@ def main():
                         edges[key] += 1
                         if values.get(enables.get(key)) == "1":
                             enabled[key] += 1
+                        if settled.get(enables.get(key)) == "1":
+                            enabled_before[key] += 1
+                        queue = QUEUE.search(key[0])
+                        if key[1] == "wclk" and queue and settled.get(readies[f"fab_{queue.group(1)}_ready"]) == "1":
+                            ready_before[key] += 1
                 values[code] = value
     if last_time < stop:
         sys.exit(f"ram_enable_duty: the dump ends at {last_time} ps, before {stop} ps")
     with open(out, "w") as handle:
-        handle.write("instance\tclock\tedges\tenabled\tshare\n")
+        handle.write("instance\tclock\tedges\tenabled\tshare\tshare_before\tready_share_before\n")
         for key in sorted(edges):
             if edges[key] == 0:
                 sys.exit(f"ram_enable_duty: {key[0]} {key[1]} has no edge in the window")
-            handle.write(f"{key[0]}\t{key[1]}\t{edges[key]}\t{enabled[key]}\t{enabled[key] / edges[key]:.4f}\n")
+            ready = f"{ready_before[key] / edges[key]:.4f}" if key[1] == "wclk" and QUEUE.search(key[0]) else "n/a"
+            handle.write(f"{key[0]}\t{key[1]}\t{edges[key]}\t{enabled[key]}\t{enabled[key] / edges[key]:.4f}\t"
+                         f"{enabled_before[key] / edges[key]:.4f}\t{ready}\n")
     instances = sorted({key[0] for key in edges})
     with open(scale_out, "w") as handle:
         for instance in instances:

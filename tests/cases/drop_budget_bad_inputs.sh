@@ -52,6 +52,9 @@ expect_fail gated_share_missing session CHECK_SCOPE=tb_frejus_ftx/dut CHECK_MACR
     CHECK_MACRO_SCALE="$bad/scale_missing.tsv" CHECK_VSRC_VDD="$folder/VDD.vsrc" CHECK_VSRC_VSS="$folder/VSS.vsrc"
 expect_fail window_past_dump python3 scripts/ram_enable_duty.py "$folder/workload.vcd" 500000 900000000 \
     "$bad/enables.tsv" "$bad/scale.tsv"
+awk '/\$enddefinitions/ { print; exit } !/ fab_(io|mem|cache)_ready /' "$folder/workload.vcd" > "$bad/no_ready.vcd"
+expect_fail ready_port_missing python3 scripts/ram_enable_duty.py "$bad/no_ready.vcd" 500000 2600000 \
+    "$bad/enables_no_ready.tsv" "$bad/scale_no_ready.tsv"
 expect_fail no_sources python3 scripts/drop_sources.py "$bad/no_sources.toml" VDD 0.63 0.48 "$bad/none.vsrc"
 expect_fail empty_voltages python3 scripts/drop_summary.py "$bad/empty.csv" 0.63 3
 
@@ -68,5 +71,5 @@ else
     echo "bad input over_limit ended with status $status, not the decision's 3"
 fi
 
-echo "drop_budget_bad_inputs: $failed of 8 bad inputs failed"
-[ "$failed" -eq 8 ]
+echo "drop_budget_bad_inputs: $failed of 9 bad inputs failed"
+[ "$failed" -eq 9 ]

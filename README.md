@@ -129,9 +129,10 @@ Beside them:
   ask for clock gating throughout; only the RAMs' enable pins decide whether
   anything happens. A change that gates each RAM clock by its enable is
   proposed and reviewed (`doc/ram_clock_gates.rst`, review findings 21 to
-  24) but not built; by D07's estimate it would lower the power as the
-  sign-off counts it from about 268 to 197 mW, but it would not bring the
-  sign-off's drop to 3%.
+  24) but not built. By the estimates of D07 and D11 it would take 71 mW
+  off the macros' 206 mW as the sign-off counts them with exact enables, or
+  51 mW with the proposal's registered write enables, but it would not
+  bring the sign-off's drop to 3%.
 - Control mutant 94 (the CONFIG link copy loading without a flit boundary)
   survives: the interface specification allows what it does (run V07).
 - The flow's repair sessions load every mode at both corners at once, and

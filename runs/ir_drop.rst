@@ -472,7 +472,8 @@ On R23 it fails, as it should (D08): the worst VDD pin is
 within it at 15.69 mV. Its bad inputs (``make
 checks-bad-inputs-drop-budget``) now include a voltage file of that count
 with one pin set 19.9 mV below the supply, which the decision fails with its
-own status; 8 of 8 bad inputs failed.
+own status; 8 of 8 bad inputs failed. With a dump that lacks the queues'
+ready ports added for D11, 9 of 9 failed.
 
 The worst ten cells on R23 (D08)
 --------------------------------

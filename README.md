@@ -101,8 +101,10 @@ a session of its own, netlist, SPEF, SDC by mode, pin order); 16 scan chains
 with a shift simulation through each; the four-state reset run; equivalence of
 the final netlist to the RTL; the rate-change netlist run with 100 changes
 each way; insertion delay and skew in every domain; setup and hold in every
-mode at both corners. Plan review finding 12 (macro clocks early) is closed by
-the macro input hold of each mode.
+mode at both corners; the static drop at the specification's macro powers,
+judged by the project's own check in place of the sign-off's (run D09). Plan
+review finding 12 (macro clocks early) is closed by the macro input hold of
+each mode.
 
 Open: the two items at the top, each in `signoff/pending` with its figure.
 Beside them:

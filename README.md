@@ -145,12 +145,12 @@ Beside them:
   may differ.
 
 CI stops at any router marker even where `signoff/pending` would list it,
-which is stricter than the sign-off asks. CI took 43 minutes on a clean
-clone of commit bb6572f on an idle machine (record `runs/closure.rst`): the
-flow's 24 minutes and then the sign-off's routing check of 18 minutes, one
-after the other. That is over the 30 minutes it once took; both steps are
-needed to judge a landing, and the flow's thread count is fixed so that the
-layout repeats.
+which is stricter than the sign-off asks. CI took 42 minutes on a clean
+clone of commit 19bb45b with an empty HOME (record `runs/release_1_2.rst`):
+the flow's 25 minutes and then the sign-off's layout checks of 17 minutes,
+one after the other, and rebuilt R26's final DEF byte for byte. That is over
+the 30 minutes it once took; both steps are needed to judge a landing, and
+the flow's thread count is fixed so that the layout repeats.
 
 ## Using the repository
 

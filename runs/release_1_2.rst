@@ -19,7 +19,8 @@ A clean clone of commit 4806516 ran ``make signoff FLOW_CPUS=0-11
 SIGNOFF_JOBS=6``: the flow at 8 threads on cores 0 to 11, then the views and
 the GDS, ``make -k checks`` on cores 12 to 14 (V19) and ``signoff run
 signoff/frejus_ftx.toml -j 6 --record`` (S13). Beside it, on cores 12 to 14, ran
-only short reports (pictures and drop maps from other builds). The whole run took 1 hour 47 minutes (07:32 to 09:19), and ``make signoff``
+only short runs in other build folders (pictures, drop maps and the first
+stages of another build, stopped after a minute). The whole run took 1 hour 47 minutes (07:32 to 09:19), and ``make signoff``
 ended with status 0.
 
 The times of the steps are given in the table below.

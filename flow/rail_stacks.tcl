@@ -40,12 +40,8 @@ proc rail_furthest {places low high} {
     return [list $reach $point]
 }
 
-# Mode cover adds the strap nearest a piece's furthest point from a stack
-# until none lies further than cover_um; mode all adds every strap.
-proc cover_rail_pieces {cover_um {mode cover}} {
-    if {$mode ni {cover all}} {
-        error "cover_rail_pieces: mode $mode"
-    }
+# bottom and top of the queue RAM row in um, and the pin band of each RAM
+proc queue_row_extent {} {
     set block [ord::get_db_block]
     set dbu   [expr {double([$block getDbUnitsPerMicron])}]
     set row_bottom ""
@@ -69,8 +65,20 @@ proc cover_rail_pieces {cover_um {mode cover}} {
         }
     }
     if {$row_bottom eq ""} {
-        error "cover_rail_pieces: no queue RAM in the design"
+        error "queue_row_extent: no queue RAM in the design"
     }
+    return [list $row_bottom $row_top $bands]
+}
+
+# Mode cover adds the strap nearest a piece's furthest point from a stack
+# until none lies further than cover_um; mode all adds every strap.
+proc cover_rail_pieces {cover_um {mode cover}} {
+    if {$mode ni {cover all}} {
+        error "cover_rail_pieces: mode $mode"
+    }
+    set block [ord::get_db_block]
+    set dbu   [expr {double([$block getDbUnitsPerMicron])}]
+    lassign [queue_row_extent] row_bottom row_top bands
 
     set added 0
     foreach net_name {VDD VSS} {

@@ -8,25 +8,10 @@
 
 set cover_um [expr {double($::env(CHECK_COVER_UM))}]
 read_db $::env(CHECK_DB)
+source [file dirname [info script]]/../flow/rail_stacks.tcl
 set block [ord::get_db_block]
 set dbu   [expr {double([$block getDbUnitsPerMicron])}]
-
-set row_bottom ""
-set row_top    ""
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
-        set box [$inst getBBox]
-        if {$row_bottom eq "" || [$box yMin] < $row_bottom} {
-            set row_bottom [$box yMin]
-        }
-        if {$row_top eq "" || [$box yMax] > $row_top} {
-            set row_top [$box yMax]
-        }
-    }
-}
-if {$row_bottom eq ""} {
-    error "report_rail_cover: no queue RAM in $::env(CHECK_DB)"
-}
+lassign [queue_row_extent] row_bottom row_top
 
 foreach net_name {VDD VSS} {
     set pieces {}
@@ -37,19 +22,19 @@ foreach net_name {VDD VSS} {
     }
     foreach swire [$net getSWires] {
         foreach shape [$swire getWires] {
-            set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+            set y [expr {([$shape yMin] + [$shape yMax]) / 2 / $dbu}]
             if {$y < $row_bottom || $y > $row_top} {
                 continue
             }
             if {![$shape isVia]} {
                 if {[[$shape getTechLayer] getName] eq "M2"} {
-                    lappend pieces [list $y [$shape xMin] [$shape xMax]]
+                    lappend pieces [list $y [expr {[$shape xMin] / $dbu}] [expr {[$shape xMax] / $dbu}]]
                 }
                 continue
             }
             set via [expr {[$shape getBlockVia] ne "NULL" ? [$shape getBlockVia] : [$shape getTechVia]}]
             if {[[$via getBottomLayer] getName] eq "M2"} {
-                dict lappend stacks $y [expr {([$shape xMin] + [$shape xMax]) / 2}]
+                dict lappend stacks $y [expr {([$shape xMin] + [$shape xMax]) / 2 / $dbu}]
             }
         }
     }
@@ -68,21 +53,18 @@ foreach net_name {VDD VSS} {
                 }
             }
         }
-        set places [lsort -integer $places]
         if {[llength $places] == 0} {
             set reach [expr {$high - $low}]
         } else {
-            set reach [expr {max([lindex $places 0] - $low, $high - [lindex $places end])}]
-            foreach left [lrange $places 0 end-1] right [lrange $places 1 end] {
-                set reach [expr {max($reach, ($right - $left) / 2)}]
-            }
+            set reach [lindex [rail_furthest $places $low $high] 0]
         }
-        set reach_um [expr {$reach / $dbu}]
-        dict incr counts [format %.1f [expr {floor($reach_um * 2) / 2}]]
-        if {$reach_um > $cover_um} {
+        # rounded to 1 nm against floating-point error at the bounds
+        set reach [expr {round($reach * 1000) / 1000.0}]
+        dict incr counts [format %.1f [expr {floor($reach * 2) / 2}]]
+        if {$reach > $cover_um} {
             incr far
             puts [format "far %s rail at y %.3f, %.3f to %.3f um, %d stacks, furthest point %.2f um from one" \
-                $net_name [expr {$y / $dbu}] [expr {$low / $dbu}] [expr {$high / $dbu}] [llength $places] $reach_um]
+                $net_name $y $low $high [llength $places] $reach]
         }
     }
     set line {}

@@ -435,9 +435,10 @@ the queue's registered ``ready`` and ``port_open``, which the block drives
 out as ``fab_*_ready``, in place of the exact write condition, and asks for
 its enabled share to be counted first. D11 counts it on the workload dump of
 the release build of 1.2 (``scripts/ram_enable_duty.py``, which now also reads
-each enable as it stood before the edge's time step and the ready ports), and
-``scripts/gated_macro_power.py`` scales each macro's Liberty power from D10's
-instance table by those shares. The results are given in the table below.
+the ready ports, and reads every enable as it stood before the edge's time
+step), and ``scripts/gated_macro_power.py`` scales each macro's Liberty power
+from D10's instance table by those shares. The results are given in the
+table below.
 
 =================================== ============== ============== ==============
 Figure                              I/O queue      .mem queue     .cache queue
@@ -449,11 +450,15 @@ write edges with ``fab_*_ready``    0.812          0.793          1.000
 The macros count 205.9 mW with free clocks as the sign-off adds the
 requirements' figures, 134.6 mW with every clock gated by its exact enable,
 and 154.8 mW with the write clocks gated by the ready ports instead, so the
-registered enable gives up 20.2 of the 71.3 mW that gating would save. Read at
-the edge's own time step, as D07 read them, the exact enables of the write
-clocks of the I/O queue's lanes 0 and 1 count 0.464 to 0.467 where they stood
-at 0.509 before the edge; D07's estimate of the macros (134.0 mW) was
-therefore 0.6 mW low.
+registered enable gives up 20.2 of the 71.3 mW that gating would save.
+
+D07 and D09 read each enable at the edge's own time step, where the dump may
+already hold the value that the edge loads. For the write clocks of the I/O
+queue's lanes 0 and 1 that gave 0.464 to 0.467 where the enables stood at
+0.509 before the edge, so D07's estimate of the macros was 0.6 mW low. The
+drop report's gated count now takes the shares before the edge; on R26 it
+gives 134.7 mW for the macros (134.1 in D09) and the same drop, 3.81% on VDD
+and 4.56% on VSS.
 
 The check that stands in for the sign-off's drop
 ================================================

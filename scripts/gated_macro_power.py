@@ -9,10 +9,9 @@ INSTANCES.tsv is the sign-off power check's table of instance powers and
 ENABLES.tsv the table of scripts/ram_enable_duty.py. A macro's Liberty power
 scales with the share of its clock edges that a gate would pass, and the
 requirements' macro power is added as the sign-off adds it. Prints the
-macros' power with free clocks, with each clock gated by its enable as read
-at the edge and as read before it, and with the write clocks of the queue
-RAMs gated by their queue's ready port instead. Fails when a macro of either
-table is missing from the other."""
+macros' power with free clocks, with each clock gated by its enable, and
+with the write clocks of the queue RAMs gated by their queue's ready port
+instead. Fails when a macro of either table is missing from the other."""
 
 import csv
 import sys
@@ -34,8 +33,7 @@ def main():
             clocks.setdefault(row["instance"], []).append(row)
     if not liberty or set(liberty) != set(clocks):
         sys.exit("gated_macro_power: the two tables do not name the same macros")
-    totals = {"free": 0.0, "enable at the edge": 0.0, "enable before the edge": 0.0,
-              "write clocks by ready": 0.0}
+    totals = {"free": 0.0, "gated by the enables": 0.0, "write clocks by ready": 0.0}
     for instance, (cell, power) in liberty.items():
         rows = clocks[instance]
         edges = sum(int(row["edges"]) for row in rows)
@@ -43,14 +41,13 @@ def main():
         def scaled(column, write_column=None):
             passed = 0.0
             for row in rows:
-                name = write_column if write_column and row["ready_share_before"] != "n/a" else column
+                name = write_column if write_column and row["ready_share"] != "n/a" else column
                 passed += int(row["edges"]) * float(row[name])
             return power * passed / edges + ADDED_W[cell]
 
         totals["free"] += power + ADDED_W[cell]
-        totals["enable at the edge"] += scaled("share")
-        totals["enable before the edge"] += scaled("share_before")
-        totals["write clocks by ready"] += scaled("share_before", "ready_share_before")
+        totals["gated by the enables"] += scaled("share")
+        totals["write clocks by ready"] += scaled("share", "ready_share")
     for name, watts in totals.items():
         print(f"gated_macro_power: {len(liberty)} macros, {name}: {watts * 1e3:.1f} mW")
 

@@ -15,11 +15,11 @@ instance, clock pin, edges, enabled edges, share. SCALE.tsv gets one line a
 macro: its instance and the share of all its clock edges that are enabled,
 by which its clock-pin energy would scale if each clock were gated by its
 enable (every edge of a macro's clocks carries the same energy in these
-views). The enable is read as the dump gives it at the edge's own time.
-OUT.tsv also gives the share with the enable read as it stood before that
-time, and, for the write clock of a queue RAM, the share of edges with the
-queue's fab_*_ready port high before it, the enable of a write clock gate
-taken from registers. Fails when the dump holds
+views). An enable counts as it stood before the edge's time step, since
+registers that the edge loads change within that step. For the write clock
+of a queue RAM, OUT.tsv also gives the share of edges with the queue's
+fab_*_ready port high, the enable of a write clock gate taken from
+registers. Fails when the dump holds
 no macro, a clock has no edge in the window, or the dump has no time past
 the window's end."""
 
@@ -75,8 +75,7 @@ def main():
         watched = set(clocks) | set(enables.values()) | set(readies.values())
         edges = {key: 0 for ids in clocks.values() for key in ids}
         enabled = dict(edges)
-        enabled_before = dict(edges)
-        ready_before = dict(edges)
+        ready = dict(edges)
         time = 0
         last_time = 0
         for line in handle:
@@ -96,24 +95,22 @@ def main():
                 if code in clocks and value == "1" and values.get(code) == "0" and start <= time <= stop:
                     for key in clocks[code]:
                         edges[key] += 1
-                        if values.get(enables.get(key)) == "1":
-                            enabled[key] += 1
                         if settled.get(enables.get(key)) == "1":
-                            enabled_before[key] += 1
+                            enabled[key] += 1
                         queue = QUEUE.search(key[0])
                         if key[1] == "wclk" and queue and settled.get(readies[f"fab_{queue.group(1)}_ready"]) == "1":
-                            ready_before[key] += 1
+                            ready[key] += 1
                 values[code] = value
     if last_time < stop:
         sys.exit(f"ram_enable_duty: the dump ends at {last_time} ps, before {stop} ps")
     with open(out, "w") as handle:
-        handle.write("instance\tclock\tedges\tenabled\tshare\tshare_before\tready_share_before\n")
+        handle.write("instance\tclock\tedges\tenabled\tshare\tready_share\n")
         for key in sorted(edges):
             if edges[key] == 0:
                 sys.exit(f"ram_enable_duty: {key[0]} {key[1]} has no edge in the window")
-            ready = f"{ready_before[key] / edges[key]:.4f}" if key[1] == "wclk" and QUEUE.search(key[0]) else "n/a"
+            ready_share = f"{ready[key] / edges[key]:.4f}" if key[1] == "wclk" and QUEUE.search(key[0]) else "n/a"
             handle.write(f"{key[0]}\t{key[1]}\t{edges[key]}\t{enabled[key]}\t{enabled[key] / edges[key]:.4f}\t"
-                         f"{enabled_before[key] / edges[key]:.4f}\t{ready}\n")
+                         f"{ready_share}\n")
     instances = sorted({key[0] for key in edges})
     with open(scale_out, "w") as handle:
         for instance in instances:

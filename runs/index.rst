@@ -186,6 +186,8 @@ V18   closure                    R23's slack with every mode and corner in one s
                                  session: hold equal, setup of link outputs 4.6 ps worse when mixed
 V19   release_1_2                own checks on the release build of 1.2 (R26 rebuilt byte for byte):
                                  all pass, the drop check at the requirements' macro powers included
+V20   rate_change                rate-change run with SS and FF delays on R26: no flit error, gap 26.0
+                                 and 27.0; root low phase 362.49 ps (SS), 368.85 ps (FF): fails
 ===== ========================== ==================================================================
 
 Hand-off views

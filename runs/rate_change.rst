@@ -283,3 +283,26 @@ which only the specification's owner can set.
 Not run: inverter pairs or other structures in place of the four cells (the
 RTL names the gate and mux cells of the clock path), and the lag at the
 leaves, which the annotated run measures at one leaf (V14).
+
+The run with routed delays on R26 (V20)
+=======================================
+
+V20 is ``make check-rate-change-sdf-ss`` and ``-ff`` on the release build of
+1.2 (R26, whose placement and clock tree are R23's), each on three cores,
+about 20 minutes a corner. Every instance, wire and timing check was
+annotated. The results are given in the table below, against V14 on R23.
+
+=================================== ================ ================
+Figure                              V14 (R23)        V20 (R26)
+=================================== ================ ================
+halves checked, model errors, SS    11,262, 0        11,260, 0
+halves checked, model errors, FF    11,264, 0        11,264, 0
+worst gap, SS / FF (half cycles)    27.0 / 26.5      26.0 / 27.0
+root low phase, SS                  362.51 ps        362.49 ps
+root low / high phase, FF           368.86 / 369.49  368.85 / 369.49
+=================================== ================ ================
+
+Both corners fail the pulse limit as V14 did, by the same amounts within
+0.02 ps, and no flit is lost or corrupted. The rail stacks of R26 leave the
+clock path to the link root as it was, so the pending row's figures of V14
+stand for the release layout.

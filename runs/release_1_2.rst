@@ -78,9 +78,10 @@ full-rate cycles (V14, V15), as in release 1.1.
 Not run in the release run
 ==========================
 
-- The rate-change run with routed delays was not repeated on R26. Its
-  pending row keeps the figures of V14 on R23, whose placement and clock tree
-  R26 keeps; the routes to the link root differ.
+- The rate-change run with routed delays is not part of ``make signoff``.
+  It ran on the release build after the release run (V20, record Rate
+  Change) and failed the pulse limit as V14 did on R23, by the same amounts
+  within 0.02 ps; the pending row keeps V14's figures.
 - The lock check was not applicable, since the clone had no lock folder
   beside it.
 - The protocol models (``make model``) were not run again; the RTL is that

@@ -31,7 +31,8 @@ recorded in `runs/release_1_2.rst`. Two items stay open in `signoff/pending`:
 - The rate-change run with routed delays on R23 sees the link root's low
   phase at 362.51 ps (SS) and 368.86 ps (FF) against 370.35 ps, in steady
   cycles as in changes, from unequal rise and fall delays on the clock path
-  (run V14); no flit is lost or corrupted. With the 740.7 ps period both
+  (run V14), and by the same amounts within 0.02 ps on R26 (run V20); no
+  flit is lost or corrupted. With the 740.7 ps period both
   phases reach 370.35 ps only with equal rise and fall delays, and no other
   drive strength or threshold of the four cells on that path gives them
   (run V15, `make report-root-duty`).
@@ -50,7 +51,8 @@ The figures below come from the runs named in the last column; records are in
 threads; D09, D10 and S12 were taken on it, and its release run rebuilt it
 byte for byte and ran the project's checks (V19) and the whole sign-off
 (S13). R23 is the layout of release 1.1, whose placement and clock tree R26
-keeps; the rate-change run with routed delays (V14) was taken on it.
+keeps; the rate-change run with routed delays was taken on it (V14) and
+again on R26 (V20).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -74,9 +76,9 @@ keeps; the rate-change run with routed delays (V14) was taken on it.
 | Idle latency (`bench_idle_latency_cycles`) | at most 12 | 12 | S13 |
 | One backlogged queue at depth 8 | about 4 slots a cycle | 3.5 | S13 |
 | Replay timeout | 2048 link cycles | replay 2046 to 2055 cycles after the last acknowledge | bench `timeout` |
-| Rate-change gap, zero delay (R26) / SS / FF (R23) netlist run | 48 half-rate cycles | 25.5 / 27.0 / 26.5 | V19, V14 |
-| Shortest muxed-clock pulse at the root, zero delay (R26) / SS / FF (R23) | 370.35 ps | 370.35 / 362.51 / 368.86 ps (open) | V19, V14 |
-| Halves checked by the reference model, errors, zero delay (R26) / SS / FF (R23) | 0 errors | 11,254 / 11,262 / 11,264, 0 errors | V19, V14 |
+| Rate-change gap, zero delay / SS / FF netlist run | 48 half-rate cycles | 25.5 / 26.0 / 27.0 | V19, V20 |
+| Shortest muxed-clock pulse at the root, zero delay / SS / FF | 370.35 ps | 370.35 / 362.49 / 368.85 ps (open) | V19, V20 |
+| Halves checked by the reference model, errors, zero delay / SS / FF | 0 errors | 11,254 / 11,260 / 11,264, 0 errors | V19, V20 |
 | Coverage, lines / branches | 90% | 99.65% / 99.68% | S13 |
 | Mutants, all / control | 26 of 30 / 14 of 20 | 29 / 19 | S13 |
 

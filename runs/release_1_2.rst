@@ -91,4 +91,7 @@ Not run in the release run
   passed in 42 minutes (function 191 s, flow 1,500 s, early 207 s, floorplan
   2 s, equivalence 30 s, layout 1,040 s), with the drop report's bad inputs
   running beside it on three cores for 12 of those minutes, and its final
-  DEF is R26's byte for byte.
+  DEF is R26's byte for byte. After a review moved the row's extent into one
+  procedure of ``flow/rail_stacks.tcl``, a clean clone of commit 47599a6 ran
+  it again with an empty HOME: 6 of 6 passed in 42 minutes, with V20 beside
+  it, and the final DEF is again R26's byte for byte.

@@ -4,6 +4,7 @@
     "rtl/ftx_pkg.sv",
     "rtl/ftx_sync.sv",
     "rtl/ftx_clock_gate.sv",
+    "rtl/ftx_ram_clock_gate.sv",
     "rtl/ftx_reset_sync.sv",
     "rtl/ftx_clock_test_mux.sv",
     "rtl/ftx_clock_rate_mux.sv",

@@ -12,8 +12,19 @@ module ftx_replay_ram (
     output logic [255:0] rd_out
 );
 
+    // The clock reaches the macro through a gate opened by the same enable
+    // that its chip enable takes, so the macro sees only the edges on which
+    // it writes or reads, and holds its read data in between.
+    logic clk_gated;
+
+    ftx_ram_clock_gate u_clk_gate (
+        .clk       (clk),
+        .enable    (ce_in),
+        .gated_clk (clk_gated)
+    );
+
     fakeram7_256x256 u_macro (
-        .clk     (clk),
+        .clk     (clk_gated),
         .ce_in   (ce_in),
         .we_in   (we_in),
         .addr_in (addr_in),

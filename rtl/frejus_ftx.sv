@@ -112,6 +112,7 @@ module frejus_ftx #(
     logic queue_flush_link;
     logic queue_flush_fab;
     logic fab_port_open;
+    logic fab_write_open;
     logic phy_port_open;
     logic ring_port_open;
 
@@ -128,6 +129,7 @@ module frejus_ftx #(
         .queue_flush_link (queue_flush_link),
         .queue_flush_fab  (queue_flush_fab),
         .fab_port_open    (fab_port_open),
+        .fab_write_open   (fab_write_open),
         .phy_port_open    (phy_port_open),
         .ring_port_open   (ring_port_open)
     );
@@ -139,6 +141,7 @@ module frejus_ftx #(
     // The fabric reset closes the ports at once and empties the queues
     // through the flush handshake alone, once the windows hold.
 
+    logic                                  io_write_gate_enable;
     logic [3:0]                            io_lane_wen;
     logic [3:0][6:0]                       io_lane_waddr;
     logic [3:0][127:0]                     io_lane_wdata;
@@ -148,6 +151,7 @@ module frejus_ftx #(
     logic [3:0][6:0]                       io_lane_raddr;
     logic [3:0][127:0]                     io_lane_rdata;
 
+    logic                                  mem_write_gate_enable;
     logic [3:0]                            mem_lane_wen;
     logic [3:0][6:0]                       mem_lane_waddr;
     logic [3:0][127:0]                     mem_lane_wdata;
@@ -157,6 +161,7 @@ module frejus_ftx #(
     logic [3:0][6:0]                       mem_lane_raddr;
     logic [3:0][127:0]                     mem_lane_rdata;
 
+    logic                                  cache_write_gate_enable;
     logic [1:0]                            cache_lane_wen;
     logic [1:0][6:0]                       cache_lane_waddr;
     logic [1:0][127:0]                     cache_lane_wdata;
@@ -171,58 +176,64 @@ module frejus_ftx #(
     ftx_ingress #(
         .LANES (4)
     ) u_ingress_io (
-        .clk            (clk_fab),
-        .rst            (1'b0),
-        .flush          (queue_flush_fab),
-        .port_open      (fab_port_open),
-        .accept_enable  (accept_enable[0]),
-        .fab_valid      (fab_io_valid),
-        .fab_ready      (fab_io_ready),
-        .fab_count      (fab_io_count),
-        .fab_data       (fab_io_data),
-        .lane_wen       (io_lane_wen),
-        .lane_waddr     (io_lane_waddr),
-        .lane_wdata     (io_lane_wdata),
-        .lane_wptr_gray (io_lane_wptr_gray),
-        .lane_rptr_gray (io_lane_rptr_gray)
+        .clk               (clk_fab),
+        .rst               (1'b0),
+        .flush             (queue_flush_fab),
+        .port_open         (fab_port_open),
+        .write_open        (fab_write_open),
+        .accept_enable     (accept_enable[0]),
+        .fab_valid         (fab_io_valid),
+        .fab_ready         (fab_io_ready),
+        .fab_count         (fab_io_count),
+        .fab_data          (fab_io_data),
+        .write_gate_enable (io_write_gate_enable),
+        .lane_wen          (io_lane_wen),
+        .lane_waddr        (io_lane_waddr),
+        .lane_wdata        (io_lane_wdata),
+        .lane_wptr_gray    (io_lane_wptr_gray),
+        .lane_rptr_gray    (io_lane_rptr_gray)
     );
 
     ftx_ingress #(
         .LANES (4)
     ) u_ingress_mem (
-        .clk            (clk_fab),
-        .rst            (1'b0),
-        .flush          (queue_flush_fab),
-        .port_open      (fab_port_open),
-        .accept_enable  (accept_enable[1]),
-        .fab_valid      (fab_mem_valid),
-        .fab_ready      (fab_mem_ready),
-        .fab_count      (fab_mem_count),
-        .fab_data       (fab_mem_data),
-        .lane_wen       (mem_lane_wen),
-        .lane_waddr     (mem_lane_waddr),
-        .lane_wdata     (mem_lane_wdata),
-        .lane_wptr_gray (mem_lane_wptr_gray),
-        .lane_rptr_gray (mem_lane_rptr_gray)
+        .clk               (clk_fab),
+        .rst               (1'b0),
+        .flush             (queue_flush_fab),
+        .port_open         (fab_port_open),
+        .write_open        (fab_write_open),
+        .accept_enable     (accept_enable[1]),
+        .fab_valid         (fab_mem_valid),
+        .fab_ready         (fab_mem_ready),
+        .fab_count         (fab_mem_count),
+        .fab_data          (fab_mem_data),
+        .write_gate_enable (mem_write_gate_enable),
+        .lane_wen          (mem_lane_wen),
+        .lane_waddr        (mem_lane_waddr),
+        .lane_wdata        (mem_lane_wdata),
+        .lane_wptr_gray    (mem_lane_wptr_gray),
+        .lane_rptr_gray    (mem_lane_rptr_gray)
     );
 
     ftx_ingress #(
         .LANES (2)
     ) u_ingress_cache (
-        .clk            (clk_fab),
-        .rst            (1'b0),
-        .flush          (queue_flush_fab),
-        .port_open      (fab_port_open),
-        .accept_enable  (accept_enable[2]),
-        .fab_valid      (fab_cache_valid),
-        .fab_ready      (fab_cache_ready),
-        .fab_count      (fab_cache_count),
-        .fab_data       (fab_cache_data),
-        .lane_wen       (cache_lane_wen),
-        .lane_waddr     (cache_lane_waddr),
-        .lane_wdata     (cache_lane_wdata),
-        .lane_wptr_gray (cache_lane_wptr_gray),
-        .lane_rptr_gray (cache_lane_rptr_gray)
+        .clk               (clk_fab),
+        .rst               (1'b0),
+        .flush             (queue_flush_fab),
+        .port_open         (fab_port_open),
+        .write_open        (fab_write_open),
+        .accept_enable     (accept_enable[2]),
+        .fab_valid         (fab_cache_valid),
+        .fab_ready         (fab_cache_ready),
+        .fab_count         (fab_cache_count),
+        .fab_data          (fab_cache_data),
+        .write_gate_enable (cache_write_gate_enable),
+        .lane_wen          (cache_lane_wen),
+        .lane_waddr        (cache_lane_waddr),
+        .lane_wdata        (cache_lane_wdata),
+        .lane_wptr_gray    (cache_lane_wptr_gray),
+        .lane_rptr_gray    (cache_lane_rptr_gray)
     );
 
     // ------------------------------------------------------------------------
@@ -230,223 +241,243 @@ module frejus_ftx #(
     // ------------------------------------------------------------------------
 
     ftx_queue_ram u_queue_io_ram_0_0 (
-        .wclk  (clk_fab),
-        .wen   (io_lane_wen[0]),
-        .waddr (io_lane_waddr[0]),
-        .wdata (io_lane_wdata[0][63:0]),
-        .rclk  (clk_link),
-        .ren   (io_lane_ren[0]),
-        .raddr (io_lane_raddr[0]),
-        .rdata (io_lane_rdata[0][63:0])
+        .wclk        (clk_fab),
+        .wen         (io_lane_wen[0]),
+        .wclk_enable (io_write_gate_enable),
+        .waddr       (io_lane_waddr[0]),
+        .wdata       (io_lane_wdata[0][63:0]),
+        .rclk        (clk_link),
+        .ren         (io_lane_ren[0]),
+        .raddr       (io_lane_raddr[0]),
+        .rdata       (io_lane_rdata[0][63:0])
     );
 
     ftx_queue_ram u_queue_io_ram_0_1 (
-        .wclk  (clk_fab),
-        .wen   (io_lane_wen[0]),
-        .waddr (io_lane_waddr[0]),
-        .wdata (io_lane_wdata[0][127:64]),
-        .rclk  (clk_link),
-        .ren   (io_lane_ren[0]),
-        .raddr (io_lane_raddr[0]),
-        .rdata (io_lane_rdata[0][127:64])
+        .wclk        (clk_fab),
+        .wen         (io_lane_wen[0]),
+        .wclk_enable (io_write_gate_enable),
+        .waddr       (io_lane_waddr[0]),
+        .wdata       (io_lane_wdata[0][127:64]),
+        .rclk        (clk_link),
+        .ren         (io_lane_ren[0]),
+        .raddr       (io_lane_raddr[0]),
+        .rdata       (io_lane_rdata[0][127:64])
     );
 
     ftx_queue_ram u_queue_io_ram_1_0 (
-        .wclk  (clk_fab),
-        .wen   (io_lane_wen[1]),
-        .waddr (io_lane_waddr[1]),
-        .wdata (io_lane_wdata[1][63:0]),
-        .rclk  (clk_link),
-        .ren   (io_lane_ren[1]),
-        .raddr (io_lane_raddr[1]),
-        .rdata (io_lane_rdata[1][63:0])
+        .wclk        (clk_fab),
+        .wen         (io_lane_wen[1]),
+        .wclk_enable (io_write_gate_enable),
+        .waddr       (io_lane_waddr[1]),
+        .wdata       (io_lane_wdata[1][63:0]),
+        .rclk        (clk_link),
+        .ren         (io_lane_ren[1]),
+        .raddr       (io_lane_raddr[1]),
+        .rdata       (io_lane_rdata[1][63:0])
     );
 
     ftx_queue_ram u_queue_io_ram_1_1 (
-        .wclk  (clk_fab),
-        .wen   (io_lane_wen[1]),
-        .waddr (io_lane_waddr[1]),
-        .wdata (io_lane_wdata[1][127:64]),
-        .rclk  (clk_link),
-        .ren   (io_lane_ren[1]),
-        .raddr (io_lane_raddr[1]),
-        .rdata (io_lane_rdata[1][127:64])
+        .wclk        (clk_fab),
+        .wen         (io_lane_wen[1]),
+        .wclk_enable (io_write_gate_enable),
+        .waddr       (io_lane_waddr[1]),
+        .wdata       (io_lane_wdata[1][127:64]),
+        .rclk        (clk_link),
+        .ren         (io_lane_ren[1]),
+        .raddr       (io_lane_raddr[1]),
+        .rdata       (io_lane_rdata[1][127:64])
     );
 
     ftx_queue_ram u_queue_io_ram_2_0 (
-        .wclk  (clk_fab),
-        .wen   (io_lane_wen[2]),
-        .waddr (io_lane_waddr[2]),
-        .wdata (io_lane_wdata[2][63:0]),
-        .rclk  (clk_link),
-        .ren   (io_lane_ren[2]),
-        .raddr (io_lane_raddr[2]),
-        .rdata (io_lane_rdata[2][63:0])
+        .wclk        (clk_fab),
+        .wen         (io_lane_wen[2]),
+        .wclk_enable (io_write_gate_enable),
+        .waddr       (io_lane_waddr[2]),
+        .wdata       (io_lane_wdata[2][63:0]),
+        .rclk        (clk_link),
+        .ren         (io_lane_ren[2]),
+        .raddr       (io_lane_raddr[2]),
+        .rdata       (io_lane_rdata[2][63:0])
     );
 
     ftx_queue_ram u_queue_io_ram_2_1 (
-        .wclk  (clk_fab),
-        .wen   (io_lane_wen[2]),
-        .waddr (io_lane_waddr[2]),
-        .wdata (io_lane_wdata[2][127:64]),
-        .rclk  (clk_link),
-        .ren   (io_lane_ren[2]),
-        .raddr (io_lane_raddr[2]),
-        .rdata (io_lane_rdata[2][127:64])
+        .wclk        (clk_fab),
+        .wen         (io_lane_wen[2]),
+        .wclk_enable (io_write_gate_enable),
+        .waddr       (io_lane_waddr[2]),
+        .wdata       (io_lane_wdata[2][127:64]),
+        .rclk        (clk_link),
+        .ren         (io_lane_ren[2]),
+        .raddr       (io_lane_raddr[2]),
+        .rdata       (io_lane_rdata[2][127:64])
     );
 
     ftx_queue_ram u_queue_io_ram_3_0 (
-        .wclk  (clk_fab),
-        .wen   (io_lane_wen[3]),
-        .waddr (io_lane_waddr[3]),
-        .wdata (io_lane_wdata[3][63:0]),
-        .rclk  (clk_link),
-        .ren   (io_lane_ren[3]),
-        .raddr (io_lane_raddr[3]),
-        .rdata (io_lane_rdata[3][63:0])
+        .wclk        (clk_fab),
+        .wen         (io_lane_wen[3]),
+        .wclk_enable (io_write_gate_enable),
+        .waddr       (io_lane_waddr[3]),
+        .wdata       (io_lane_wdata[3][63:0]),
+        .rclk        (clk_link),
+        .ren         (io_lane_ren[3]),
+        .raddr       (io_lane_raddr[3]),
+        .rdata       (io_lane_rdata[3][63:0])
     );
 
     ftx_queue_ram u_queue_io_ram_3_1 (
-        .wclk  (clk_fab),
-        .wen   (io_lane_wen[3]),
-        .waddr (io_lane_waddr[3]),
-        .wdata (io_lane_wdata[3][127:64]),
-        .rclk  (clk_link),
-        .ren   (io_lane_ren[3]),
-        .raddr (io_lane_raddr[3]),
-        .rdata (io_lane_rdata[3][127:64])
+        .wclk        (clk_fab),
+        .wen         (io_lane_wen[3]),
+        .wclk_enable (io_write_gate_enable),
+        .waddr       (io_lane_waddr[3]),
+        .wdata       (io_lane_wdata[3][127:64]),
+        .rclk        (clk_link),
+        .ren         (io_lane_ren[3]),
+        .raddr       (io_lane_raddr[3]),
+        .rdata       (io_lane_rdata[3][127:64])
     );
 
     ftx_queue_ram u_queue_mem_ram_0_0 (
-        .wclk  (clk_fab),
-        .wen   (mem_lane_wen[0]),
-        .waddr (mem_lane_waddr[0]),
-        .wdata (mem_lane_wdata[0][63:0]),
-        .rclk  (clk_link),
-        .ren   (mem_lane_ren[0]),
-        .raddr (mem_lane_raddr[0]),
-        .rdata (mem_lane_rdata[0][63:0])
+        .wclk        (clk_fab),
+        .wen         (mem_lane_wen[0]),
+        .wclk_enable (mem_write_gate_enable),
+        .waddr       (mem_lane_waddr[0]),
+        .wdata       (mem_lane_wdata[0][63:0]),
+        .rclk        (clk_link),
+        .ren         (mem_lane_ren[0]),
+        .raddr       (mem_lane_raddr[0]),
+        .rdata       (mem_lane_rdata[0][63:0])
     );
 
     ftx_queue_ram u_queue_mem_ram_0_1 (
-        .wclk  (clk_fab),
-        .wen   (mem_lane_wen[0]),
-        .waddr (mem_lane_waddr[0]),
-        .wdata (mem_lane_wdata[0][127:64]),
-        .rclk  (clk_link),
-        .ren   (mem_lane_ren[0]),
-        .raddr (mem_lane_raddr[0]),
-        .rdata (mem_lane_rdata[0][127:64])
+        .wclk        (clk_fab),
+        .wen         (mem_lane_wen[0]),
+        .wclk_enable (mem_write_gate_enable),
+        .waddr       (mem_lane_waddr[0]),
+        .wdata       (mem_lane_wdata[0][127:64]),
+        .rclk        (clk_link),
+        .ren         (mem_lane_ren[0]),
+        .raddr       (mem_lane_raddr[0]),
+        .rdata       (mem_lane_rdata[0][127:64])
     );
 
     ftx_queue_ram u_queue_mem_ram_1_0 (
-        .wclk  (clk_fab),
-        .wen   (mem_lane_wen[1]),
-        .waddr (mem_lane_waddr[1]),
-        .wdata (mem_lane_wdata[1][63:0]),
-        .rclk  (clk_link),
-        .ren   (mem_lane_ren[1]),
-        .raddr (mem_lane_raddr[1]),
-        .rdata (mem_lane_rdata[1][63:0])
+        .wclk        (clk_fab),
+        .wen         (mem_lane_wen[1]),
+        .wclk_enable (mem_write_gate_enable),
+        .waddr       (mem_lane_waddr[1]),
+        .wdata       (mem_lane_wdata[1][63:0]),
+        .rclk        (clk_link),
+        .ren         (mem_lane_ren[1]),
+        .raddr       (mem_lane_raddr[1]),
+        .rdata       (mem_lane_rdata[1][63:0])
     );
 
     ftx_queue_ram u_queue_mem_ram_1_1 (
-        .wclk  (clk_fab),
-        .wen   (mem_lane_wen[1]),
-        .waddr (mem_lane_waddr[1]),
-        .wdata (mem_lane_wdata[1][127:64]),
-        .rclk  (clk_link),
-        .ren   (mem_lane_ren[1]),
-        .raddr (mem_lane_raddr[1]),
-        .rdata (mem_lane_rdata[1][127:64])
+        .wclk        (clk_fab),
+        .wen         (mem_lane_wen[1]),
+        .wclk_enable (mem_write_gate_enable),
+        .waddr       (mem_lane_waddr[1]),
+        .wdata       (mem_lane_wdata[1][127:64]),
+        .rclk        (clk_link),
+        .ren         (mem_lane_ren[1]),
+        .raddr       (mem_lane_raddr[1]),
+        .rdata       (mem_lane_rdata[1][127:64])
     );
 
     ftx_queue_ram u_queue_mem_ram_2_0 (
-        .wclk  (clk_fab),
-        .wen   (mem_lane_wen[2]),
-        .waddr (mem_lane_waddr[2]),
-        .wdata (mem_lane_wdata[2][63:0]),
-        .rclk  (clk_link),
-        .ren   (mem_lane_ren[2]),
-        .raddr (mem_lane_raddr[2]),
-        .rdata (mem_lane_rdata[2][63:0])
+        .wclk        (clk_fab),
+        .wen         (mem_lane_wen[2]),
+        .wclk_enable (mem_write_gate_enable),
+        .waddr       (mem_lane_waddr[2]),
+        .wdata       (mem_lane_wdata[2][63:0]),
+        .rclk        (clk_link),
+        .ren         (mem_lane_ren[2]),
+        .raddr       (mem_lane_raddr[2]),
+        .rdata       (mem_lane_rdata[2][63:0])
     );
 
     ftx_queue_ram u_queue_mem_ram_2_1 (
-        .wclk  (clk_fab),
-        .wen   (mem_lane_wen[2]),
-        .waddr (mem_lane_waddr[2]),
-        .wdata (mem_lane_wdata[2][127:64]),
-        .rclk  (clk_link),
-        .ren   (mem_lane_ren[2]),
-        .raddr (mem_lane_raddr[2]),
-        .rdata (mem_lane_rdata[2][127:64])
+        .wclk        (clk_fab),
+        .wen         (mem_lane_wen[2]),
+        .wclk_enable (mem_write_gate_enable),
+        .waddr       (mem_lane_waddr[2]),
+        .wdata       (mem_lane_wdata[2][127:64]),
+        .rclk        (clk_link),
+        .ren         (mem_lane_ren[2]),
+        .raddr       (mem_lane_raddr[2]),
+        .rdata       (mem_lane_rdata[2][127:64])
     );
 
     ftx_queue_ram u_queue_mem_ram_3_0 (
-        .wclk  (clk_fab),
-        .wen   (mem_lane_wen[3]),
-        .waddr (mem_lane_waddr[3]),
-        .wdata (mem_lane_wdata[3][63:0]),
-        .rclk  (clk_link),
-        .ren   (mem_lane_ren[3]),
-        .raddr (mem_lane_raddr[3]),
-        .rdata (mem_lane_rdata[3][63:0])
+        .wclk        (clk_fab),
+        .wen         (mem_lane_wen[3]),
+        .wclk_enable (mem_write_gate_enable),
+        .waddr       (mem_lane_waddr[3]),
+        .wdata       (mem_lane_wdata[3][63:0]),
+        .rclk        (clk_link),
+        .ren         (mem_lane_ren[3]),
+        .raddr       (mem_lane_raddr[3]),
+        .rdata       (mem_lane_rdata[3][63:0])
     );
 
     ftx_queue_ram u_queue_mem_ram_3_1 (
-        .wclk  (clk_fab),
-        .wen   (mem_lane_wen[3]),
-        .waddr (mem_lane_waddr[3]),
-        .wdata (mem_lane_wdata[3][127:64]),
-        .rclk  (clk_link),
-        .ren   (mem_lane_ren[3]),
-        .raddr (mem_lane_raddr[3]),
-        .rdata (mem_lane_rdata[3][127:64])
+        .wclk        (clk_fab),
+        .wen         (mem_lane_wen[3]),
+        .wclk_enable (mem_write_gate_enable),
+        .waddr       (mem_lane_waddr[3]),
+        .wdata       (mem_lane_wdata[3][127:64]),
+        .rclk        (clk_link),
+        .ren         (mem_lane_ren[3]),
+        .raddr       (mem_lane_raddr[3]),
+        .rdata       (mem_lane_rdata[3][127:64])
     );
 
     ftx_queue_ram u_queue_cache_ram_0_0 (
-        .wclk  (clk_fab),
-        .wen   (cache_lane_wen[0]),
-        .waddr (cache_lane_waddr[0]),
-        .wdata (cache_lane_wdata[0][63:0]),
-        .rclk  (clk_link),
-        .ren   (cache_lane_ren[0]),
-        .raddr (cache_lane_raddr[0]),
-        .rdata (cache_lane_rdata[0][63:0])
+        .wclk        (clk_fab),
+        .wen         (cache_lane_wen[0]),
+        .wclk_enable (cache_write_gate_enable),
+        .waddr       (cache_lane_waddr[0]),
+        .wdata       (cache_lane_wdata[0][63:0]),
+        .rclk        (clk_link),
+        .ren         (cache_lane_ren[0]),
+        .raddr       (cache_lane_raddr[0]),
+        .rdata       (cache_lane_rdata[0][63:0])
     );
 
     ftx_queue_ram u_queue_cache_ram_0_1 (
-        .wclk  (clk_fab),
-        .wen   (cache_lane_wen[0]),
-        .waddr (cache_lane_waddr[0]),
-        .wdata (cache_lane_wdata[0][127:64]),
-        .rclk  (clk_link),
-        .ren   (cache_lane_ren[0]),
-        .raddr (cache_lane_raddr[0]),
-        .rdata (cache_lane_rdata[0][127:64])
+        .wclk        (clk_fab),
+        .wen         (cache_lane_wen[0]),
+        .wclk_enable (cache_write_gate_enable),
+        .waddr       (cache_lane_waddr[0]),
+        .wdata       (cache_lane_wdata[0][127:64]),
+        .rclk        (clk_link),
+        .ren         (cache_lane_ren[0]),
+        .raddr       (cache_lane_raddr[0]),
+        .rdata       (cache_lane_rdata[0][127:64])
     );
 
     ftx_queue_ram u_queue_cache_ram_1_0 (
-        .wclk  (clk_fab),
-        .wen   (cache_lane_wen[1]),
-        .waddr (cache_lane_waddr[1]),
-        .wdata (cache_lane_wdata[1][63:0]),
-        .rclk  (clk_link),
-        .ren   (cache_lane_ren[1]),
-        .raddr (cache_lane_raddr[1]),
-        .rdata (cache_lane_rdata[1][63:0])
+        .wclk        (clk_fab),
+        .wen         (cache_lane_wen[1]),
+        .wclk_enable (cache_write_gate_enable),
+        .waddr       (cache_lane_waddr[1]),
+        .wdata       (cache_lane_wdata[1][63:0]),
+        .rclk        (clk_link),
+        .ren         (cache_lane_ren[1]),
+        .raddr       (cache_lane_raddr[1]),
+        .rdata       (cache_lane_rdata[1][63:0])
     );
 
     ftx_queue_ram u_queue_cache_ram_1_1 (
-        .wclk  (clk_fab),
-        .wen   (cache_lane_wen[1]),
-        .waddr (cache_lane_waddr[1]),
-        .wdata (cache_lane_wdata[1][127:64]),
-        .rclk  (clk_link),
-        .ren   (cache_lane_ren[1]),
-        .raddr (cache_lane_raddr[1]),
-        .rdata (cache_lane_rdata[1][127:64])
+        .wclk        (clk_fab),
+        .wen         (cache_lane_wen[1]),
+        .wclk_enable (cache_write_gate_enable),
+        .waddr       (cache_lane_waddr[1]),
+        .wdata       (cache_lane_wdata[1][127:64]),
+        .rclk        (clk_link),
+        .ren         (cache_lane_ren[1]),
+        .raddr       (cache_lane_raddr[1]),
+        .rdata       (cache_lane_rdata[1][127:64])
     );
 
     // ------------------------------------------------------------------------

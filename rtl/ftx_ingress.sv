@@ -11,6 +11,7 @@ module ftx_ingress #(
     input  logic                        rst,
     input  logic                        flush,
     input  logic                        port_open,
+    input  logic                        write_open,
     input  logic                        accept_enable,
 
     // fabric port
@@ -20,6 +21,7 @@ module ftx_ingress #(
     input  logic [LANES*128-1:0]        fab_data,
 
     // lane RAM write ports
+    output logic                        write_gate_enable,
     output logic [LANES-1:0]            lane_wen,
     output logic [LANES-1:0][6:0]       lane_waddr,
     output logic [LANES-1:0][127:0]     lane_wdata,
@@ -151,6 +153,23 @@ module ftx_ingress #(
             ready <= 1'b0;
         end else begin
             ready <= ready_next;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Write clock gate enable
+    // ------------------------------------------------------------------------
+
+    // Every lane write needs ready and an open port, so the lane RAMs' write
+    // gates open on both registers. No port path and no asynchronous reset
+    // term reaches the gates.
+    assign write_gate_enable = ready & write_open;
+
+    always_ff @(posedge clk) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+            if (lane_wen[lane]) begin
+                write_gate_open : assert (write_gate_enable);
+            end
         end
     end
 

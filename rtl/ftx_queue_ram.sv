@@ -7,6 +7,7 @@ module ftx_queue_ram (
     // write port, fabric clock
     input  logic        wclk,
     input  logic        wen,
+    input  logic        wclk_enable,
     input  logic [6:0]  waddr,
     input  logic [63:0] wdata,
 
@@ -17,15 +18,15 @@ module ftx_queue_ram (
     output logic [63:0] rdata
 );
 
-    // Each clock reaches the macro through a gate opened by the same enable
-    // that its enable pin takes, so the macro sees only the edges on which
-    // it writes or reads, and holds its read data in between.
+    // The read clock's gate opens on the read enable itself, so the macro
+    // holds its read data between reads. The write clock's gate opens on a
+    // registered condition that every write implies.
     logic wclk_gated;
     logic rclk_gated;
 
     ftx_ram_clock_gate u_wclk_gate (
         .clk       (wclk),
-        .enable    (wen),
+        .enable    (wclk_enable),
         .gated_clk (wclk_gated)
     );
 

@@ -1,6 +1,6 @@
 // ============================================================================
 // ftx_ram_clock_gate.sv
-// Latch-based clock gate at one SRAM macro clock pin, kit cell wrapper
+// Clock gate at one SRAM macro clock pin
 // ============================================================================
 
 module ftx_ram_clock_gate (
@@ -9,13 +9,9 @@ module ftx_ram_clock_gate (
     output logic gated_clk
 );
 
-    // The gate drives one macro clock pin and takes the place of the leaf
-    // buffer that drove it, so it is sized for the pin's load and the enable
-    // budget at the gate: a super-low-threshold x5 costs the least delay and
-    // setup of the kit's gates (Frejus-FTX RAM Clock Gates, section Place and
-    // cell of the gates). Its test enable is tied low here, as the inferred
-    // gates' are, and the scan stage connects it to scan_en, so that every
-    // gate is open in the shift.
+    // The gate takes the place of the pin's leaf buffer, so a super-low-
+    // threshold x5 keeps the pin's delay. SE is left low for the scan stage,
+    // which connects it to scan_en as for every other gate.
     ICGx5_ASAP7_75t_SL u_cell (
         .CLK  (clk),
         .ENA  (enable),

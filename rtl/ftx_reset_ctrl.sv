@@ -16,6 +16,7 @@ module ftx_reset_ctrl (
     output logic queue_flush_link,
     output logic queue_flush_fab,
     output logic fab_port_open,
+    output logic fab_write_open,
     output logic phy_port_open,
     output logic ring_port_open
 );
@@ -103,6 +104,11 @@ module ftx_reset_ctrl (
     end
 
     assign fab_port_open = fab_running & port_open;
+
+    // The queue RAM write gates take the port state from the register alone:
+    // fab_running falls at once with fab_rst_n, and a fall inside a gate's
+    // enable window could give the macro a short clock pulse.
+    assign fab_write_open = port_open;
 
     // The queues empty only while the link side acknowledges that its
     // windows hold, because the write pointers jump to zero through the

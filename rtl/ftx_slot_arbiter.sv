@@ -382,8 +382,10 @@ module ftx_slot_arbiter
 
     end
 
+    // A window restarts at position 0 on the edge after queue_flush_link
+    // rises, so no take may be chosen from the counts of that cycle.
     always_ff @(posedge clk) begin
-        if (rst || flush_link) begin
+        if (rst || flush_link || queue_flush_link) begin
             eligible  <= '0;
             unclaimed <= '0;
         end else begin

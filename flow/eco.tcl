@@ -156,6 +156,39 @@ puts $report "spare hold buffers removed [llength $spare_buffers]"
 repair_setup $eco_setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin
 
+# ------------------------------------------------------------------ macro input hold
+
+# The hold repair can leave a macro input short of the margin where the
+# channel beside the RAM pins is full. In R29 it left +0.9 ps in scan mode at
+# the fast corner on u_queue_mem_ram_1_1 wdata_in[33], which had +44.5 ps of
+# setup, and the sign-off's own extraction read -4.1 ps there. Each macro
+# input under the hold margin whose setup slack covers a buffer and the
+# margin gets one SLVT buffer of its own in front of the pin, 13 to 14 ps at
+# FF and 16 to 18 ps at SS on the routes of R30.
+set pin_hold_cell  BUFx2_ASAP7_75t_SL
+set pin_hold_setup [expr {$eco_setup_margin + 20.0}]
+set pin_holds 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set pin_name [[$iterm getMTerm] getName]
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [lsearch $macro_clock_pins $pin_name] >= 0} {
+            continue
+        }
+        set pin   [get_pins [$inst getName]/$pin_name]
+        set hold  [get_property $pin slack_min]
+        set setup [get_property $pin slack_max]
+        if {$hold eq "" || $setup eq "" || $hold >= $hold_margin || $setup < $pin_hold_setup} {
+            continue
+        }
+        insert_buffer -buffer_cell $pin_hold_cell -load_pins $pin -buffer_name pin_hold -net_name pin_hold
+        incr pin_holds
+    }
+}
+puts $report "macro inputs given a hold buffer $pin_holds"
+
 # Cells that the repair left as they were are locked while the rows are
 # legalized, so that only new and resized cells move.
 set locked {}

@@ -16,10 +16,10 @@ CHECK_SYNTH   := $(BUILD)/synth/$(DESIGN).v
 export CHECK_SIMULATOR CHECK_SIMULATOR_NETLIST
 
 .PHONY: checks check-scan-shift check-reset-unknown check-slvt check-clock-tree check-equivalence \
-        checks-bad-inputs
+        check-ram-gates checks-bad-inputs
 
 checks: check-scan-shift check-reset-unknown check-slvt check-clock-tree check-equivalence check-rate-change \
-        report-drop-budget
+        check-ram-gates report-drop-budget
 
 # ------------------------------------------------------------------ netlist of the last stage
 
@@ -79,6 +79,24 @@ check-clock-tree:
 	    fi; \
 	done; \
 	if [ $$failed -eq 0 ]; then echo "PASS check_clock_tree"; else echo "FAIL check_clock_tree"; exit 1; fi
+
+# Each macro clock pin must be reached from a clock gate of its own through
+# buffers alone, with the gate's enable check met: setup at SS, hold at FF,
+# each corner in a session of its own.
+check-ram-gates:
+	@db=$$(scripts/last_database.sh $(BUILD) $(DESIGN)) || exit 1; \
+	spef=$$(dirname $$db)/$(DESIGN).spef; \
+	[ -s $$spef ] || spef=; \
+	mkdir -p $(CHECK_BUILD)/ram_gates; \
+	echo "check_ram_gates on $$db"; \
+	for corner in SS FF; do \
+	    env CHECK_DB=$$db CHECK_SPEF=$$spef CHECK_CORNER=$$corner CHECK_OUT=$(CHECK_BUILD)/ram_gates/$$corner.txt \
+	        $(CHECK_LAYOUT) scripts/report_ram_gates.tcl > $(CHECK_BUILD)/ram_gates/$$corner.log 2>&1 \
+	        || { tail -n 5 $(CHECK_BUILD)/ram_gates/$$corner.log; echo "FAIL check_ram_gates: no report at $$corner"; exit 1; }; \
+	    grep -q "^done" $(CHECK_BUILD)/ram_gates/$$corner.txt || { echo "FAIL check_ram_gates: report at $$corner not complete"; exit 1; }; \
+	done; \
+	cat $(CHECK_BUILD)/ram_gates/SS.txt; \
+	python3 scripts/ram_gate_summary.py $(CHECK_BUILD)/ram_gates/SS.txt $(CHECK_BUILD)/ram_gates/FF.txt
 
 check-equivalence:
 	@$(call last_netlist,check_equivalence); \
@@ -243,11 +261,13 @@ report-scene-mix:
 # The static drop of the last routed database in the layout tool's own
 # analysis, with the activity of the bench's workload run on its netlist,
 # the sign-off configuration's window and bump feed points, and the macros
-# counted three ways: at their Liberty power plus the requirements' figure,
-# as the sign-off counts them; at the requirements' figure alone; and, as an
-# estimate of gating each macro clock by its enable (which the RTL does not
-# do), at their Liberty power times the enabled share of their clock edges
-# plus the requirements' figure.
+# counted two ways: at their Liberty power plus the requirements' figure,
+# as the sign-off counts them, and at the requirements' figure alone. Since
+# the RAM clocks are gated in the netlist, the workload's activity already
+# holds only the enabled edges. The third count of the drop report scales
+# the macros by the enabled share of their edges, an estimate for free
+# clocks (DROP_COUNTS=... gated_plus_limit on an older layout), and would
+# count the gating twice here.
 #
 # The count at the requirements' figure alone stands in for the sign-off's
 # drop check, which adds the macro powers to the Liberty power and has no
@@ -260,7 +280,7 @@ DROP_BUDGET   := $(CHECK_BUILD)/drop_budget
 DROP_CONFIG   := signoff/$(DESIGN).toml
 DROP_SUPPLY_V := 0.63
 DROP_LIMIT_PCT := 3
-DROP_COUNTS   := liberty_plus_limit requirement gated_plus_limit
+DROP_COUNTS   ?= liberty_plus_limit requirement
 DROP_DECIDES  := requirement
 DROP_WINDOW   = $(shell python3 -c 'import tomllib; p = tomllib.load(open("$(DROP_CONFIG)", "rb"))["power"]; print(int(p["from_ns"] * 1000), int(p["to_ns"] * 1000))')
 

@@ -84,12 +84,21 @@ again on R26 (V20).
 
 ## RTL freeze
 
-The RTL is frozen at commit 2632b08. The outline is fixed with it, at a core
-of 451.386 x 98.820 um (8,359 sites by 366 rows, die 453.546 x 100.980 um),
-which 63% utilization at 4.5 to 1 gave from the frozen RTL's measured area,
-widened to the narrowest strip that holds the macro rows (aspect 4.57), and
-the limits hold the die area as a goal. An RTL change needs a reason from a
-report, a review or a failing test.
+The RTL is frozen at commit b9add1b. Until then it was frozen at commit
+2632b08, and it was changed for one reason: the drop and power reports of
+release 1.2 (runs D01, D07 and D11) showed that the 44 RAM clock pins, which
+took an edge in every cycle, drew most of the block's power as the sign-off
+counts it, while the requirements ask for clock gating throughout. Each RAM
+clock is now gated (`doc/ram_clock_gates.rst`), after a review of the
+proposal and one of the change (review findings 21 to 31). The second review
+also found, by simulation at more seeds than the bench lists, that a fabric
+reset could send a slot twice; the same commit fixes it (finding 27). The
+outline stays as it was fixed at the first freeze, at a core of 451.386 x
+98.820 um (8,359 sites by 366 rows, die 453.546 x 100.980 um), which 63%
+utilization at 4.5 to 1 gave from the RTL's measured area, widened to the
+narrowest strip that holds the macro rows (aspect 4.57), and the limits hold
+the die area as a goal. An RTL change needs a reason from a report, a review
+or a failing test.
 
 ## Closed and open
 
@@ -166,10 +175,11 @@ the flow's thread count is fixed so that the layout repeats.
 | `make picture` | the placed and routed pictures and the congestion map in `doc/images` |
 | `make drop-map DROP_RUN=build/signoff/NAME` | the drop maps of both rails from a sign-off run |
 | `make signoff` | everything from nothing, the project's checks and the whole sign-off command (about 40 GB, outside CI) |
-| `make checks` | the project's own checks: scan shift, four-state reset, SLVT share, insertion and skew, equivalence, rate-change netlist run, and the drop check at the specification's macro powers |
+| `make checks` | the project's own checks: scan shift, four-state reset, SLVT share, insertion and skew, equivalence, rate-change netlist run, the RAM clock gates, and the drop check at the specification's macro powers |
+| `make check-ram-gates` | each of the 44 macro clock pins reached from a gate of its own through buffers alone, with the gate's setup met at SS and its hold at FF |
 | `make check-rate-change-sdf` | the rate-change run with routed delays at SS and FF (about 25 minutes a corner) |
 | `make report-root-duty` | rise and fall delays on the full-rate path to the link root at SS and FF, and what other masters of its cells would give |
-| `make report-drop-budget` | the static drop of the last routed database in the layout tool's analysis, with the workload's activity from a netlist run and the macros counted as the sign-off counts them, at the specification's powers alone, and with their clocks gated by their enables (an estimate); fails when a rail drops more than 3% in the second count, the check that stands in for the sign-off's |
+| `make report-drop-budget` | the static drop of the last routed database in the layout tool's analysis, with the workload's activity from a netlist run and the macros counted as the sign-off counts them and at the specification's powers alone; fails when a rail drops more than 3% in the second count, the check that stands in for the sign-off's |
 | `make drop-map-budget` | the drop maps of both rails from the drop report's count at the specification's macro powers |
 | `make report-rail-cover` | how far each rail piece of the queue RAM row reaches from its stacks |
 | `make trial-rail-stacks` | the drop of the last routed database with the row's rail stacks copied to more straps, for the drop analysis alone |
@@ -187,6 +197,6 @@ folder elsewhere.
 - `doc/interface.rst`: ports, flit format, credits, replay, rate change, resets and registers
 - `doc/integration.rst`: what the chip level provides and receives, and the hand-off views
 - `doc/design_review.rst`: the plan review and the run that covers each finding
-- `doc/ram_clock_gates.rst`: a proposal, reviewed but not built, to gate every RAM clock by its enable
+- `doc/ram_clock_gates.rst`: the clock gate at each RAM clock pin, its enable and its hazards
 - `doc/model_checking.rst`: the protocol models and their findings
 - `runs/index.rst`: every run that decided something

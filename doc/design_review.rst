@@ -137,8 +137,12 @@ RAM clock gates
 ===============
 
 The proposal Frejus-FTX RAM Clock Gates was read once against the requirements,
-the specifications and the reports of the closed layout R23. The findings are
-listed in the table below.
+the specifications and the reports of the closed layout R23 (rows 21 to 24).
+The change as first written, with each gate opened by the net that drives its
+macro's enable pin, was read once more against the same documents and the
+whole RTL, with bench runs at more seeds than the bench lists (rows 25 to 31).
+Rows 25 and 26 replace the fix of row 22, which named the ingress's port
+input. The findings are listed in the table below.
 
 === ======== ============================================ ============================================ ==========================
 No. Severity Failing case                                 Fix                                          Covered by
@@ -166,4 +170,53 @@ No. Severity Failing case                                 Fix                   
              clock gate, but 174 of R23's 932 gates are   sizes them, the library's exclusions are     the 44 gates' cells,
              DC variants, and its reason, the 60 ps slew  unchanged, and the reason given is the       sign-off electrical and
              check, does not reach the macro pins.        gate's delay.                                slack
+25  medium   The exact write enable ``lane_wen`` holds    The write gates open on ``ready`` and the    the rule in every bench
+             ``fab_port_open``, in which ``fab_running``  ``port_open`` register of the reset control  run on the RTL and both
+             falls at once when ``fab_rst_n`` asserts. A  alone (``fab_write_open``), so no            netlists, sign-off gating
+             fall inside a write gate's enable window     asynchronous term reaches a gate. The rule   checks, equivalence
+             during a write gives ``wclk`` a late or      ``write_gate_open`` in the ingress checks
+             short pulse, and if the write pointer still  that every lane write finds the enable high.
+             advances, a row that was not written whole
+             is published to the link side, which takes
+             slots for four to six link edges before the
+             flush reaches the windows. Row 22 named
+             ``port_open`` of the queue, which is that
+             same port input.
+26  medium   The exact write enable adds a path from the  Removed with row 25: the gate's enable       sign-off setup at the 20
+             fabric port (360 ps of input delay) to the   starts at two fabric registers.              write gates
+             write gates, whose clock is ahead of the
+             macro pin. By the proposal's figures it
+             closes at -5 to -12 ps at SS unless hold
+             repair leaves the gate's branch ahead of the
+             ``wen_in`` hold buffers, which nothing in
+             the flow controls.
+27  high     Found by simulation, and older than the      ``eligible`` and ``unclaimed`` also clear on ``reset_cross`` at 24
+             change. In a fabric reset the arbiter still  ``queue_flush_link``, so that no take is     seeds in the four-state
+             takes a slot in the first cycle of           chosen in the cycle in which a window        simulator and 8 in the
+             ``flush_link``, because ``eligible`` clears  restarts, and the half is completed with     bench's (run V21)
+             only at its end, while the window restarts   null positions.
+             its head at position 0 on that edge. The
+             packer then sends a slot that was sent
+             before or never written, under a correct
+             CRC. Bench ``reset_cross`` fails so at 11 of
+             24 seeds in the four-state simulator and at
+             seeds 4, 5 and 7 in the bench's simulator;
+             its listed seed passes.
+28  low      Older than the change, and open. The same    Not made here. The Gray register would be    none; no zero-delay run or
+             asynchronous fall of ``lane_wen`` reaches    loaded from registers alone, as the read     timing check can show it
+             the write pointers, ``first_lane`` and the   pointers are, and the interface
+             Gray pointer registers. Inside their setup   specification would state that a write
+             window the Gray register can take a change   offered at the edge at which ``fab_rst_n``
+             of more than one bit, so the link side can   asserts is stored whole or not at all.
+             read rows that were never written during the
+             four to six link edges before the flush.
+29  low      The proposal, row 22 and the block           The RAM clock gate document describes the    reading of the documents
+             specification's tree tables describe the     change as built, and the tree tables of the
+             design before the change.                    block specification follow the new layout.
+30  low      The new wrapper's banner and comment are     Shortened.                                   reading of the file
+             longer than the team's style allows.
+31  low      Two new mutants survive: a stuck-at-1 fault  None: the two enables are redundant by       the sign-off's mutant
+             of a gate's enable, or of the macro enable   design, because the macro's enable pin keeps report
+             pin that the same net drives, is masked by   its function behind the gate. The survivors
+             the other enable, so no output changes.      are listed with the mutant figures.
 === ======== ============================================ ============================================ ==========================

@@ -407,7 +407,7 @@ Trunk               4 or 5 levels of BUFx16f and BUFx12          200 ps   138 to
 Clock gate          ICGx2 to ICGx8, ahead of 82% of the sinks    40 ps    17 to 37 ps
 Leaf                the gate's output net, or a BUFx16f or       40 ps    0 to 2 ps behind a
                     BUFx12 leaf buffer for ungated registers              gate, 22 to 36 ps
-                    and the macros                                        as a buffer
+                    and, in R15, the macros                               as a buffer
 Total                                                            380 ps   282 to 306 ps
 =================== ============================================ ======== ==================
 
@@ -431,6 +431,13 @@ both rate modes (final stage report of R15, confirmed by run V06). This is
 add. In scan mode the tree is reached from ``clk_scan`` through the test mux at
 406.6 ps (R15). The limit applies to the functional modes only.
 
+Since the RAM clocks are gated (Frejus-FTX RAM Clock Gates), each macro clock
+pin is reached through a gate of its own at the leaf level and one BUFx16f
+behind it, and the tree balances the pin behind its gate. In R28 the link
+registers lie at 315.0 to 336.3 ps and the macro pins at 322.1 to 334.5 ps at
+full rate, and the fabric registers at 251.6 to 268.2 ps and the RAM write
+clocks at 254.8 to 262.4 ps (final stage report of R28).
+
 Fabric and ring trees
 ---------------------
 
@@ -441,7 +448,8 @@ delay in both functional modes (final stage report of R15).
 Tree    Below the test mux                  Sinks               Insertion, R15  Limit
 ======= =================================== =================== =============== ======
 fabric  4 levels of BUFx16f and BUFx12, no  345 registers, 20   206.9 to        380 ps
-        clock gate                          RAM write clocks    219.9 ps
+        clock gate (a gate ahead of each    RAM write clocks    219.9 ps
+        RAM write clock since R28)
 ring    8 levels, then a clock gate ahead   199 registers, 196  331.4 to        380 ps
         of 118 registers                    at x = 350 to 400   338.6 ps
                                             um

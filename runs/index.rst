@@ -44,6 +44,10 @@ R24   closure                    ECO            n/a       n/a       n/a       0 
 R25   ir_drop                    ECO            n/a       n/a       n/a       0         557       n/a
 R26   ir_drop                    GDS            +2.2      0         +2.7      0         0         12,336
 R27   ir_drop                    ECO            n/a       n/a       n/a       0         51        n/a
+R28   ram_clock_gates            ECO            -41.0     -4.88     +1.3      0         0         n/a
+R29   ram_clock_gates            fill           -0.1      -0.0001   +0.9      0         0         12,223
+R30   ram_clock_gates            fill           -3.1      -0.0052   +5.1      0         0         12,223
+R31   ram_clock_gates            fill           +4.1      0         +5.6      0         0         12,223
 ===== ========================== ============== ========= ========= ========= ========= ========= ===========
 
 For R11 the figures are those of the global route, since its detailed route
@@ -59,7 +63,13 @@ margin and stopped on router markers. R23's area is the cell area. R25 to
 R27 carry more rail stacks in the queue RAM row (record ir_drop): R25 built
 them in the grid stage, and R26 and R27 before global route on R23's
 placement and tree; R25 and R27 stopped on the first ECO round's router
-markers. R26 is the layout of release 1.2; its area is the cell area.
+markers. R26 is the layout of release 1.2; its area is the cell area. R28 to
+R31 gate each RAM clock by its enable (record ram_clock_gates): R28 on the
+first RTL of the change, with its global-route figures, stopped in the first
+ECO round; R29 on the RTL of commit b9add1b; R30 and R31 re-ran R29's ECO
+stage with one hold buffer in front of each macro input left under the hold
+margin, at two setup thresholds. Their area is the cell area, and R31 is the
+layout of release 1.3.
 
 Drop runs
 =========
@@ -90,6 +100,8 @@ D10   ir_drop                    R26    268.0 mW; drop 5.25% VDD, 5.18% VSS as t
                                         macros
 D11   ir_drop                    R26    write gates enabled by the ready ports pass 79 to 100% of the write
                                         edges: macros 154.8 mW against 134.6 mW with exact enables
+D12   ram_clock_gates            R29    drop check at the requirements' powers: 2.94% VDD, 2.48% VSS, pass;
+                                        as the sign-off counts the macros 4.83% and 5.13% (219.0 mW)
 ===== ========================== ====== ==================================================================
 
 Clock-tree trials
@@ -146,6 +158,10 @@ S12   ir_drop                    R26    placement, grid, macros, slack, corners,
                                         routing, DRC and LVS: all pass; setup +3.26 ps, hold +3.05 ps
 S13   release_1_2                R26    release run of 1.2 from a clean clone: SIGNOFF OPEN, 26 checks
                                         pass (lock not applicable), ir open on its tool: row
+S14   ram_clock_gates            R29    slack, electrical, parasitics, corners: hold misses by 4.1 ps in
+                                        scan at FF at a queue RAM input; setup +9.3 ps; the rest pass
+S15   ram_clock_gates            R30    slack and electrical: 72 of 72, setup +9.56 ps, hold +0.71 ps
+S16   ram_clock_gates            R31    slack and electrical: 72 of 72, setup +12.12 ps, hold +4.74 ps
 ===== ========================== ====== =================================================================
 
 Verification runs
@@ -188,6 +204,12 @@ V19   release_1_2                own checks on the release build of 1.2 (R26 reb
                                  all pass, the drop check at the requirements' macro powers included
 V20   rate_change                rate-change run with SS and FF delays on R26: no flit error, gap 26.0
                                  and 27.0; root low phase 362.49 ps (SS), 368.85 ps (FF): fails
+V21   ram_clock_gates            bench outside the sign-off on the RTL of b9add1b: reset_cross at 24
+                                 and 8 seeds and every other run pass; 11 and 3 seeds failed before
+V22   ram_clock_gates            own checks on R29: all pass, drop check included (D12), the RAM
+                                 clock gate check new (44 gates, 2.5 to 11.7 um from their pins)
+V23   rate_change                rate-change run with SS and FF delays on R31: no flit error, gap 26.5
+                                 and 26.0; root low phase 363.91 ps (SS), 369.08 ps (FF): fails
 ===== ========================== ==================================================================
 
 Hand-off views

@@ -306,3 +306,26 @@ Both corners fail the pulse limit as V14 did, by the same amounts within
 0.02 ps, and no flit is lost or corrupted. The rail stacks of R26 leave the
 clock path to the link root as it was, so the pending row's figures of V14
 stand for the release layout.
+
+The run with routed delays on R31 (V23)
+=======================================
+
+V23 is ``make check-rate-change-sdf`` on R31, the layout with each RAM clock
+gated, on two cores, about 11 minutes of simulation a corner. Every instance,
+wire and timing check was annotated. The results are given in the table
+below, against V20 on R26.
+
+=================================== ================ ================
+Figure                              V20 (R26)        V23 (R31)
+=================================== ================ ================
+halves checked, model errors, SS    11,260, 0        11,238, 0
+halves checked, model errors, FF    11,264, 0        11,266, 0
+worst gap, SS / FF (half cycles)    26.0 / 27.0      26.5 / 26.0
+root low phase, SS                  362.49 ps        363.91 ps
+root low / high phase, FF           368.85 / 369.49  369.08 / 369.23
+=================================== ================ ================
+
+Both corners fail the pulse limit as before, and no flit is lost or
+corrupted. R31 has a new placement and tree, and the root's shortest phases
+moved by 1.4 ps at SS and 0.3 ps at FF. The leaf's shortest low phase is
+351.38 ps at SS and 362.03 ps at FF.

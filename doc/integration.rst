@@ -59,7 +59,7 @@ Insertion delay
 
 The chip balances its trees against the insertion delay of each clock pin,
 given in the table below from the final stage report of the layout of
-release 1.2 (run R26) at the slow corner. Each figure is the latest arrival at a register
+release 1.3 (run R31) at the slow corner. Each figure is the latest arrival at a register
 or macro clock pin of the domain, counted from the mode's own clock pin (for
 ``clk_link_half`` without its 70 ps source latency), with the 5% variation of
 the sign-off.
@@ -67,20 +67,21 @@ the sign-off.
 ============== ======== ========== ========== ==========
 Clock pin      Domain   func_full  func_half  scan
 ============== ======== ========== ========== ==========
-clk_link_full  link     320.3 ps   stopped    stopped
-clk_link_half  link     stopped    317.6 ps   stopped
-clk_fabric     fabric   237.1 ps   237.1 ps   stopped
-clk_ring       ring     314.6 ps   314.6 ps   stopped
-clk_scan       link     unused     unused     404.7 ps
-clk_scan       fabric   unused     unused     410.3 ps
-clk_scan       ring     unused     unused     376.6 ps
+clk_link_full  link     336.4 ps   stopped    stopped
+clk_link_half  link     stopped    328.6 ps   stopped
+clk_fabric     fabric   267.2 ps   267.2 ps   stopped
+clk_ring       ring     317.8 ps   317.8 ps   stopped
+clk_scan       link     unused     unused     427.2 ps
+clk_scan       fabric   unused     unused     455.8 ps
+clk_scan       ring     unused     unused     401.3 ps
 ============== ======== ========== ========== ==========
 
-The skew within a domain, macros included, is 22.8 ps on the link tree,
-14.3 ps on the fabric tree and 10.8 ps on the ring tree (run R26), against
-60 ps in each. The macros' clock pins arrive with the registers, not 30 ps
-early; their inputs keep at least 14.3 ps of hold slack at the fast corner in
-the functional modes and 2.7 ps in scan mode (run R26). The timing views
+The skew within a domain, macros included, is 21.1 ps on the link tree,
+15.5 ps on the fabric tree and 10.3 ps on the ring tree (run R31), against
+60 ps in each. Each macro clock pin is driven through a clock gate of its own
+and arrives with the registers, not 30 ps early; the macro inputs keep at
+least 20.5 ps of hold slack at the fast corner in the functional modes and
+5.6 ps in scan mode in the flow's timing (run R31). The timing views
 give the insertion delay of each corner without variation (section 7.4).
 
 Resets
@@ -215,32 +216,34 @@ on M8 or M9 over the block.
 The specification allows a static drop of 3% per rail (18.9 mV), taking 1.5
 mW for each 128x64 macro and 4 mW for each 256x256 macro, and the chip's own
 drop adds to the block's. The sign-off cannot judge that budget: it counts
-each macro at its Liberty power plus those figures (8.7 mW for a 128x64 queue
-RAM at the sustained workload) and has no setting that counts a macro at a
-stated power, so its drop check stays open as a ``tool:`` row and the
-project's own check stands in. The figures of the layout of release 1.2 (R26)
-are given in the table below.
+each macro at its Liberty power plus those figures and has no setting that
+counts a macro at a stated power, so its drop check stays open as a ``tool:``
+row and the project's own check stands in. Each RAM clock is gated by its
+enable, so a macro's clock-pin energy counts only on its enabled edges. The
+figures of the layout of release 1.3 (R31) are given in the table below.
 
 ================================ ============================================ ======
 Figure                           Value                                        Run
 ================================ ============================================ ======
-Static drop with the macros at   2.75% on VDD, 17.30 mV at a buffer in the    D09
-the specification's powers       rails above the queue RAM row, and 1.84%
-(own check, stands in)           on VSS, 11.60 mV; passes
-Static drop as the sign-off      5.25% on VDD, 33.1 mV at a queue RAM, and    D10
-counts the macros                5.18% on VSS, 32.6 mV at a queue RAM
-Power, sustained workload        268.0 mW (func_full, SS), most of it in the  D10
-                                 macros as the sign-off counts them
+Static drop with the macros at   2.95% on VDD, 18.58 mV at an end cap of the  V24
+the specification's powers       top row, and 2.48% on VSS, 15.59 mV at the
+(own check, stands in)           buffer behind a queue RAM's write gate;
+                                 passes
+Static drop as the sign-off      4.44% on VDD, 27.9 mV at an input buffer     S17
+counts the macros                under the north edge, and 4.46% on VSS,
+                                 28.1 mV at a queue RAM
+Power, sustained workload        218.4 mW (func_full, SS), of which 157.2 mW  S17
+                                 in the macros as the sign-off counts them
 ================================ ============================================ ======
 
-By the own check, the block takes 2.75% of the 3% on VDD and 1.84% on VSS
-from the bump landings to its cells, which leaves the chip 0.25% (1.6 mV) on
-VDD and 1.16% (7.3 mV) on VSS for its supply up to the bumps, with the
+By the own check, the block takes 2.95% of the 3% on VDD and 2.48% on VSS
+from the bump landings to its cells, which leaves the chip 0.05% (0.3 mV) on
+VDD and 0.52% (3.3 mV) on VSS for its supply up to the bumps, with the
 bumps of the table above. Those figures rest on the specification's macro
 powers and on the cells' Liberty power at the sustained workload, and they
 are the project's own analysis, not a sign-off result. The drop is worst in
-the queue RAM row under the north edge and in the rails just above it
-(record Static Drop and the Power Grid).
+the queue RAM row under the north edge and in the top rows beside it
+(records Static Drop and the Power Grid, and RAM Clock Gates).
 
 Hand-off views
 ==============
@@ -397,4 +400,4 @@ periods of the link and fabric clocks where macro paths enter them, the hold at
 the macro pins, and the insertion delay and skew at the macro clock pins. The
 sign-off's power and drop figures take each macro at its typical Liberty power
 plus the specification's power (4 mW for a 256x256 and 1.5 mW for a 128x64);
-the project's drop check (run D09) takes the specification's power alone.
+the project's drop check (run V24) takes the specification's power alone.

@@ -494,7 +494,7 @@ from the registers' mean arrival. The macros are therefore balanced with the
 registers, and hold buffers at the RAM inputs meet the 50 ps hold. In R15 the
 link macros arrive 11.8 ps late to 0.8 ps early against the link registers'
 mean, and the fabric macros 2.0 ps late to 5.6 ps early (run V06). The early
-macro clocks of the plan stay open in the sign-off's pending list.
+macro clocks of the plan were not built.
 
 Port budgets
 ============

@@ -124,7 +124,7 @@ Sign-off runs
 
 The runs of the whole sign-off command are listed in the table below. The
 file ``runs/signoff.csv`` is written by the command's ``--record`` option and
-holds the main figures of the last recorded run, S13, against which the
+holds the main figures of the last recorded run, S17, against which the
 command's record check compares later runs.
 
 ===== ========================== ====== =================================================================
@@ -162,6 +162,8 @@ S14   ram_clock_gates            R29    slack, electrical, parasitics, corners: 
                                         scan at FF at a queue RAM input; setup +9.3 ps; the rest pass
 S15   ram_clock_gates            R30    slack and electrical: 72 of 72, setup +9.56 ps, hold +0.71 ps
 S16   ram_clock_gates            R31    slack and electrical: 72 of 72, setup +12.12 ps, hold +4.74 ps
+S17   release_1_3                R31    release run of 1.3 from a clean clone: SIGNOFF OPEN, 26 checks
+                                        pass (lock not applicable), ir open on its tool: row (4.44%, 4.46%)
 ===== ========================== ====== =================================================================
 
 Verification runs
@@ -210,6 +212,8 @@ V22   ram_clock_gates            own checks on R29: all pass, drop check include
                                  clock gate check new (44 gates, 2.5 to 11.7 um from their pins)
 V23   rate_change                rate-change run with SS and FF delays on R31: no flit error, gap 26.5
                                  and 26.0; root low phase 363.91 ps (SS), 369.08 ps (FF): fails
+V24   release_1_3                own checks on the release build of 1.3 (R31 rebuilt byte for byte):
+                                 all pass, the RAM clock gate and drop checks included
 ===== ========================== ==================================================================
 
 Hand-off views

@@ -122,9 +122,60 @@ macros as the sign-off counts them gave 219.0 mW, 4.83% on VDD and 5.13% on
 VSS. The worst cells of both rails moved into the queue RAM row, where each
 RAM clock pin now has a gate and a BUFx16f beside it.
 
+Before and after
+================
+
+The figures of release 1.2 and release 1.3 are given in the table below, on
+the same workload (the bench's ``workload`` run on each final netlist). Each
+release run rebuilt its layout byte for byte. Timing is the sign-off's, with
+extracted parasitics.
+
+======================================= ======================== ======================== ==========
+Figure                                  Release 1.2 (R26)        Release 1.3 (R31)        Runs
+======================================= ======================== ======================== ==========
+power on the workload                   268.0 mW                 218.4 mW                 S13, S17
+internal / switching / leakage          186.6 / 30.7 / 4.7 mW    136.8 / 30.9 / 4.7 mW    S13, S17
+clock / sequential / combinational      11.5 / 11.1 / 39.5 mW    10.9 / 11.1 / 39.2 mW    S13, S17
+macros (Liberty plus the limits' 46 mW) 205.9 mW                 157.2 mW                 S13, S17
+drop as the sign-off counts, VDD / VSS  5.25 / 5.18%             4.44 / 4.46%             S13, S17
+drop at the requirements' macro powers  2.75 / 1.84%             2.95 / 2.48%             V19, V24
+setup SS / TT / FF, func_full (ps)      +3.3 / +112.0 / +124.5   +12.1 / +60.2 / +65.5    S13, S17
+setup SS / TT / FF, func_half (ps)      +3.3 / +112.0 / +162.1   +12.1 / +110.3 / +159.4  S13, S17
+setup SS / TT / FF, scan (ps)           +210.7 / +345.6 / +426.1 +159.1 / +349.8 / +443.2 S13, S17
+hold SS / TT / FF, functional (ps)      +37.0 / +23.3 / +14.3    +36.2 / +23.6 / +14.3    S13, S17
+hold SS / TT / FF, scan (ps)            +37.0 / +23.3 / +3.1     +36.2 / +23.6 / +4.7     S13, S17
+insertion, link full / half (ps)        320.3 / 317.6            336.4 / 328.6            R26, R31
+insertion, fabric / ring (ps)           237.1 / 314.6            267.2 / 317.8            R26, R31
+skew, link / fabric / ring (ps)         22.8 / 14.3 / 10.8       21.1 / 15.5 / 10.3       R26, R31
+cells without taps and fillers          88,343                   87,302                   S13, S17
+SLVT share                              21.0%                    20.9%                    V19, V24
+bench runs, fill, idle latency          19 of 19, 100%, 12       19 of 19, 100%, 12       S13, S17
+coverage, lines / branches              99.65 / 99.68%           99.65 / 99.69%           S13, S17
+mutants, all / control                  29 / 19                  27 / 19                  S13, S17
+equivalence of the final netlist        pass                     pass                     V19, V24
+scan shift, 16 chains of 9,369 flops    pass                     pass                     V19, V24
+four-state reset                        pass                     pass                     V19, V24
+RAM clock gates                         none (check fails)       44 of 44                 V24
+rate change, zero delay: halves, gap    11,254, 25.5             11,254, 25.5             V19, V24
+rate change, SS: root low, halves, gap  362.49 ps, 11,260, 26.0  363.91 ps, 11,238, 26.5  V20, V23
+rate change, FF: root low / high        368.85 / 369.49 ps       369.08 / 369.23 ps       V20, V23
+======================================= ======================== ======================== ==========
+
+Gating took 48.7 mW off the macros as the sign-off counts them, against the
+51 mW that run D11 estimated for the registered write enable, and the whole
+block fell by 49.7 mW. The sign-off's drop fell by 0.81 points on VDD and
+0.72 points on VSS, which leaves both rails above 3%, so the ``ir`` row stays
+a ``tool:`` row with the new figures. The drop at the requirements' macro
+powers rose by 0.20 and 0.64 points, still within 3%: it counts the macros at
+the same powers before and after, and the gates and their buffers add cells
+in the queue RAM row. The setup slack at FF and TT in ``func_full`` fell on
+paths that are far from critical; the slow corner, which decides, rose by
+8.8 ps. The mutant figure falls by the two masked mutants (finding 31).
+
 Not run
 =======
 
 The rate-change runs with routed delays, the drop check and the whole
-sign-off on R28 and R30; the clocks audit of S14, stopped once R31 was built,
-whose tree is R29's.
+sign-off on R28 to R30; the clocks audit of S14, stopped once R31 was built,
+whose tree is R29's. A bench with checks at the RAM wrappers, which would
+catch the two masked mutants, was not written.

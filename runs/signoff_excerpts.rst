@@ -7,6 +7,65 @@ Sign-off Report Excerpts
 The excerpts below are lines of the sign-off command's output. Lines longer than
 300 characters are cut and marked with dots.
 
+Whole sign-off S17 in the release run of 1.3
+============================================
+
+S17 is the sign-off step of ``make signoff`` in a clean clone of commit
+cc0edd2 (record Release 1.3), ``signoff run signoff/frejus_ftx.toml -j 6
+--record`` on cores 0 to 11. It ended after 4,572 s. Its lock check was not
+applicable, since the clone had no lock folder beside it; that line is left
+out below. Its other check lines, with the two drop items, in the order the
+command finished them (lines cut at 110 characters)::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  size         2 of 2 items passed, 35 s
+    PASS  structure    6 of 6 items passed, 41 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  design       14 of 14 items passed, 115 s
+    PASS  placement    4 of 4 items passed, 126 s
+    PASS  bench        19 of 19 items passed, 128 s
+    PASS  equiv        6 of 6 items passed, 129 s
+    PASS  crossings    17 of 17 items passed, 131 s
+    PASS  grid         7 of 7 items passed, 134 s
+    PASS  coverage     3 of 3 items passed, 189 s
+    PASS  lvs          7 of 7 items passed, 388 s
+    PASS  rtl          7 of 7 items passed, 662 s
+    PASS  parasitics   3 of 3 items passed, 872 s
+    PASS  electrical   19 of 19 items passed, 872 s
+    PASS  slack        72 of 72 items passed, 874 s
+    PASS  corners      14 of 14 items passed, 874 s
+    PASS  macros       11 of 11 items passed, 962 s
+    PASS  power        7 of 7 items passed, 1010 s
+    OPEN  ir           0 of 2 items passed, 1687 s
+            fail drop/VDD: 4.4352 % (at most 3), 27.9 mV at input1269 (210.897, 99.63) [open: tool: the drop ch...
+            fail drop/VSS: 4.4594 % (at most 3), 28.1 mV at u_queue_cache_ram_0_1.u_macro (334.876, 81.36) [ope...
+    PASS  routing      6 of 6 items passed, 1841 s
+    PASS  gatesim      24 of 24 items passed, 1855 s
+    PASS  drc          3 of 3 items passed, 2263 s
+    PASS  mutants      2 of 2 items passed, 2346 s
+    PASS  constrained  26 of 26 items passed, 4566 s
+    PASS  clocks       30 of 30 items passed, 4566 s
+    PASS  exceptions   3 of 3 items passed, 4567 s
+    PASS  sdc          33 of 33 items passed, 4572 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       22 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN frejus_ftx (not signed off): 26 passed; open: ir; not applicable: lock, frozen, antenna, rebui...
+
+The drop items' pending reason, cut above, is the ``tool:`` row of
+``signoff/pending`` at that commit. The run's slack by mode and corner, from
+its ``report.json``, is given in the table below (ps).
+
+=========== ======== ======== ======== ======== ======== ========
+Mode        Setup SS Setup TT Setup FF Hold SS  Hold TT  Hold FF
+=========== ======== ======== ======== ======== ======== ========
+func_full   +12.1    +60.2    +65.5    +36.2    +23.6    +14.3
+func_half   +12.1    +110.3   +159.4   +36.2    +23.6    +14.3
+scan        +159.1   +349.8   +443.2   +36.2    +23.6    +4.7
+=========== ======== ======== ======== ======== ======== ========
+
 Whole sign-off S13 in the release run of 1.2
 ============================================
 

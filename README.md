@@ -12,75 +12,77 @@ two-clock 128x64 macros, which also form the fabric-to-link crossing.
 
 ![Routed layout](doc/images/frejus_ftx_routed.png)
 
-**Status: not signed off.** Release 1.2 is commit 4806516, whose layout is
-R26 (RTL of commit 2632b08); its release run from a clean checkout is
-recorded in `runs/release_1_2.rst`. Two items stay open in `signoff/pending`:
+**Status: not signed off.** Release 1.3 is commit cc0edd2, whose layout is
+R31 (RTL of commit b9add1b, with every RAM clock gated by its enable); its
+release run from a clean checkout is recorded in `runs/release_1_3.rst`, and
+the change from release 1.2 in `runs/ram_clock_gates.rst`. Two items stay
+open in `signoff/pending`:
 
 - Static IR drop, a `tool:` row. The sign-off's drop check counts each macro
-  at its Liberty power plus the limits' `macro_mw` (8.7 mW for a 128x64
-  queue RAM, 7.0 mW of it clock-pin energy on every edge, enabled or not),
-  where the specification's drop budget takes 1.5 mW for each 128x64 and
-  4 mW for each 256x256 macro, and it has no setting that counts a macro at
-  a stated power. On R26 it reads 5.25% on VDD and 5.18% on VSS (run D10).
-  The project's own check stands in: `make report-drop-budget`, with the
-  macros at the specification's powers alone, gives 2.75% on VDD (17.30 mV)
-  and 1.84% on VSS (11.60 mV) on R26 and fails above 3% (run D09). The block
-  thus takes 2.75% of the 3% budget from the bump landings to its cells,
-  which leaves 0.25% (1.6 mV) on VDD and 1.16% (7.3 mV) on VSS to the chip's
-  supply up to the bumps.
-- The rate-change run with routed delays on R23 sees the link root's low
-  phase at 362.51 ps (SS) and 368.86 ps (FF) against 370.35 ps, in steady
+  at its Liberty power plus the limits' `macro_mw` (1.5 mW for each 128x64
+  and 4 mW for each 256x256 macro), where the specification's drop budget
+  takes those figures alone, and it has no setting that counts a macro at a
+  stated power. With the RAM clocks gated it reads 4.44% on VDD and 4.46% on
+  VSS on R31 (run S17; 5.25% and 5.18% on R26). The project's own check
+  stands in: `make report-drop-budget`, with the macros at the
+  specification's powers alone, gives 2.95% on VDD (18.58 mV) and 2.48% on
+  VSS (15.59 mV) on R31 and fails above 3% (run V24). The block thus takes
+  2.95% of the 3% budget from the bump landings to its cells, which leaves
+  0.05% (0.3 mV) on VDD and 0.52% (3.3 mV) on VSS to the chip's supply up to
+  the bumps.
+- The rate-change run with routed delays on R31 sees the link root's low
+  phase at 363.91 ps (SS) and 369.08 ps (FF) against 370.35 ps, in steady
   cycles as in changes, from unequal rise and fall delays on the clock path
-  (run V14), and by the same amounts within 0.02 ps on R26 (run V20); no
-  flit is lost or corrupted. With the 740.7 ps period both
-  phases reach 370.35 ps only with equal rise and fall delays, and no other
-  drive strength or threshold of the four cells on that path gives them
-  (run V15, `make report-root-duty`).
+  (run V23), as on R23 and R26 (runs V14, V20); no flit is lost or
+  corrupted. With the 740.7 ps period both phases reach 370.35 ps only with
+  equal rise and fall delays, and no other drive strength or threshold of
+  the four cells on that path gives them (run V15, `make report-root-duty`).
 
-The release run of 1.2 (`make signoff` from a clean clone of commit 4806516,
-1 hour 47 minutes) rebuilt R26's final DEF byte for byte, passed the
-project's checks (V19, the drop check included) and ended its whole sign-off,
-S13, SIGNOFF OPEN: 26 checks passed and the drop's `tool:` row alone is
-open. Release 1.1 was commit 9bb9292 (layout R23, sign-off S11) and release
-1.0 commit 50833a2 (layout R21, sign-off S04).
+The release run of 1.3 (`make signoff` from a clean clone of commit
+cc0edd2, 1 hour 46 minutes) rebuilt R31's final DEF byte for byte, passed
+the project's checks (V24, the drop check and the new RAM clock gate check
+included) and ended its whole sign-off, S17, SIGNOFF OPEN: 26 checks passed
+and the drop's `tool:` row alone is open. Release 1.2 was commit 4806516
+(layout R26, sign-off S13), release 1.1 commit 9bb9292 (R23, S11) and
+release 1.0 commit 50833a2 (R21, S04).
 
 ## Targets and results
 
 The figures below come from the runs named in the last column; records are in
-`runs/`. R26 is the layout of release 1.2 (commit 4806516), built at 8
-threads; D09, D10 and S12 were taken on it, and its release run rebuilt it
-byte for byte and ran the project's checks (V19) and the whole sign-off
-(S13). R23 is the layout of release 1.1, whose placement and clock tree R26
-keeps; the rate-change run with routed delays was taken on it (V14) and
-again on R26 (V20).
+`runs/`. R31 is the layout of release 1.3 (commit cc0edd2), built at 8
+threads; its release run rebuilt it byte for byte and ran the project's
+checks (V24) and the whole sign-off (S17). The rate-change run with routed
+delays was taken on R31 in another build folder (V23). The figures of
+release 1.2 (R26) stand beside them in `runs/ram_clock_gates.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, every mode, slow corner (sign-off) | 0 | +3.26 ps | S13 |
-| Hold, every mode, fast corner (sign-off) | 0 | +3.05 ps | S13 |
-| func_full / func_half / scan setup WNS (flow, extracted) | 0 | +2.2 / +2.2 / +191.7 ps | R26 |
-| Hold WNS at FF, functional / scan (flow, extracted) | 0 | +14.3 / +2.7 ps | R26 |
-| Hold at the macro inputs at FF, functional / scan | met | +14.3 / +2.7 ps | R26 |
-| Router markers, DRC, LVS | 0 | 0, pass, pass | R26, S13 |
-| Link insertion delay, full / half rate | 380 ps | 320.3 / 317.6 ps | R26 |
-| Fabric / ring insertion delay | 380 ps | 237.1 / 314.6 ps | R26 |
-| Skew, link / fabric / ring, macros included | 60 ps | 22.8 / 14.3 / 10.8 ps | R26 |
-| Static IR drop as the sign-off counts the macros, VDD / VSS | 3% | 5.25 / 5.18% (open, `tool:` row) | D10, S13 |
-| Static IR drop with the specification's macro powers alone (own check, stands in) | 3% | 2.75 / 1.84% | D09, V19 |
-| Power on the sustained workload | none | 268.0 mW, with the limits' 46 mW of macro power, which the sign-off adds to the instances' | S13 |
-| Die area | 45,790 to 45,810 um2 | 45,799 um2 (453.546 x 100.980 um) | R26 |
-| Cells without taps and fillers | about 80,000 | 88,343 (62,135 synthesized) | R26 |
-| Utilization, aspect | 63%, about 4.5:1 | 65.8% routed, 4.57 | R26 |
-| SLVT share | at most 32% | 21.0% | V19 |
-| Sustained fill (`bench_ready_fill_pct`) | 100% | 100% | S13 |
-| Idle latency (`bench_idle_latency_cycles`) | at most 12 | 12 | S13 |
-| One backlogged queue at depth 8 | about 4 slots a cycle | 3.5 | S13 |
+| Setup, every mode, slow corner (sign-off) | 0 | +12.12 ps | S17 |
+| Hold, every mode, fast corner (sign-off) | 0 | +4.74 ps | S17 |
+| func_full / func_half / scan setup WNS (flow, extracted) | 0 | +4.1 / +4.1 / +145.3 ps | R31 |
+| Hold WNS at FF, functional / scan (flow, extracted) | 0 | +14.6 / +5.6 ps | R31 |
+| Hold at the macro inputs at FF, functional / scan | met | +20.5 / +5.6 ps | R31 |
+| Router markers, DRC, LVS | 0 | 0, pass, pass | R31, S17 |
+| Link insertion delay, full / half rate | 380 ps | 336.4 / 328.6 ps | R31 |
+| Fabric / ring insertion delay | 380 ps | 267.2 / 317.8 ps | R31 |
+| Skew, link / fabric / ring, macros included | 60 ps | 21.1 / 15.5 / 10.3 ps | R31 |
+| Clock gating of the RAM clocks | every pin | 44 of 44 pins behind a gate of their own, 2.5 to 11.7 um away; gate setup +33.0 ps (SS), hold +105.5 ps (FF) | V24 |
+| Static IR drop as the sign-off counts the macros, VDD / VSS | 3% | 4.44 / 4.46% (open, `tool:` row) | S17 |
+| Static IR drop with the specification's macro powers alone (own check, stands in) | 3% | 2.95 / 2.48% | V24 |
+| Power on the sustained workload | none | 218.4 mW, with the limits' 46 mW of macro power, which the sign-off adds to the instances' | S17 |
+| Die area | 45,790 to 45,810 um2 | 45,799 um2 (453.546 x 100.980 um) | R31 |
+| Cells without taps and fillers | about 80,000 | 87,302 (62,438 synthesized) | S17 |
+| Utilization, aspect | 63%, about 4.5:1 | 65.6% routed, 4.57 | S17 |
+| SLVT share | at most 32% | 20.9% | V24 |
+| Sustained fill (`bench_ready_fill_pct`) | 100% | 100% | S17 |
+| Idle latency (`bench_idle_latency_cycles`) | at most 12 | 12 | S17 |
+| One backlogged queue at depth 8 | about 4 slots a cycle | 3.5 | S17 |
 | Replay timeout | 2048 link cycles | replay 2046 to 2055 cycles after the last acknowledge | bench `timeout` |
-| Rate-change gap, zero delay / SS / FF netlist run | 48 half-rate cycles | 25.5 / 26.0 / 27.0 | V19, V20 |
-| Shortest muxed-clock pulse at the root, zero delay / SS / FF | 370.35 ps | 370.35 / 362.49 / 368.85 ps (open) | V19, V20 |
-| Halves checked by the reference model, errors, zero delay / SS / FF | 0 errors | 11,254 / 11,260 / 11,264, 0 errors | V19, V20 |
-| Coverage, lines / branches | 90% | 99.65% / 99.68% | S13 |
-| Mutants, all / control | 26 of 30 / 14 of 20 | 29 / 19 | S13 |
+| Rate-change gap, zero delay / SS / FF netlist run | 48 half-rate cycles | 25.5 / 26.5 / 26.0 | V24, V23 |
+| Shortest muxed-clock pulse at the root, zero delay / SS / FF | 370.35 ps | 370.35 / 363.91 / 369.08 ps (open) | V24, V23 |
+| Halves checked by the reference model, errors, zero delay / SS / FF | 0 errors | 11,254 / 11,238 / 11,266, 0 errors | V24, V23 |
+| Coverage, lines / branches | 90% | 99.65% / 99.69% | S17 |
+| Mutants, all / control | 26 of 30 / 14 of 20 | 27 / 19 | S17 |
 
 ## RTL freeze
 
@@ -113,7 +115,9 @@ with a shift simulation through each; the four-state reset run; equivalence of
 the final netlist to the RTL; the rate-change netlist run with 100 changes
 each way; insertion delay and skew in every domain; setup and hold in every
 mode at both corners; the static drop at the specification's macro powers,
-judged by the project's own check in place of the sign-off's (run D09). Plan
+judged by the project's own check in place of the sign-off's (run V24); a
+clock gate at every RAM clock pin, opened by the macro's enable or, for the
+write clocks, by registers that every write implies (runs V24 and S17). Plan
 review finding 12 (macro clocks early) is closed by the macro input hold of
 each mode.
 
@@ -124,28 +128,32 @@ Beside them:
   fourth change (R26) keeps each rail piece of the queue RAM row within
   2.16 um of a stack (record `runs/ir_drop.rst`). As the sign-off counts the
   macros, what would meet 3% lies in the RAM row's current, not in the grid.
-  Gating each RAM clock by its enable, which the frozen RTL does not do,
-  would leave about 3.8% on VDD and 4.6% on VSS so counted (D07's estimate,
-  taken again on R26).
-- On R26 the sign-off's VSS figure is 0.008 points above R23's (5.1813%
-  against 5.1729%, at the same RAM pin, with 1.4 mW more power in the ECO's
-  cells), while its VDD figure fell by 0.26 points.
-- The own check's worst VDD cells on R26 stand in the rails above the queue
-  RAM row's first lane channel, which keep one stack a piece (17.30 mV).
-  Extending the rule there (R27) gave 13.94 mV in a trial, but its first ECO
-  round left 51 router markers, and it was not kept.
-- The sign-off's hold slack on R26 is +3.05 ps and its setup slack +3.26 ps.
-  The ECO's repairs are timed on estimated wires, which read about 10 ps
-  better than the extracted ones at the queue RAM inputs; a larger ECO
-  margin (R24) left 452 router markers and was not kept.
-- Every RAM clock takes an edge in every cycle, although the requirements
-  ask for clock gating throughout; only the RAMs' enable pins decide whether
-  anything happens. A change that gates each RAM clock by its enable is
-  proposed and reviewed (`doc/ram_clock_gates.rst`, review findings 21 to
-  24) but not built. By the estimates of D07 and D11 it would take 71 mW
-  off the macros' 206 mW as the sign-off counts them with exact enables, or
-  51 mW with the proposal's registered write enables, but it would not
-  bring the sign-off's drop to 3%.
+  Gating each RAM clock by its enable (R31) lowered the power so counted
+  from 268.0 to 218.4 mW, and the drop to 4.44% on VDD and 4.46% on
+  VSS (S17), still above 3%.
+- The own check's worst VDD pin on R31 is an end cap of the top row, at
+  18.58 mV (2.95%), 0.32 mV under the limit, and its worst VSS pin the buffer
+  behind a queue RAM's write gate (15.59 mV). On R26 they were 17.30 and
+  11.60 mV: each RAM clock pin now has a gate and a BUFx16f beside it, in the
+  row where the grid is weakest.
+- The sign-off's setup slack on R31 is +12.12 ps and its hold slack +4.74 ps
+  (S16, S17). The ECO's hold repair can leave a macro input under its margin
+  where the channel beside the RAM pins is full, and the sign-off reads the
+  fabric data paths into the queue RAMs about 7 ps faster than the flow does,
+  so the ECO gives each such input a buffer of its own (record
+  `runs/ram_clock_gates.rst`).
+- Two mutants of the gating survive: a write gate's enable held high, and a
+  read macro's enable pin held high behind its gate. Each is masked by the
+  other enable, so no port shows it and the bench cannot catch it; a bench
+  with checks at the RAM wrappers was not written. With them the mutant
+  figure is 27 of 30 (29 of 30 in release 1.2; the other 28 mutants keep
+  their verdicts).
+- Review finding 28 stays open: a write offered as `fab_rst_n` asserts can
+  reach the Gray write pointer inside its setup window, as before the gates.
+- In the four-state simulator the bench's slot compare lets unknown data
+  through: with the write gates held shut in a scratch copy, it still
+  printed BENCH PASS, and only the rule `write_gate_open` and the exit status
+  caught it (run V21).
 - Control mutant 94 (the CONFIG link copy loading without a flit boundary)
   survives: the interface specification allows what it does (run V07).
 - The flow's repair sessions load every mode at both corners at once, and
@@ -156,10 +164,10 @@ Beside them:
   may differ.
 
 CI stops at any router marker even where `signoff/pending` would list it,
-which is stricter than the sign-off asks. CI took 42 minutes on a clean
-clone of commit 19bb45b with an empty HOME (record `runs/release_1_2.rst`):
-the flow's 25 minutes and then the sign-off's layout checks of 17 minutes,
-one after the other, and rebuilt R26's final DEF byte for byte. That is over
+which is stricter than the sign-off asks. CI took 40 minutes on a clean
+clone of commit 43605c3 with an empty HOME (record `runs/release_1_3.rst`):
+the flow's 23 minutes and then the sign-off's layout checks of 16 minutes,
+one after the other, and rebuilt R31's final DEF byte for byte. That is over
 the 30 minutes it once took; both steps are needed to judge a landing, and
 the flow's thread count is fixed so that the layout repeats.
 

@@ -88,8 +88,9 @@ First and last edge       The gate latches its enable while the clock is low, so
                           timed as clock gating checks.                                  ``make check-ram-gates``
 Write-gate enable at a    The enable comes from two registers, so it changes on fabric   rule ``write_gate_open``,
 fabric reset              edges only. A write offered as ``fab_rst_n`` asserts meets an  bench ``reset_each``,
-                          open gate, and its fate at the macro and at the write pointers ``reset_cross``
-                          is as before the change (Frejus-FTX Design Review, finding 28).
+                          open gate, and its fate at the macro and at the write          ``reset_cross``
+                          pointers is as before the change (Frejus-FTX Design Review,
+                          finding 28).
 Rate change and half rate The read and replay enables come from link registers alone.    bench ``rate``, the
                           Between the legs the muxed clock is held low with every latch  rate-change netlist
                           open on a constant enable.                                     runs

@@ -44,8 +44,9 @@ because its slot compare lets unknown data through, so there only the rule
 and the exit status catch such a fault. That is a weakness of the bench.
 
 On the RTL of b9add1b the sign-off's design and bench checks pass (19 of 19
-runs, idle latency 12 cycles), coverage passes (99.65% of lines, 99.69% of branches)
-and the mutants reach 27 of 30 and 19 of 20. Survivors 15 and 16 are new: a
+runs, idle latency 12 cycles), coverage passes (99.65% of lines, 99.69% of
+branches) and the mutants reach 27 of 30 and 19 of 20. Survivors 15 and 16
+are new: a
 write gate's enable held high, and a read macro's enable pin held high behind
 its gate. Each is masked by the other enable, so no output changes and no
 bench can catch them (finding 31). Survivor 6 (a bit of the I/O occupancy) and

@@ -214,6 +214,8 @@ V23   rate_change                rate-change run with SS and FF delays on R31: n
                                  and 26.0; root low phase 363.91 ps (SS), 369.08 ps (FF): fails
 V24   release_1_3                own checks on the release build of 1.3 (R31 rebuilt byte for byte):
                                  all pass, the RAM clock gate and drop checks included
+V25   release_1_3                bad inputs of the own checks on the release build of 1.3: 6 of 6 and
+                                 the drop report's 9 of 9 fail as they must
 ===== ========================== ==================================================================
 
 Hand-off views

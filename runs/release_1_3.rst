@@ -84,6 +84,10 @@ check at the requirements' macro powers stands in for it and passes (V24).
 The annotated rate-change run misses the pulse limit in steady full-rate
 cycles (V23), as in releases 1.1 and 1.2.
 
+After the release run, on its build, ``make checks-bad-inputs`` failed all six
+of its bad inputs and ``make checks-bad-inputs-drop-budget`` all nine (V25),
+with the drop report counting the macros two ways.
+
 Not run in the release run
 ==========================
 

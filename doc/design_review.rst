@@ -142,7 +142,12 @@ The change as first written, with each gate opened by the net that drives its
 macro's enable pin, was read once more against the same documents and the
 whole RTL, with bench runs at more seeds than the bench lists (rows 25 to 31).
 Rows 25 and 26 replace the fix of row 22, which named the ingress's port
-input. The findings are listed in the table below.
+input. As built, the clock-tree stage places each gate at the leaf level with
+one BUFx16f behind it and the repairs size the gates (ICGx1 to ICGx5), so the
+fix of row 21 was not needed in its form: the macro pins keep their arrival,
+and the ECO stage holds the scan hold at the fabric RAM inputs with a buffer
+in front of each input left under the margin (+4.74 ps in run S17). The
+findings are listed in the table below.
 
 === ======== ============================================ ============================================ ==========================
 No. Severity Failing case                                 Fix                                          Covered by

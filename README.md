@@ -87,7 +87,7 @@ release 1.2 (R26) stand beside them in `runs/ram_clock_gates.rst`.
 ## RTL freeze
 
 The RTL is frozen at commit b9add1b. Until then it was frozen at commit
-2632b08, and it was changed for one reason: the drop and power reports of
+2632b08. It was changed because the drop and power reports of
 release 1.2 (runs D01, D07 and D11) showed that the 44 RAM clock pins, which
 took an edge in every cycle, drew most of the block's power as the sign-off
 counts it, while the requirements ask for clock gating throughout. Each RAM

@@ -103,4 +103,8 @@ Continuous integration
 of the release commit, with an empty HOME, passed 6 of 6 in 40 minutes
 (14:50 to 15:30): function 213 s, flow 1,405 s, early 194 s, floorplan 2 s,
 equivalence 28 s, layout 987 s. It ran beside the release run's timing
-audits. Its final DEF is R31's byte for byte.
+audits. Its final DEF is R31's byte for byte. After the records, a clean
+clone of commit 3239006 with an empty HOME passed 6 of 6 again in 38 minutes
+(function 206 s, flow 1,423 s, early 192 s, floorplan 3 s, equivalence 28 s,
+layout 875 s), with the same final DEF; the commits after it change
+documents and records only.

@@ -38,7 +38,7 @@ def read_report(path):
                 raise SystemExit(f"FAIL check_ram_gates: unparsed line in {path}: {line.rstrip()}")
     if not done or set(totals) != {"missing", "shared"}:
         raise SystemExit(f"FAIL check_ram_gates: {path} is not complete")
-    return rows, totals
+    return rows
 
 
 def slack(row, key):
@@ -49,8 +49,8 @@ def slack(row, key):
 
 
 def main():
-    slow, slow_totals = read_report(sys.argv[1])
-    fast, fast_totals = read_report(sys.argv[2])
+    slow = read_report(sys.argv[1])
+    fast = read_report(sys.argv[2])
     faults = []
     if len(slow) != PINS or set(slow) != set(fast):
         faults.append(f"{len(slow)} macro clock pins at SS and {len(fast)} at FF, against {PINS}")
@@ -68,8 +68,8 @@ def main():
             faults.append(f"{name}: gate hold {fast[name]['hold_ps']} ps at FF")
     rows = [row for row in slow.values() if row]
     if rows:
-        setups = [slack(row, "setup_ps") for row in rows if slack(row, "setup_ps") is not None]
-        holds = [slack(fast[name], "hold_ps") for name in slow if fast.get(name) and slack(fast[name], "hold_ps") is not None]
+        setups = [value for value in (slack(row, "setup_ps") for row in rows) if value is not None]
+        holds = [value for value in (slack(fast[name], "hold_ps") for name in slow if fast.get(name)) if value is not None]
         distances = [float(row["dist_um"]) for row in rows]
         cells = sorted({row["gate_cell"] for row in rows})
         print(f"gates {len(rows)}, cells {' '.join(cells)}")

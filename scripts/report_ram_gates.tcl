@@ -25,20 +25,6 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set report [open $out_file w]
 
-# driver of a net, as a database pin
-proc net_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return ""
-}
-
-proc pin_name {iterm} {
-    return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-}
-
 proc format_slack {value} {
     if {$value eq "" || abs($value) > 1e6} {
         return "     n/a"
@@ -50,8 +36,8 @@ proc format_slack {value} {
 
 # Each macro clock pin is traced back through buffers to its gate. A pin
 # that meets no gate, or another sink on the way, is reported as such.
-set missing     0
-set shared_pins {}
+set missing 0
+set shared_count 0
 puts $report [format "%-36s %-4s %-20s %4s %6s %7s %8s %8s %8s" pin clock gate_cell bufs shared dist_um pin_ps setup_ps hold_ps]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
@@ -65,30 +51,31 @@ foreach inst [$block getInsts] {
         set buffers 0
         set shared  0
         set net     [$iterm getNet]
-        set driver  [net_driver $net]
-        while {$driver ne "" && ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
-            set cell [$driver getInst]
-            if {![string match BUF* [[$cell getMaster] getName]]} {
-                set driver ""
-                break
-            }
+        set driver  [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+        while {$driver ne "NULL"} {
             if {[llength [$net getITerms]] > 2} {
                 set shared 1
             }
+            set cell   [$driver getInst]
+            set master [[$cell getMaster] getName]
+            if {[string match ICG* $master]} {
+                break
+            }
+            if {![string match BUF* $master]} {
+                set driver NULL
+                break
+            }
             incr buffers
             set net    [[$cell findITerm A] getNet]
-            set driver [net_driver $net]
-        }
-        if {$driver ne "" && [llength [$net getITerms]] > 2} {
-            set shared 1
+            set driver [$net getFirstOutput]
         }
         set name [$inst getName]/$pin
-        if {$driver eq ""} {
+        if {$driver eq "NULL"} {
             puts $report [format "%-36s no gate" $name]
             incr missing
             continue
         }
-        lappend shared_pins $shared
+        incr shared_count $shared
         set gate     [$driver getInst]
         set gate_box [$gate getBBox]
         set pin_box  [$iterm getBBox]
@@ -101,6 +88,6 @@ foreach inst [$block getInsts] {
     }
 }
 puts $report "pins without a gate $missing"
-puts $report "pins whose gate also drives other sinks [llength [lsearch -all $shared_pins 1]]"
+puts $report "pins whose gate also drives other sinks $shared_count"
 puts $report "done"
 close $report

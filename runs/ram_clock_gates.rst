@@ -113,7 +113,9 @@ worst gap 25.5 half-rate cycles, shortest pulse 370.35 ps) and the RAM clock
 gate check, new here: 44 gates of ICGx1 to ICGx5, each 2.5 to 11.7 um from its
 pin with one buffer between, worst gate setup +33.8 ps at SS and hold +105.3 ps
 at FF. The gate check failed on release 1.2's layout, which has no gates
-(44 pins without a gate), as it must.
+(44 pins without a gate), as it must. After the review simplified the gate
+report (commit d29ea3e), the check gave the same reports line for line on
+R31 and again failed on release 1.2's layout.
 
 The drop check at the requirements' macro powers on R29 (run D12) passed at
 2.94% on VDD (18.50 mV at an end cap of the top row, 0.4 mV under the limit)

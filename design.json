@@ -54,7 +54,9 @@
       "+test=ring",
       "+test=reset_each",
       "+test=retention",
-      "+test=reset_cross +verilator+rand+reset+2 +verilator+seed+3 +seed=3",
+      "+test=reset_cross +verilator+rand+reset+2 +verilator+seed+4 +seed=4",
+      "+test=reset_cross +verilator+rand+reset+2 +verilator+seed+5 +seed=5",
+      "+test=reset_cross +verilator+rand+reset+2 +verilator+seed+7 +seed=7",
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+1 +seed=1"
     ]
   },

@@ -195,18 +195,18 @@ No. Severity Failing case                                 Fix                   
              repair leaves the gate's branch ahead of the
              ``wen_in`` hold buffers, which nothing in
              the flow controls.
-27  high     Found by simulation, and older than the      ``eligible`` and ``unclaimed`` also clear on ``reset_cross`` at 24
-             change. In a fabric reset the arbiter still  ``queue_flush_link``, so that no take is     seeds in the four-state
-             takes a slot in the first cycle of           chosen in the cycle in which a window        simulator and 8 in the
-             ``flush_link``, because ``eligible`` clears  restarts, and the half is completed with     bench's (run V21)
-             only at its end, while the window restarts   null positions.
+27  high     Found by simulation, and older than the      ``eligible`` and ``unclaimed`` also clear on bench ``reset_cross`` at
+             change. In a fabric reset the arbiter still  ``queue_flush_link``, so that no take is     seeds 4, 5 and 7, listed
+             takes a slot in the first cycle of           chosen in the cycle in which a window        in the sign-off's bench
+             ``flush_link``, because ``eligible`` clears  restarts, and the half is completed with     runs, each of which fails
+             only at its end, while the window restarts   null positions.                              without the fix (run V26)
              its head at position 0 on that edge. The
              packer then sends a slot that was sent
              before or never written, under a correct
-             CRC. Bench ``reset_cross`` fails so at 11 of
-             24 seeds in the four-state simulator and at
-             seeds 4, 5 and 7 in the bench's simulator;
-             its listed seed passes.
+             CRC. Bench ``reset_cross`` fails so at
+             seeds 4, 5 and 7 in the bench's simulator
+             and at 11 of 24 seeds in the four-state
+             simulator.
 28  low      Older than the change, and open. The same    Not made here. The Gray register would be    none; no zero-delay run or
              asynchronous fall of ``lane_wen`` reaches    loaded from registers alone, as the read     timing check can show it
              the write pointers, ``first_lane`` and the   pointers are, and the interface

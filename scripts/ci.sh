@@ -51,24 +51,33 @@ end_group() {
 # ---------------------------------------------------------------- function and flow
 
 # The sign-off of the RTL and the bench, and then the early run on the
-# synthesized netlist, run beside the flow on the cores that the flow
-# leaves free. The early run holds the constraints to the specification's:
-# nothing unconstrained, every exception matched. The flow runs at full
-# size through detailed route, the two ECO rounds and the fill; the route
-# and ECO stages stop on any router marker and the fill on an unfilled
-# row, whether or not signoff/pending lists them.
+# placed layout, run beside the flow on the cores that the flow leaves
+# free. The placed DEF holds the stitched scan chains, so the early run
+# judges every mode's constraints against the specification's: no
+# unconstrained endpoint, every exception matching a path, a delay on
+# every scan output and no input that drives nothing. The flow runs at
+# full size through detailed route, the two ECO rounds and the fill; the
+# route and ECO stages stop on any router marker and the fill on an
+# unfilled row, whether or not signoff/pending lists them.
 start_step function taskset -c 8-14 signoff run signoff/frejus_ftx.toml \
     --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 start_step flow make final
 while [ ! -s "$log/function.status" ]; do
     sleep 10
 done
-# the floorplan's input stamp appears once synthesis has written the netlist
-while [ ! -e build/flow/hash/floorplan.sha ] && [ ! -s "$log/flow.status" ]; do
+# the clock tree's input stamp appears once placement has written its layout
+while [ ! -e build/flow/hash/cts.sha ] && [ ! -s "$log/flow.status" ]; do
     sleep 10
 done
+# DEF has no form for a blockage that is both soft and partial, as the
+# queue row's placement blockages are, so the early run reads a copy
+# without them.
+rm -f build/flow/place/early.def
+if [ -s build/flow/place/frejus_ftx.def ]; then
+    sed '/^BLOCKAGES/,/^END BLOCKAGES/d' build/flow/place/frejus_ftx.def >build/flow/place/early.def
+fi
 start_step early taskset -c 8-14 signoff run signoff/frejus_ftx.toml \
-    --early build/flow/synth/frejus_ftx.v --out build/signoff/ci-early
+    --early build/flow/place/early.def --out build/signoff/ci-early
 end_group function flow early
 
 # ---------------------------------------------------------------- layout

@@ -175,7 +175,7 @@ the flow's thread count is fixed so that the layout repeats.
 
 | Command | What it does |
 |---|---|
-| `scripts/ci.sh` | the test command that CI runs: sign-off of lock, design, bench, coverage and mutants, then the early sign-off on the synthesized netlist, beside the flow at full size through detailed route, two ECO rounds and fill; then side by side the floorplan check, equivalence of the final netlist and the sign-off's placement, macro, grid, routing and slack checks |
+| `scripts/ci.sh` | the test command that CI runs: sign-off of lock, design, bench, coverage and mutants, then the early sign-off on the placed layout with its scan chains, which judges every mode's exceptions, scan ports and undriven inputs, beside the flow at full size through detailed route, two ECO rounds and fill; then side by side the floorplan check, equivalence of the final netlist and the sign-off's placement, macro, grid, routing and slack checks |
 | `make place` | synthesis, floorplan, scan, power grid and placement, into `build/flow` |
 | `make route` | on to clock tree, global and detailed route |
 | `make final` | on to the two ECO rounds and fill |

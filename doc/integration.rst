@@ -108,8 +108,10 @@ ring_rst_n   100 ns        ring node and ring-side registers         clk_ring, c
 
 A minimum length counts edges of the slowest clock of the domains that the
 reset reaches. The link and fabric resets flush the queues, whose two ends lie
-in the two domains, and the copies of the settings in the link and fabric
-domains take the ring reset's state through synchronizers. Each leg of the
+in the two domains. The copies of the settings in the link and fabric domains
+keep their values through a ring reset alone. Each copy sees the ring reset
+through a synchronizer only to return to its reset value when its own domain's
+reset overlaps it (interface specification, section Resets together). Each leg of the
 rate mux has its own reset synchronizer on its own link clock pin, and a link
 reset selects the full-rate leg, so the link domain's reset is released only
 once the muxed clock runs. The resets may be asserted together and released in
@@ -132,9 +134,12 @@ confirms with ``phy_rate_ack``. The return side (``crd_*``, ``ack_*``) must be
 launched on the new clock before the PHY confirms, because the block samples
 those pins again three link cycles after the confirmation. The gap stays
 within 48 half-rate cycles when the PHY answers within 16 half-rate cycles of
-the change of ``phy_rate_active``. The rate-change netlist run measured a gap
-of 26.0 half-rate cycles and a shortest muxed-clock pulse of 370.35 ps, against
-a 1.35 GHz high phase of 370.35 ps (run V06).
+the change of ``phy_rate_active``. The rate-change run on the release layout
+with routed delays measured gaps of 26.5 (SS) and 26.0 (FF) half-rate cycles
+and a shortest low phase of the link root of 363.91 ps at SS and 369.08 ps at
+FF, against the 1.35 GHz phase of 370.35 ps (run V23). The limit is not met:
+the item is open in the sign-off's pending list, with its cause (unequal rise
+and fall delays on the clock path), and no flit was lost or corrupted.
 
 Port timing
 ===========

@@ -106,9 +106,10 @@ cycle, and a write of the largest size every cycle is accepted as long as the
 link drains the queue.
 
 A slot written into an idle queue leaves the block within 12 link cycles of the
-fabric edge that accepted it, provided its queue has a credit, the replay buffer
-has room, no replay or rate change is in progress and ``CONFIG.age_limit`` is at
-most its reset value of 4 (section Registers). A larger age limit delays a lone
+fabric edge that accepted it, with the PHY ready in 20 of every 27 cycles and
+never two not-ready cycles in a row, provided its queue has a credit, the replay
+buffer has room, no replay or rate change is in progress and
+``CONFIG.age_limit`` is at most its reset value of 4 (section Registers). A larger age limit delays a lone
 slot in an otherwise idle block by the difference.
 
 PHY port
@@ -316,7 +317,8 @@ its start values. These are ``ack_seq`` = 3FF (hex), ``ack_replay`` = 0 and
 ``crd_X`` = the partner's first credit limit for each queue. After a link reset
 the block sends no flit until it has sampled ``ack_seq`` = 3FF and
 ``ack_replay`` = 0 in two consecutive cycles, and counts credits from that
-sample on. ``STATUS.return_ready`` shows that the restart has been seen.
+sample on. Until then the block ignores the return pins, which set no status
+bit. ``STATUS.return_ready`` shows that the restart has been seen.
 
 Rate change
 ===========
@@ -326,7 +328,8 @@ below.
 
 1. The block synchronizes ``phy_rate_half``. On a change, it finishes the flit in
    progress (both halves taken by the PHY) and then holds ``phy_valid`` at 0 and
-   freezes the credit and acknowledge samples.
+   freezes the credit and acknowledge samples. The PHY keeps taking halves until
+   ``phy_rate_active`` changes.
 2. The internal rate mux stops the old clock and starts the new one. The mux is
    glitch-free, so no pulse on the internal link clock is shorter than a
    1.35 GHz high phase.
@@ -369,9 +372,10 @@ only on the port's clock.
 Link reset alone
 ----------------
 
-``phy_valid`` falls at once. By the third ``clk_fabric`` edge the three fabric
-ports close, and the queues are then emptied. Writes accepted before the ports
-close are discarded with the queues. Unsent slots, flits in flight and the
+``phy_valid`` falls at once. ``fab_X_ready`` falls after the third
+``clk_fabric`` edge after ``link_rst_n`` falls (after the fourth if the
+synchronizer takes the change one edge late), and the queues are then emptied.
+Writes accepted until then are discarded with the queues. Unsent slots, flits in flight and the
 replay buffer are discarded, the sequence number and the sent counts return to
 0, and the rate returns to full. Fabric and ring logic keep running, and the
 ring registers and the link copy of CONFIG keep their values (the link-side
@@ -398,7 +402,9 @@ link and fabric domains keep their values, and traffic continues. Ring words
 still pass from ``ring_in_data`` to ``ring_out_data`` during the reset, with
 ``ring_out_valid`` at 0. The node takes part again from the third ``clk_ring``
 edge after the release, and passes and answers the first packet whose command
-word arrives at that edge or later.
+word arrives at that edge or later. Until then words pass with
+``ring_out_valid`` at 0, and so do both words of a packet whose command word
+arrives before the third edge.
 
 Resets together
 ---------------
@@ -448,7 +454,8 @@ Address Name          Type  Reset    Function
 02      FAB_CONFIG    RW    0007     fabric settings, below
 03      SCRATCH       RW    0000     no function
 10      FLITS         RO    0000     new flits sent, modulo 65536
-11      REPLAYS       RO    0000     replays started, modulo 65536
+11      REPLAYS       RO    0000     replays started, each restart included,
+                                       modulo 65536
 12      SLOTS_IO      RO    0000     I/O slots sent in new flits
 13      SLOTS_MEM     RO    0000     .mem slots sent in new flits
 14      SLOTS_CACHE   RO    0000     .cache slots sent in new flits
@@ -456,7 +463,8 @@ Address Name          Type  Reset    Function
 16      UNACKED       RO    0000     unacknowledged flits
 ======= ============= ===== ======== ========================================
 
-The fields of CONFIG, FAB_CONFIG and STATUS are given in the table below.
+The fields of CONFIG, FAB_CONFIG and STATUS are given in the table below. Bits
+not listed read 0 and ignore writes.
 
 =========== ======= ============== ===================================================
 Register    Bits    Field          Function

@@ -178,8 +178,10 @@ Idle-queue latency
 ------------------
 
 The idle-queue latency is counted in link edges in the table below, from the
-fabric edge F0 that accepts a slot into an empty queue. With the PHY always
-ready the slot leaves 8 to 9 cycles after F0. The 20-in-27 ready pattern can
+fabric edge F0 that accepts a slot into an empty queue, with
+``CONFIG.age_limit`` at 1. With the PHY always ready and ``CONFIG.age_limit``
+at 1, the slot leaves 8 to 9 cycles after F0, and each further cycle of age
+limit adds one. The 20-in-27 ready pattern can
 stretch A to O by two cycles. The bench's latency run measured at most 12 cycles
 with the other queues backlogged and 11 with them idle (run S03), so the limit of
 12 is met with no cycle to spare.

@@ -207,14 +207,17 @@ module ftx_window
 
         // After a reset or a flush the lane is read only once its write
         // pointer has been seen at zero, since the fabric side empties its
-        // queue late and its pointer may pass odd values on the way.
+        // queue late and its pointer may pass odd values on the way. The
+        // flush request alone clears the flag: the fabric port reopens once
+        // it falls, and new writes may move the pointer on while the packer
+        // still holds an issued half.
         logic settled;
 
         always_ff @(posedge clk) begin
             if (rst) begin
                 settled <= 1'b0;
             end else begin
-                settled <= (write_pointer[lane] == '0) | (settled & !flushing);
+                settled <= (write_pointer[lane] == '0) | (settled & !flush_link);
             end
         end
 

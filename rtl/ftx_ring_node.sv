@@ -32,6 +32,7 @@ module ftx_ring_node #(
     localparam logic [1:0] OPERATION_RESPONSE = 2'd3;
 
     logic        expect_data;
+    logic        command_in_reset;
     logic [15:0] command;
     logic        command_word;
     logic        data_word;
@@ -42,9 +43,10 @@ module ftx_ring_node #(
     logic        command_read;
 
     // A valid word after an idle cycle is a command; the word after it is
-    // its data word.
+    // its data word. The data word of a packet whose command word came in
+    // reset is passed on as that command word was, with the valid bit at 0.
     assign command_word   = ring_in_valid & ~expect_data;
-    assign data_word      = ring_in_valid &  expect_data;
+    assign data_word      = ring_in_valid &  expect_data & ~command_in_reset;
 
     assign input_for_node = ring_in_data[13:8] == NODE_ADDRESS;
     assign input_read     = ring_in_data[15:14] == OPERATION_READ;
@@ -53,15 +55,18 @@ module ftx_ring_node #(
     assign command_write    = command_for_node & (command[15:14] == OPERATION_WRITE);
     assign command_read     = command_for_node & (command[15:14] == OPERATION_READ);
 
+    // The packet framing runs in reset too, so that the node knows a data
+    // word when it takes part again. An idle cycle sets it to a command.
+    always_ff @(posedge clk) begin
+        expect_data      <= command_word;
+        command_in_reset <= rst;
+    end
+
     always_ff @(posedge clk) begin
         if (rst) begin
-            expect_data <= 1'b0;
-            command     <= '0;
-        end else begin
-            expect_data <= command_word;
-            if (command_word) begin
-                command <= ring_in_data;
-            end
+            command <= '0;
+        end else if (command_word) begin
+            command <= ring_in_data;
         end
     end
 
@@ -95,7 +100,7 @@ module ftx_ring_node #(
         if (rst) begin
             out_valid <= 1'b0;
         end else begin
-            out_valid <= ring_in_valid;
+            out_valid <= ring_in_valid & ~(expect_data & command_in_reset);
         end
     end
 

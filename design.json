@@ -55,7 +55,9 @@
       "+test=reset_each",
       "+test=retention",
       "+test=reset_cross +verilator+rand+reset+2 +verilator+seed+3 +seed=3",
-      "+test=reset_min +verilator+rand+reset+2 +verilator+seed+1 +seed=1"
+      "+test=reset_min +verilator+rand+reset+2 +verilator+seed+1 +seed=1",
+      "+test=reset_stall +verilator+rand+reset+2 +verilator+seed+1 +seed=1",
+      "+test=ring_return +verilator+rand+reset+2 +verilator+seed+1 +seed=1"
     ]
   },
   "spec": "doc/interface.rst",

@@ -24,6 +24,12 @@ module tb_frejus_ftx;
   localparam int  CREDIT_GENEROUS     = 1800;
   localparam int  LATENCY_SAMPLES     = 60;
 
+  // After a fabric reset in a PHY stall, with the PHY ready again: the
+  // longest run of link cycles without a half while written slots wait, and
+  // the link cycles in which a full backlog must drain once writes stop.
+  localparam int  STALL_RESET_GAP     = 64;
+  localparam int  STALL_RESET_DRAIN   = 600;
+
   // The replay timeout counts link cycles from the ack_seq sample. The first
   // replayed half may then take the two sampling cycles, the slot path's
   // 12 cycles to the port and one flit boundary (2 halves).
@@ -1048,6 +1054,8 @@ module tb_frejus_ftx;
   int             ring_read_address = -1;
   int             ring_write_address = -1;
   bit             ring_expect_response;
+  bit             ring_command_held;
+  bit             ring_prev_held;
   longint         ring_checked_words;
 
   function automatic void ring_registers_reset();
@@ -1104,7 +1112,11 @@ module tb_frejus_ftx;
 
     if (checks_armed && ring_prev_known && !grace) begin
       ring_checked_words++;
-      if (out_valid !== ring_prev_valid)
+      if (ring_prev_held) begin
+        if (out_valid !== 1'b0 || out_data !== ring_prev_data)
+          error($sformatf("data word %04h of a packet whose command word came before the node took part left as %04h with ring_out_valid %0b",
+                          ring_prev_data, out_data, out_valid));
+      end else if (out_valid !== ring_prev_valid)
         error($sformatf("ring_out_valid %0b where %0b passed in", out_valid, ring_prev_valid));
       else if (ring_prev_valid && ring_prev_is_data && ring_expect_response) begin
         ring_response_t response;
@@ -1138,7 +1150,16 @@ module tb_frejus_ftx;
       ring_expect_response = (in_data[15:14] == 2'd2 && in_data[13:8] == 6'h01);
       ring_read_address    = in_data[7:0];
       ring_write_address   = (in_data[15:14] == 2'd1 && in_data[13:8] == 6'h01) ? int'(in_data[7:0]) : -1;
+
+      // a packet begun before the node takes part is neither answered nor
+      // taken, and its data word leaves with valid 0 like its command word
+      ring_command_held = ring_strobes_since_release <= RING_RELEASE_EDGES;
+      if (ring_command_held) begin
+        ring_expect_response = 0;
+        ring_write_address   = -1;
+      end
     end
+    ring_prev_held    = in_valid && !command && ring_command_held;
     ring_prev_is_data = in_valid && !command;
     ring_prev_valid   = in_valid;
     ring_prev_data    = in_data;
@@ -2728,6 +2749,198 @@ module tb_frejus_ftx;
   endtask
 
   // ==========================================================================
+  // Scenarios: resets while the PHY or the ring holds a transfer
+  // ==========================================================================
+
+  function automatic int slots_kept();
+    int count = 0;
+    for (int q = 0; q < QUEUES; q++)
+      count += model.expected[q].kept();
+    return count;
+  endfunction
+
+  // halves keep leaving while slots written since the last fabric reset wait
+  // and the PHY is ready at a confirmed rate
+  task automatic watch_halves(int cycles, string label);
+    longint halves_before = halves_taken;
+    int     quiet = 0;
+    for (int c = 0; c < cycles; c++) begin
+      link_cycles(1);
+      if (halves_taken != halves_before || phy_ready !== 1'b1 || slots_kept() == 0
+          || phy_rate_ack !== phy_rate_active || phy_switching)
+        quiet = 0;
+      else
+        quiet++;
+      halves_before = halves_taken;
+      if (quiet == STALL_RESET_GAP)
+        error($sformatf("%s: no half for %0d link cycles with the PHY ready and %0d written slots waiting",
+                        label, quiet, slots_kept()));
+    end
+  endtask
+
+  // every port took writes after the reset, and every slot that it took leaves
+  task automatic drain_after_reset(longint writes_before [3], string label);
+    for (int q = 0; q < QUEUES; q++)
+      if (writes_accepted[q] == writes_before[q])
+        error($sformatf("%s: fab port of queue %0d took no write after the fabric reset", label, q));
+    wait_drained(STALL_RESET_DRAIN);
+    if (slots_kept() > 0)
+      error($sformatf("%s: %0d slots written after the fabric reset (I/O %0d, .mem %0d, .cache %0d) did not leave within %0d link cycles",
+                      label, slots_kept(), model.expected[IO].kept(), model.expected[MEM].kept(),
+                      model.expected[CACHE].kept(), STALL_RESET_DRAIN));
+    model.check_drained(0);
+  endtask
+
+  // A link that hung is started again by a link reset, so that the next
+  // round does not begin from the last one's failure.
+  task automatic restart_after_error(int unsigned errors_before);
+    if (error_count == errors_before)
+      return;
+    pulse_reset(0, LINK_RESET_MIN_NS + 16.0);
+    wait_rate(phy_rate_half, 600);
+    link_cycles(100);
+  endtask
+
+  task automatic run_reset_stall();
+    int leads  [8] = '{3, 9, 17, 30, 5, 60, 12, 100};
+    int afters [8] = '{60, 0, 200, 20, 120, 5, 90, 35};
+    int held_halves;
+    begin_scenario("reset_stall_phy", "fabric reset of 64 ns inside a PHY stall, largest writes on every queue in every cycle");
+    power_up(80.0, 80.0, 110.0);
+    set_generous_credit();
+    ready_mode = READY_ALWAYS;
+    for (int round = 0; round < 8; round++) begin
+      int unsigned errors_before = error_count;
+      longint      writes_before [3];
+      longint      halves_before;
+      int          lead  = leads[round] + $urandom_range(3, 0);
+      int          after = afters[round] + $urandom_range(3, 0);
+      string       label = $sformatf("stall from %0s, %0d cycles before the reset, PHY ready %0d cycles after the release",
+                                     (round % 2 == 0) ? "a flit boundary" : "one half into a flit", lead, after);
+      set_writers(WRITE_FULL, WRITE_FULL, WRITE_FULL);
+      link_cycles($urandom_range(160, 120));
+
+      // the stall starts at a flit boundary or one half into a flit
+      halves_before = halves_taken;
+      for (int waited = 0; waited < 200 && !(halves_taken != halves_before && model.half_index == 0); waited++)
+        @(port_edge);
+      if (round % 2 == 1)
+        @(port_edge);
+      ready_mode = READY_NEVER;
+      link_cycles(lead);
+      if (phy_valid === 1'b1)
+        held_halves++;
+      pulse_reset(1, FABRIC_RESET_MIN_NS);
+      for (int q = 0; q < QUEUES; q++)
+        writes_before[q] = writes_accepted[q];
+      link_cycles(after);
+      ready_mode = READY_ALWAYS;
+      watch_halves(200, label);
+      drain_after_reset(writes_before, label);
+      restart_after_error(errors_before);
+    end
+    $display("NOTE %0d of 8 fabric resets asserted while the PHY held a half", held_halves);
+    if (held_halves < 6)
+      error($sformatf("the PHY held a half at only %0d of 8 fabric resets", held_halves));
+
+    begin_scenario("reset_stall_rate", "fabric reset of 64 ns after phy_rate_active changes and before a late phy_rate_ack");
+    for (int change = 0; change < 8; change++) begin
+      int unsigned errors_before = error_count;
+      longint      writes_before [3];
+      int          answer = $urandom_range(150, 60);
+      real         delay;
+      string       label;
+      set_writers(WRITE_FULL, WRITE_FULL, WRITE_FULL);
+      link_cycles($urandom_range(160, 120));
+      phy_answer_late_ns = answer * 2 * period_ns;
+      delay = random_ns(1.0, phy_answer_late_ns - FABRIC_RESET_MIN_NS - 10.0);
+      phy_rate_half = ~phy_rate_half;
+      label = $sformatf("change to %0s rate, fabric reset %0.1f ns after phy_rate_active, PHY answer after %0d half-rate cycles",
+                        phy_rate_half ? "half" : "full", delay, answer);
+      for (int waited = 0; waited < 400 && phy_rate_active !== phy_rate_half; waited++)
+        #(1.0);
+      #(delay);
+      if (phy_rate_active !== phy_rate_half || phy_rate_ack === phy_rate_active)
+        error($sformatf("%s: the fabric reset missed the interval between phy_rate_active and phy_rate_ack", label));
+      pulse_reset(1, FABRIC_RESET_MIN_NS);
+      if (phy_rate_ack === phy_rate_active)
+        error($sformatf("%s: phy_rate_ack changed before the fabric reset ended", label));
+      for (int q = 0; q < QUEUES; q++)
+        writes_before[q] = writes_accepted[q];
+      wait_rate(phy_rate_half, 400);
+      watch_halves(200, label);
+      drain_after_reset(writes_before, label);
+      restart_after_error(errors_before);
+    end
+    phy_answer_late_ns = 0.0;
+    phy_rate_half      = 0;
+    wait_rate(0, 400);
+
+    begin_scenario("reset_stall_drain", "drain");
+    wait_drained(3000);
+    model.check_drained(1);
+  endtask
+
+  // Another node's traffic fills the ring through a ring reset, and one
+  // packet has its command word sampled at the second clk_ring edge after
+  // the release and its data word at the third.
+  task automatic ring_reset_straddle(logic [15:0] command, logic [15:0] data, int low_cycles);
+    int  release_cycle = 2 + low_cycles;
+    real fall_offset   = random_ns(0.5, 4.0);
+    real rise_offset   = random_ns(fall_offset, 9.0);
+    wait (ring_words.size() == 0);
+    for (int k = 0; k <= release_cycle + 3; k++) begin
+      int place = release_cycle - k;
+      @(posedge clk_ring);
+
+      // each word pushed here is driven after this edge and sampled at the next
+      if (k == release_cycle + 1)
+        ring_words.push_back(ring_word(1, command));
+      else if (k == release_cycle + 2)
+        ring_words.push_back(ring_word(1, data));
+      else if (place % 3 == 0 || place < 0)
+        ring_words.push_back(ring_word(0, 16'($urandom)));
+      else if (place % 3 == 1)
+        ring_words.push_back(ring_word(1, 16'($urandom)));
+      else
+        ring_words.push_back(ring_word(1, {2'($urandom_range(2, 1)), 6'($urandom_range(63, 2)), 8'($urandom)}));
+
+      if (k == 2) begin
+        #(fall_offset);
+        ring_rst_n = 0;
+      end else if (k == release_cycle) begin
+        #(rise_offset);
+        ring_rst_n = 1;
+      end
+    end
+  endtask
+
+  task automatic run_ring_return();
+    logic [15:0] value;
+    logic [15:0] commands   [4] = '{16'h4522, 16'h4205, 16'h4103, 16'h8100};
+    logic [15:0] data_words [4] = '{16'h8110, 16'h4103, 16'h5A5A, 16'h0000};
+    int          lengths    [3] = '{10, 11, 13};
+    begin_scenario("ring_return", "a packet with its command word at the second clk_ring edge after a ring reset and its data word at the third");
+    power_up(80.0, 80.0, 110.0);
+    set_generous_credit();
+    ready_mode = READY_PATTERN;
+    set_writers(WRITE_SPARSE, WRITE_SPARSE, WRITE_SPARSE);
+    for (int length = 0; length < 3; length++)
+      for (int packet = 0; packet < 4; packet++) begin
+        ring_write(ADDRESS_SCRATCH, 16'hC3A5 ^ 16'(packet));
+        ring_reset_straddle(commands[packet], data_words[packet], lengths[length]);
+        ring_cycles(2);
+        ring_read(ADDRESS_SCRATCH, value);
+        ring_read(ADDRESS_ID, value);
+      end
+    $display("NOTE %0d ring words checked", ring_checked_words);
+
+    begin_scenario("ring_return_drain", "drain");
+    wait_drained(3000);
+    model.check_drained(1);
+  endtask
+
+  // ==========================================================================
   // Run control
   // ==========================================================================
 
@@ -2786,6 +2999,8 @@ module tb_frejus_ftx;
       "retention":   run_retention();
       "reset_cross": run_reset_cross();
       "reset_min":   run_reset_min();
+      "reset_stall": run_reset_stall();
+      "ring_return": run_ring_return();
       default:       error($sformatf("unknown run %s", test_name));
     endcase
 

@@ -100,6 +100,22 @@ module ftx_config (
     // Ring to link handshake
     // ------------------------------------------------------------------------
 
+    // ring_reset rises at any time against clk_ring, so the round registers
+    // take the ring reset only through this synchronizer, which asserts and
+    // releases it on clk_ring edges.
+    logic ring_open_clocked;
+    logic round_reset;
+
+    ftx_sync #(
+        .WIDTH (1)
+    ) u_ring_open_clocked_sync (
+        .clk (clk_ring),
+        .d   (ring_port_open),
+        .q   (ring_open_clocked)
+    );
+
+    assign round_reset = ~ring_open_clocked;
+
     // The ring side starts a new round as soon as the last one is
     // acknowledged. Each round carries CONFIG to the link domain and brings
     // one status snapshot back, so a snapshot is a few ring cycles old.
@@ -121,17 +137,19 @@ module ftx_config (
 
     assign link_round_done = link_acknowledge_sync == link_request;
 
+    // The reset moves only the request, so the word stays as the last round
+    // left it until the next round starts. The written flag goes out with
+    // ring_port_open, which has settled low by the edge after ring_reset
+    // rises, so a register caught part cleared at that edge goes unwritten.
     always_ff @(posedge clk_ring) begin
-        if (ring_reset) begin
+        if (round_reset) begin
             link_request         <= 1'b0;
             link_waiting         <= 1'b0;
-            link_transfer_config <= {CONFIG_RESET[15:4], CONFIG_RESET[2:0]};
-            link_transfer_valid  <= 1'b0;
         end else if (link_round_done) begin
             link_request         <= ~link_request;
             link_waiting         <= 1'b1;
             link_transfer_config <= config_register;
-            link_transfer_valid  <= config_written;
+            link_transfer_valid  <= config_written & ring_port_open;
         end
     end
 
@@ -141,6 +159,7 @@ module ftx_config (
 
     logic        link_request_sync;
     logic        link_take;
+    logic        link_written;
     logic [14:0] config_pending;
     logic        config_pending_new;
     logic [99:0] link_snapshot;
@@ -173,19 +192,28 @@ module ftx_config (
         .q   (ring_open_link)
     );
 
+    // Only a round that carries a written value replaces the pending value,
+    // since one still waiting for a flit boundary must not be lost.
+    assign link_written = link_take & link_transfer_valid;
+
+    always_ff @(posedge clk_link) begin
+        if (link_written) begin
+            config_pending <= link_transfer_config;
+        end
+    end
+
     always_ff @(posedge clk_link) begin
         if (link_take) begin
-            config_pending <= link_transfer_config;
-            link_snapshot  <= {flits_sent,
-                               replays,
-                               slots_io,
-                               slots_mem,
-                               slots_cache,
-                               unacked,
-                               replaying,
-                               return_ready,
-                               ack_range,
-                               rate_active};
+            link_snapshot <= {flits_sent,
+                              replays,
+                              slots_io,
+                              slots_mem,
+                              slots_cache,
+                              unacked,
+                              replaying,
+                              return_ready,
+                              ack_range,
+                              rate_active};
         end
     end
 
@@ -217,7 +245,7 @@ module ftx_config (
     always_ff @(posedge clk_link) begin
         if (link_copy_reset) begin
             config_pending_new <= 1'b0;
-        end else if (link_take && link_transfer_valid) begin
+        end else if (link_written) begin
             config_pending_new <= 1'b1;
         end else if (flit_boundary) begin
             config_pending_new <= 1'b0;
@@ -272,14 +300,12 @@ module ftx_config (
     );
 
     always_ff @(posedge clk_ring) begin
-        if (ring_reset) begin
+        if (round_reset) begin
             fab_request         <= 1'b0;
-            fab_transfer_config <= FAB_CONFIG_RESET;
-            fab_transfer_valid  <= 1'b0;
         end else if (fab_acknowledge_sync == fab_request) begin
             fab_request         <= ~fab_request;
             fab_transfer_config <= fab_config_register;
-            fab_transfer_valid  <= fab_config_written;
+            fab_transfer_valid  <= fab_config_written & ring_port_open;
         end
     end
 

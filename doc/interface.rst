@@ -204,7 +204,9 @@ free.
 
 1. A half never carries more slots of a queue than are eligible.
 2. Slots of one queue leave in queue order, across halves and flits.
-3. When the eligible slots fill some code completely, the half is full.
+3. When the eligible slots completely fill some code that carries every queue
+   with a slot eligible for ``CONFIG.age_limit`` cycles (rule 4), the half is
+   full.
 4. A half that is not full is sent only when a slot has been eligible for
    ``CONFIG.age_limit`` cycles (register 01h, counting the cycle in which it
    becomes eligible, so a limit of 1 sends at once), or when it is the second

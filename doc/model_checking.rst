@@ -187,11 +187,15 @@ Code  Position 0        Position 1        Slots a queue
 3     I/O, rank 0       .mem, rank 0      1 and 1
 ===== ================= ================= ==============
 
-The arbiter sends a full half whenever the eligible slots fill some code, and
-otherwise may wait (as it does until the age limit) or send every eligible
-slot with any code that holds them. Slot numbers are kept relative to the next
-slot that the partner expects and each window is kept rotated to its head, so
-that states differing only by a count or a rotation are stored once.
+The arbiter sends a full half whenever the eligible slots fill some code that
+carries every queue with an aged slot, and otherwise may wait (as it does until
+the age limit) or send every eligible slot with any code that holds them.
+Having no age counter, the model may take any queue with an eligible slot as
+aged. With its four codes, every such queue is in a filled code whenever one is
+filled, so the half that is not full beside a backlogged queue does not arise
+in the model. Slot numbers are kept relative to the next slot that the partner
+expects and each window is kept rotated to its head, so that states differing
+only by a count or a rotation are stored once.
 
 The sizes of the model against the design are given in the table below.
 

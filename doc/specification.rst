@@ -180,9 +180,11 @@ Idle-queue latency
 The idle-queue latency is counted in link edges in the table below, from the
 fabric edge F0 that accepts a slot into an empty queue. With the PHY always
 ready the slot leaves 8 to 9 cycles after F0. The 20-in-27 ready pattern can
-stretch A to O by two cycles. The bench's latency run measured at most 12 cycles
-with the other queues backlogged and 11 with them idle (run S03), so the limit of
-12 is met with no cycle to spare.
+stretch A to O by two cycles. A slot that has waited for the age limit goes in
+the next half that A issues, which is not full when the eligible slots fill no
+code that carries its queue (as beside one backlogged queue). The bench's
+latency run measured at most 12 cycles with the other queues backlogged and 11
+with them idle (run S03), so the limit of 12 is met with no cycle to spare.
 
 ====== ======================================================================
 Edge   Event

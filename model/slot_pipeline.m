@@ -218,6 +218,12 @@ begin
   end;
 end;
 
+-- the eligible slots fill a code
+function code_fills(code : code_t) : boolean;
+begin
+  return code != 0 & group_size(code, 0) <= eligible[0] & group_size(code, 1) <= eligible[1];
+end;
+
 -- a full half is possible when the eligible slots fill some code
 function full_possible() : boolean;
 var
@@ -225,17 +231,43 @@ var
 begin
   possible := false;
   for code : code_t do
-    if code != 0 then
-      if group_size(code, 0) <= eligible[0] & group_size(code, 1) <= eligible[1] then
-        possible := true;
-      end;
+    if code_fills(code) then
+      possible := true;
     end;
   end;
   return possible;
 end;
 
--- The half is full whenever the eligible slots fill some code. Otherwise the
--- arbiter may wait, as it does until the age limit, or send what is eligible.
+-- A half that is not full may go when no code is filled, or when some queue
+-- with an eligible slot is in no filled code and that slot has waited for the
+-- age limit. The model has no age counter, so any such queue may be the aged
+-- one.
+function not_full_allowed() : boolean;
+var
+  carried : boolean;
+begin
+  if !full_possible() then
+    return true;
+  end;
+  for queue : queue_t do
+    if eligible[queue] > 0 then
+      carried := false;
+      for code : code_t do
+        if code_fills(code) & group_size(code, queue) > 0 then
+          carried := true;
+        end;
+      end;
+      if !carried then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+-- The half is full whenever the eligible slots fill a code that carries every
+-- queue with an aged slot. Otherwise the arbiter may wait, as it does until the
+-- age limit, or send what is eligible.
 function choice_allowed(choice : choice_t) : boolean;
 var
   total : 0..2 * HALF_SLOTS;
@@ -250,7 +282,7 @@ begin
     end;
     total := total + choice_take(choice, queue);
   end;
-  if full_possible() & total < HALF_SLOTS then
+  if total < HALF_SLOTS & !not_full_allowed() then
     return false;
   end;
   return true;

@@ -402,13 +402,16 @@ module ftx_slot_arbiter
     logic [2:0]        turn;
     logic [QUEUES-1:0] aged;
     logic              second_aged;
+    logic [QUEUES-1:0] aged_eligible;
     logic [CODES-1:0]  covering;
+    logic [CODES-1:0]  carrying_aged;
 
     logic [QUEUES-1:0] usable;
     logic [QUEUES-1:0] nonempty;
     logic [CODES-1:FIRST_SHARED_CODE] code_usable;
     logic [CODES-1:0]  full;
-    logic              any_full;
+    logic [CODES-1:0]  full_aged;
+    logic              any_full_aged;
     logic [CODES-1:0]  full_grant;
     logic              aged_any;
     logic              start_ok;
@@ -460,8 +463,6 @@ module ftx_slot_arbiter
         end
     end
 
-    assign any_full = |full;
-
     // codes that carry every queue with an eligible slot
     always_comb begin
         for (int code = 0; code < CODES; code++) begin
@@ -474,9 +475,30 @@ module ftx_slot_arbiter
         end
     end
 
+    // codes that carry every queue with an aged slot
+    assign aged_eligible = aged & nonempty;
+
+    always_comb begin
+        for (int code = 0; code < CODES; code++) begin
+            carrying_aged[code] = 1'b1;
+            for (int queue = 0; queue < QUEUES; queue++) begin
+                if (format_count(CODE_BITS'(code), queue) == 3'd0 && aged_eligible[queue]) begin
+                    carrying_aged[code] = 1'b0;
+                end
+            end
+        end
+    end
+
+    // A full code that leaves an aged queue out is not sent. Beside one
+    // backlogged queue no full code carries a lone slot of another, so the
+    // aged slot goes in a half that is not full.
+    assign full_aged     = full & carrying_aged;
+    assign any_full_aged = |full_aged;
+
     // Preferred full code for this turn. Codes that carry every queue with
     // an eligible slot come first, so that a slot arriving in a quiet queue
-    // is not kept out by the backlogged ones.
+    // is not kept out by the backlogged ones, and the other full codes that
+    // carry every aged queue follow.
     always_comb begin
         full_grant = '0;
         for (int order = 0; order < 3; order++) begin
@@ -484,7 +506,7 @@ module ftx_slot_arbiter
             logic [2*(CODES-1)-1:0] request_before;
             for (int rank = 0; rank < CODES - 1; rank++) begin
                 request[rank]             = full[FULL_ORDER[order][rank]] & covering[FULL_ORDER[order][rank]];
-                request[CODES - 1 + rank] = full[FULL_ORDER[order][rank]];
+                request[CODES - 1 + rank] = full_aged[FULL_ORDER[order][rank]];
             end
             request_before = '0;
             for (int rank = 1; rank < 2 * (CODES - 1); rank++) begin
@@ -524,10 +546,10 @@ module ftx_slot_arbiter
         endcase
     end
 
-    assign aged_any     = |(aged & nonempty);
+    assign aged_any     = |aged_eligible;
     assign start_ok     = second_half | (start_allowed & !rate_hold);
-    assign send_full    = advance & start_ok & any_full;
-    assign send_partial = advance & start_ok & !any_full & (aged_any | (second_half & second_aged));
+    assign send_full    = advance & start_ok & any_full_aged;
+    assign send_partial = advance & start_ok & !any_full_aged & (aged_any | (second_half & second_aged));
     assign send         = send_full | send_partial;
 
     // slots taken of each queue, one-hot
@@ -571,7 +593,7 @@ module ftx_slot_arbiter
         for (int code = 1; code < CODES; code++) begin
             code_next = code_next | (CODE_BITS'(code) & {CODE_BITS{full_grant[code]}});
         end
-        if (!any_full) begin
+        if (!any_full_aged) begin
             code_next = partial_code;
         end
     end
@@ -603,23 +625,21 @@ module ftx_slot_arbiter
 
     logic [AGE_BITS-1:0] limit;
     logic [AGE_BITS-1:0] limit_before;
+    logic [AGE_BITS-1:0] limit_before_load;
     logic [AGE_BITS-1:0] first_age;
     logic [AGE_BITS-1:0] first_age_step;
 
     // A limit of 0 counts as 1, which sends in the first eligible cycle.
     // The limit loads with the queue enables, so a flit sees one setting.
+    assign limit_before_load = (age_limit == '0) ? '0 : age_limit - 1'b1;
+
     always_ff @(posedge clk) begin
         if (rst) begin
             limit        <= AGE_BITS'(1);
             limit_before <= '0;
         end else if (settings_load) begin
-            if (age_limit == '0) begin
-                limit        <= AGE_BITS'(1);
-                limit_before <= '0;
-            end else begin
-                limit        <= age_limit;
-                limit_before <= age_limit - 1'b1;
-            end
+            limit        <= (age_limit == '0) ? AGE_BITS'(1) : age_limit;
+            limit_before <= limit_before_load;
         end
     end
 
@@ -627,18 +647,38 @@ module ftx_slot_arbiter
     assign second_aged    = first_age >= limit;
 
     // Ages count the cycles that a queue's head has been eligible before
-    // this one; a take starts the count again for the new head.
+    // this one; a take starts the count again for the new head. The aged
+    // flag is a register, so that the choice starts from a flop. It is
+    // compared ahead for a restart and a step of the age, against the limit
+    // held and the limit loaded, and the take and the load select last.
     for (genvar queue = 0; queue < QUEUES; queue++) begin : g_age
 
         logic [AGE_BITS-1:0] age;
+        logic [AGE_BITS-1:0] age_step;
+        logic                restart_aged;
+        logic                step_aged;
 
-        assign aged[queue] = age >= limit_before;
+        assign age_step     = (age == '1) ? age : age + 1'b1;
+        assign restart_aged = settings_load ? (limit_before_load == '0) : (limit_before == '0);
+        assign step_aged    = settings_load ? (age_step >= limit_before_load) : (age_step >= limit_before);
 
         always_ff @(posedge clk) begin
-            if (rst || !take_exact[queue][0] || !nonempty[queue]) begin
-                age <= '0;
-            end else if (age != '1) begin
-                age <= age + 1'b1;
+            if (rst) begin
+                age         <= '0;
+                aged[queue] <= 1'b1;
+            end else if (!take_exact[queue][0] || !nonempty[queue]) begin
+                age         <= '0;
+                aged[queue] <= restart_aged;
+            end else begin
+                age         <= age_step;
+                aged[queue] <= step_aged;
+            end
+        end
+
+        // the flag is the age against the limit in use
+        always_ff @(posedge clk) begin
+            if (!rst) begin
+                aged_flag : assert (aged[queue] == (age >= limit_before));
             end
         end
 

@@ -46,6 +46,7 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
+      "+test=latency_beside +verilator+seed+1 +seed=1",
       "+test=rate",
       "+test=replay",
       "+test=timeout",
@@ -54,6 +55,7 @@
       "+test=ring",
       "+test=reset_each",
       "+test=retention",
+      "+test=ring_reset_stall +verilator+seed+3 +seed=3",
       "+test=reset_cross +verilator+rand+reset+2 +verilator+seed+3 +seed=3",
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+1 +seed=1"
     ]

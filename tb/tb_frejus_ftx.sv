@@ -1574,6 +1574,83 @@ module tb_frejus_ftx;
     model.check_drained(1);
   endtask
 
+  // The phase is the position in the ready pattern of the first link edge
+  // after the accepting fabric edge. A try that misses its target phase
+  // still counts as a sample.
+  task automatic run_latency_beside();
+    int busy_queue [6] = '{MEM, CACHE, IO, CACHE, IO, MEM};
+    int idle_queue [6] = '{IO, IO, MEM, MEM, CACHE, CACHE};
+    int phase_worst [27];
+    int worst_all;
+    begin_scenario("latency_beside", "one slot into an idle queue beside one backlogged queue, at each phase of the 20-in-27 ready pattern");
+    power_up(80.0, 80.0, 110.0);
+    set_generous_credit();
+    ready_mode = READY_PATTERN;
+    for (int pair = 0; pair < 6; pair++) begin
+      int  busy = busy_queue[pair];
+      int  idle = idle_queue[pair];
+      int  covered;
+      int  tries;
+      int  pair_worst;
+      string text;
+      wait_drained(3000);
+      write_mode[busy] = WRITE_FULL;
+      #(250.0);
+      for (int phase = 0; phase < 27; phase++)
+        phase_worst[phase] = -1;
+      covered    = 0;
+      tries      = 0;
+      pair_worst = 0;
+      while (covered < 27 && tries < 150) begin
+        int     target;
+        int     arm_position;
+        longint arm_edges;
+        int     phase;
+        link_cycles($urandom_range(10, 4));
+        target = $urandom_range(26, 0);
+        while (phase_worst[target] >= 0)
+          target = (target + 1) % 27;
+        // the write is accepted one to three link edges after the arming edge
+        @(port_edge);
+        while (pattern_position != (target + 27 - $urandom_range(2, 1)) % 27)
+          @(port_edge);
+        arm_edges     = full_edges_upto($realtime);
+        arm_position  = pattern_position;
+        latency_worst = -1;
+        probe_latency(idle, 200);
+        tries++;
+        if (latency_worst < 0)
+          continue;
+        phase = int'((arm_position + probe_edges[idle] - arm_edges) % 27);
+        if (phase_worst[phase] < 0)
+          covered++;
+        if (latency_worst > phase_worst[phase])
+          phase_worst[phase] = latency_worst;
+        if (latency_worst > pair_worst)
+          pair_worst = latency_worst;
+        if (latency_worst > IDLE_LATENCY_LIMIT)
+          error($sformatf("a slot into idle queue %0d beside backlogged queue %0d left after %0d link cycles at ready phase %0d",
+                          idle, busy, latency_worst, phase));
+      end
+      text = $sformatf("NOTE queue %0d beside backlogged queue %0d, worst by phase:", idle, busy);
+      for (int phase = 0; phase < 27; phase++)
+        text = {text, $sformatf(" %0d", phase_worst[phase])};
+      $display("%s", text);
+      if (covered < 27)
+        error($sformatf("only %0d of 27 ready phases sampled for queue %0d beside queue %0d in %0d tries",
+                        covered, idle, busy, tries));
+      if (pair_worst > worst_all)
+        worst_all = pair_worst;
+    end
+    print_latency_histogram();
+    $display("FIGURE idle_latency_beside_cycles %0d", worst_all);
+    $display("NOTE %0d latency samples", latency_count);
+
+    begin_scenario("latency_beside_drain", "drain");
+    wait_drained(3000);
+    model.check_drained(1);
+  endtask
+
   // ==========================================================================
   // Scenarios: rates
   // ==========================================================================
@@ -2616,6 +2693,84 @@ module tb_frejus_ftx;
     model.check_drained(1);
   endtask
 
+  // CONFIG 08F3 (replay_limit 8, age_limit 15, .cache off) must stay in use
+  // through ring resets that fall while the PHY holds a half inside a flit.
+  // Every other round writes 08F3 again in the stall before the reset.
+  task automatic run_ring_reset_stall();
+    logic [15:0] value;
+    int          held_rounds;
+    int          held_unacked;
+    begin_scenario("ring_reset_stall_setup", "CONFIG 08F3 written and in use, random writes on every queue");
+    power_up(80.0, 80.0, 110.0);
+    set_generous_credit();
+    ready_mode = READY_PATTERN;
+    ring_write(ADDRESS_CONFIG, 16'h08F3);
+    ring_cycles(CONFIG_SETTLE_RING);
+    model.replay_limit_bound = 8;
+    forbidden_queue[CACHE]   = 1;
+    set_writers(WRITE_SPARSE, WRITE_SPARSE, WRITE_SPARSE);
+    link_cycles(200);
+
+    for (int round = 0; round < 24; round++) begin
+      begin_scenario($sformatf("ring_reset_stall_%0d", round), "ring reset inside a 20-cycle PHY stall, then the settings in use are checked");
+      set_writers(WRITE_SPARSE, WRITE_SPARSE, WRITE_SPARSE);
+      ready_mode = READY_PATTERN;
+      link_cycles($urandom_range(80, 30));
+      ready_mode = READY_NEVER;
+      link_cycles(20);
+      if (round % 2 == 1)
+        ring_write(ADDRESS_CONFIG, 16'h08F3);
+      if (phy_valid === 1'b1)
+        held_rounds++;
+      pulse_reset(2, RING_RESET_MIN_NS);
+      #(random_ns(0.0, 20.0));
+      ready_mode = READY_PATTERN;
+
+      // the ring-side register reads its reset value
+      ring_cycles(RING_RELEASE_EDGES + 1);
+      ring_read(ADDRESS_CONFIG, value);
+
+      // no more than 8 flits start without an acknowledge
+      ack_hold = 1;
+      link_cycles(150);
+      held_unacked = model.unacknowledged(ack_target);
+      if (held_unacked != 8)
+        error($sformatf("%0d flits unacknowledged with acknowledges held, where CONFIG.replay_limit is 8",
+                        held_unacked));
+      ack_hold = 0;
+
+      // a lone slot waits for the age limit of 15, beside the .cache slots
+      // that the disabled queue holds
+      set_writers(WRITE_OFF, WRITE_OFF, WRITE_SPARSE);
+      ready_mode = READY_ALWAYS;
+      for (int cycles = 0; cycles < 600; cycles++) begin
+        if (model.pending(IO) + model.pending(MEM) == 0 && model.half_index == 0)
+          break;
+        link_cycles(1);
+      end
+      link_cycles(30);
+      latency_least = 1000;
+      latency_worst = 0;
+      probe_latency(round % 2, 200);
+      if (latency_least < 16 || latency_worst > IDLE_LATENCY_LIMIT + 11)
+        error($sformatf("a lone slot of queue %0d left after %0d link cycles under an age limit of 15",
+                        round % 2, latency_worst));
+      $display("NOTE round %0d: CONFIG read %04h after the ring reset, %0d flits unacknowledged at the hold, lone slot after %0d link cycles",
+               round, value, held_unacked, latency_worst);
+    end
+    $display("NOTE the PHY held a half at %0d of 24 ring resets", held_rounds);
+    if (held_rounds < 12)
+      error($sformatf("the PHY held a half at only %0d of 24 ring resets", held_rounds));
+
+    begin_scenario("ring_reset_stall_drain", "CONFIG 8047 written, drain");
+    forbidden_queue[CACHE]   = 0;
+    model.replay_limit_bound = 128;
+    ring_write(ADDRESS_CONFIG, CONFIG_RESET);
+    ring_cycles(CONFIG_SETTLE_RING);
+    wait_drained(4000);
+    model.check_drained(1);
+  endtask
+
   task automatic run_reset_cross();
     begin_scenario("reset_cross_fabric_edge", "link_rst_n alone asserted 10 ps before clk_fabric edges");
     power_up(LINK_RESET_MIN_NS, FABRIC_RESET_MIN_NS, RING_RESET_MIN_NS);
@@ -2768,6 +2923,7 @@ module tb_frejus_ftx;
     case (test_name)
       "workload":    run_workload();
       "latency":     run_latency();
+      "latency_beside": run_latency_beside();
       "rate": begin
         run_half();
         bench_defaults();
@@ -2784,6 +2940,7 @@ module tb_frejus_ftx;
       "ring":        run_ring();
       "reset_each":  run_reset_each();
       "retention":   run_retention();
+      "ring_reset_stall": run_ring_reset_stall();
       "reset_cross": run_reset_cross();
       "reset_min":   run_reset_min();
       default:       error($sformatf("unknown run %s", test_name));

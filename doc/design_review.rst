@@ -225,3 +225,58 @@ No. Severity Failing case                                 Fix                   
              pin that the same net drives, is masked by   its function behind the gate. The survivors
              the other enable, so no output changes.      are listed with the mutant figures.
 === ======== ============================================ ============================================ ==========================
+
+Simulation from the ports
+=========================
+
+A run of the block from its ports against the interface specification and the
+requirements, after release 1.3, found the faults in the table below. Each is
+mended at its cause, and each named run fails on the RTL of release 1.3 and
+passes on the mended RTL.
+
+=== ======== ============================================ ============================================ ==========================
+No. Severity Failing case                                 Fix                                          Covered by
+=== ======== ============================================ ============================================ ==========================
+32  high     A fabric reset while the PHY holds an issued The flag is cleared only while the flush     bench ``reset_stall``
+             half (a stall, or ``phy_valid`` held by a    request is held. The fabric side resets its  (stalls from a flit
+             rate change) leaves the queues unread for    pointers before the request falls and takes  boundary and inside a
+             good. The window's ``settled`` flag was      no write until the acknowledge has fallen,   flit, and rate changes
+             cleared for as long as the window waited for so every lane still waits for its pointer at both ways)
+             the packer, the reopened port moved the      zero after a flush.
+             synchronized write pointer off zero, and the
+             flag never rose again. Every slot accepted
+             after the reopening was lost.
+33  high     A ring reset replaces or mixes the settings  The link side loads the pending value only   bench ``ring_reset_stall``
+             in use. The link side loaded its pending     from a round that carries a written value.   (case a); case b by
+             CONFIG from every round, also from one that  The round registers take the ring reset      reading, as no zero-delay
+             carried no written value, as every round     through a synchronizer on ``clk_ring``, the  run can show it
+             after a ring reset does, so a stalled flit   words load only when a round starts, and the
+             boundary let 8047 replace 08F3 (case a). The written flag enters a round with
+             round registers took the asynchronously      ``ring_port_open``.
+             rising ring reset as a synchronous reset, so
+             at one edge some could take the round and
+             others the reset value (case b).
+34  medium   A ring packet whose command word arrives at  The framing follows every packet, in reset   bench ``ring_return``
+             the second ``clk_ring`` edge after a ring    too, and the data word of a packet whose
+             reset's release has its data word taken as a command word came in reset passes unchanged
+             command at the third: the node answers a     with ``ring_out_valid`` at 0.
+             read nobody sent, or lets a lone valid data
+             word out, which the next node reads as a
+             command.
+35  medium   A lone slot beside one backlogged queue      A full code that leaves out a queue with an  bench ``latency_beside``
+             leaves 13 link cycles after the fabric edge  aged slot is not sent: the half then takes a (six pairs, 27 phases of
+             that accepted it, with the PHY ready in 20   full code that carries every aged queue, or  the ready pattern)
+             of 27 cycles. The arbiter sent a full code   else is sent not full with every queue that
+             whenever one could be filled, and no full    has an eligible slot. Rule 3 of the
+             code carries one slot of a queue beside only interface specification says so.
+             one other queue, so the aged slot waited
+             while the backlogged window refilled.
+36  medium   Open. With both other queues backlogged, a   None yet. The age wait, the four stages from bench ``latency`` at seeds
+             lone slot left 13 link cycles after the      A to the port and the ready pattern leave no 3 and 19, outside the
+             fabric edge that accepted it in one of 180   cycle in the worst alignment. The bench's    sign-off's list; listed as
+             samples at seeds 3 and 19 of 1 to 20 of the  listed seed measures 12.                     open in the pending list
+             bench's latency run, on the RTL of release
+             1.3 and on the mended RTL alike: the slot is
+             taken in its first aged cycle and two
+             not-ready PHY cycles follow before the port.
+=== ======== ============================================ ============================================ ==========================

@@ -389,7 +389,9 @@ Fabric reset alone
 ------------------
 
 The three fabric ports close at once and the queues are emptied. Slots already
-taken into a half by the link side are sent. A flit in progress is completed,
+taken into a half by the link side are sent. The link side takes slots into
+halves for at most 6 link cycles after ``fab_rst_n`` falls, so the slots sent
+of each queue are the first ones written, and the rest are discarded. A flit in progress is completed,
 with null positions where no slot is left. Credits, sequence numbers, the replay
 buffer and the fabric copy of FAB_CONFIG are unchanged. The fabric ports reopen
 no earlier than the fabric edge after the link side has emptied its windows, and
@@ -413,6 +415,11 @@ Resets together
 
 Any set of resets may be asserted together and released in any order. Each port
 stays closed until every domain behind it has left reset.
+
+A copy of the settings returns to its reset value when the reset of its own
+domain and ``ring_rst_n`` are low together for at least 5 ns. It keeps its
+value when ``ring_rst_n`` rises at least 35 ns before that reset falls, or falls
+at least 5 ns after that reset rises.
 
 Configuration ring
 ==================
@@ -446,7 +453,9 @@ Registers
 The registers are listed in the table below. Status registers are read from one
 snapshot of the link domain, taken by a handshake, so registers read from one
 snapshot agree with each other and no value is read half-updated. A snapshot is
-at most 64 ``clk_ring`` cycles old.
+at most 64 ``clk_ring`` cycles old. After a ring reset the status registers
+read 0 until the first snapshot, at most 6 ``clk_ring`` cycles after the node
+takes part again.
 
 ======= ============= ===== ======== ========================================
 Address Name          Type  Reset    Function
@@ -488,4 +497,6 @@ A write to CONFIG or FAB_CONFIG is moved to its domain by a handshake and taken
 there all at once at a flit boundary (link) or between writes (fabric). A second
 write that arrives before the first is taken replaces it. The link and fabric
 copies survive a ring reset, so after a ring reset the ring-side register reads
-its reset value while the copy in use keeps the last value written.
+its reset value while the copy in use keeps the last value written. A ring
+reset within 4 ``clk_ring`` cycles after the data word of a CONFIG or FAB_CONFIG
+write may cancel the write, and the copy then keeps its earlier value.

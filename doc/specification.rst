@@ -170,9 +170,15 @@ takes, a busy queue's refill loop closes in two cycles, which gives four slots a
 cycle at a depth of 8 and two at a depth of 4. Three backlogged queues therefore
 supply up to 12 slots a cycle against the 7 that a half takes.
 
-The bench measured 3.5 slots a cycle from one backlogged I/O or .mem queue and
-2.03 from the .cache queue, which has two lanes, and every PHY-ready half full
-under the sustained workload at both rates (run S03).
+The bench measured 3.5 slots a cycle from one backlogged I/O or .mem queue, and
+every PHY-ready half full under the sustained workload at both rates (run S03).
+The .cache port bounds that queue: a .cache write carries one or two slots and
+the port takes one write a fabric cycle, so it delivers at most
+2 x 740.7 / 800 = 1.85 slots a link cycle at full rate, and the block carries
+all of it (1.85 measured with the PHY always ready and with 20 in 27, run V29).
+At a depth of 4 one queue alone fills no code, since every single-queue code
+has seven positions, so one backlogged queue alone sends only aged halves, 1.0
+slot a cycle at the reset age limit (run V29).
 
 Idle-queue latency
 ------------------

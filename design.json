@@ -46,22 +46,16 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=latency_beside +verilator+seed+1 +seed=1",
       "+test=rate",
       "+test=replay",
-      "+test=timeout",
       "+test=stall",
       "+test=single",
       "+test=ring",
       "+test=reset_each",
-      "+test=retention",
-      "+test=ring_reset_stall +verilator+seed+3 +seed=3",
       "+test=reset_cross +verilator+rand+reset+2 +verilator+seed+4 +seed=4",
       "+test=reset_cross +verilator+rand+reset+2 +verilator+seed+5 +seed=5",
       "+test=reset_cross +verilator+rand+reset+2 +verilator+seed+7 +seed=7",
-      "+test=reset_min +verilator+rand+reset+2 +verilator+seed+1 +seed=1",
-      "+test=reset_stall +verilator+rand+reset+2 +verilator+seed+1 +seed=1",
-      "+test=ring_return +verilator+rand+reset+2 +verilator+seed+1 +seed=1"
+      "+test=reset_min +verilator+rand+reset+2 +verilator+seed+1 +seed=1"
     ]
   },
   "spec": "doc/interface.rst",

@@ -237,37 +237,37 @@ passes on the mended RTL.
 === ======== ============================================ ============================================ ==========================
 No. Severity Failing case                                 Fix                                          Covered by
 === ======== ============================================ ============================================ ==========================
-32  high     A fabric reset while the PHY holds an issued The flag is cleared only while the flush     bench ``reset_stall``
-             half (a stall, or ``phy_valid`` held by a    request is held. The fabric side resets its  (stalls from a flit
-             rate change) leaves the queues unread for    pointers before the request falls and takes  boundary and inside a
-             good. The window's ``settled`` flag was      no write until the acknowledge has fallen,   flit, and rate changes
-             cleared for as long as the window waited for so every lane still waits for its pointer at both ways)
-             the packer, the reopened port moved the      zero after a flush.
-             synchronized write pointer off zero, and the
-             flag never rose again. Every slot accepted
+32  high     A fabric reset while the PHY holds an issued The flag is cleared only while the flush     bench run ``reset_min``,
+             half (a stall, or ``phy_valid`` held by a    request is held. The fabric side resets its  scenarios
+             rate change) leaves the queues unread for    pointers before the request falls and takes  ``reset_stall_phy``
+             good. The window's ``settled`` flag was      no write until the acknowledge has fallen,   (stalls from a flit
+             cleared for as long as the window waited for so every lane still waits for its pointer at boundary and inside a
+             the packer, the reopened port moved the      zero after a flush.                          flit) and
+             synchronized write pointer off zero, and the                                              ``reset_stall_rate`` (rate
+             flag never rose again. Every slot accepted                                                changes both ways)
              after the reopening was lost.
-33  high     A ring reset replaces or mixes the settings  The link side loads the pending value only   bench ``ring_reset_stall``
-             in use. The link side loaded its pending     from a round that carries a written value.   (case a); case b by
-             CONFIG from every round, also from one that  The round registers take the ring reset      reading, as no zero-delay
-             carried no written value, as every round     through a synchronizer on ``clk_ring``, the  run can show it
-             after a ring reset does, so a stalled flit   words load only when a round starts, and the
-             boundary let 8047 replace 08F3 (case a). The written flag enters a round with
+33  high     A ring reset replaces or mixes the settings  The link side loads the pending value only   bench run ``reset_each``,
+             in use. The link side loaded its pending     from a round that carries a written value.   scenario
+             CONFIG from every round, also from one that  The round registers take the ring reset      ``ring_reset_stall`` (case
+             carried no written value, as every round     through a synchronizer on ``clk_ring``, the  a); case b by reading, as
+             after a ring reset does, so a stalled flit   words load only when a round starts, and the no zero-delay run can show
+             boundary let 8047 replace 08F3 (case a). The written flag enters a round with             it
              round registers took the asynchronously      ``ring_port_open``.
              rising ring reset as a synchronous reset, so
              at one edge some could take the round and
              others the reset value (case b).
-34  medium   A ring packet whose command word arrives at  The framing follows every packet, in reset   bench ``ring_return``
-             the second ``clk_ring`` edge after a ring    too, and the data word of a packet whose
+34  medium   A ring packet whose command word arrives at  The framing follows every packet, in reset   bench run ``ring``,
+             the second ``clk_ring`` edge after a ring    too, and the data word of a packet whose     scenario ``ring_return``
              reset's release has its data word taken as a command word came in reset passes unchanged
              command at the third: the node answers a     with ``ring_out_valid`` at 0.
              read nobody sent, or lets a lone valid data
              word out, which the next node reads as a
              command.
-35  medium   A lone slot beside one backlogged queue      A full code that leaves out a queue with an  bench ``latency_beside``
-             leaves 13 link cycles after the fabric edge  aged slot is not sent: the half then takes a (six pairs, 27 phases of
-             that accepted it, with the PHY ready in 20   full code that carries every aged queue, or  the ready pattern)
-             of 27 cycles. The arbiter sent a full code   else is sent not full with every queue that
-             whenever one could be filled, and no full    has an eligible slot. Rule 3 of the
+35  medium   A lone slot beside one backlogged queue      A full code that leaves out a queue with an  bench run ``latency``,
+             leaves 13 link cycles after the fabric edge  aged slot is not sent: the half then takes a scenario
+             that accepted it, with the PHY ready in 20   full code that carries every aged queue, or  ``latency_beside`` (six
+             of 27 cycles. The arbiter sent a full code   else is sent not full with every queue that  pairs, 27 phases of the
+             whenever one could be filled, and no full    has an eligible slot. Rule 3 of the          ready pattern)
              code carries one slot of a queue beside only interface specification says so.
              one other queue, so the aged slot waited
              while the backlogged window refilled.

@@ -3130,34 +3130,51 @@ module tb_frejus_ftx;
       credit_return_enable[q] = 1;
     end
     $display("RUN %s period %0.4f ns fabric %0.4f ns seed %0d", test_name, period_ns, fabric_period_ns, seed);
-    watchdog_ns    = (test_name == "timeout") ? 45000.0 : (test_name == "ring") ? 30000.0 : 20000.0;
+    watchdog_ns    = (test_name == "single") ? 60000.0
+                   : (test_name inside {"ring", "latency", "reset_each", "reset_min"}) ? 40000.0 : 20000.0;
     clocks_started = 1;
 
     case (test_name)
       "workload":    run_workload();
-      "latency":     run_latency();
-      "latency_beside": run_latency_beside();
+      "latency": begin
+        run_latency();
+        bench_defaults();
+        run_latency_beside();
+      end
       "rate": begin
         run_half();
         bench_defaults();
         run_rate();
       end
       "replay":      run_replay();
-      "timeout":     run_timeout();
       "stall": begin
         run_credit();
         bench_defaults();
         run_stall();
       end
-      "single":      run_single();
-      "ring":        run_ring();
-      "reset_each":  run_reset_each();
-      "retention":   run_retention();
-      "ring_reset_stall": run_ring_reset_stall();
+      "single": begin
+        run_single();
+        bench_defaults();
+        run_timeout();
+      end
+      "ring": begin
+        run_ring();
+        bench_defaults();
+        run_ring_return();
+      end
+      "reset_each": begin
+        run_reset_each();
+        bench_defaults();
+        run_retention();
+        bench_defaults();
+        run_ring_reset_stall();
+      end
       "reset_cross": run_reset_cross();
-      "reset_min":   run_reset_min();
-      "reset_stall": run_reset_stall();
-      "ring_return": run_ring_return();
+      "reset_min": begin
+        run_reset_min();
+        bench_defaults();
+        run_reset_stall();
+      end
       default:       error($sformatf("unknown run %s", test_name));
     endcase
 

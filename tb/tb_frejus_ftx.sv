@@ -280,6 +280,11 @@ module tb_frejus_ftx;
   longint      slot_accept_edges [slot_t];
   int          aged_second_least = 1000;
   int          aged_second_halves;
+  bit          mem_age_check;
+  bit          mem_writes_on;
+  longint      mem_first_half_edges;
+  int          mem_aged_least = 1000;
+  int          mem_aged_halves;
   longint      writes_accepted [3];
   longint      slots_accepted [3];
 
@@ -360,7 +365,7 @@ module tb_frejus_ftx;
           slots_accepted[q]++;
           if (link_rst_n === 1'b1)
             model.write_slot(q, slot);
-          if (age_boundary_check)
+          if (age_boundary_check || mem_age_check)
             slot_accept_edges[slot] = full_edges_upto($realtime);
           if (probe_arm[q]) begin
             probe_slot[q]   = slot;
@@ -563,6 +568,39 @@ module tb_frejus_ftx;
         if (cycles < 15)
           error($sformatf("flit %0d with .cache slots sent a non-full second half whose oldest slot was written %0d cycles before, under an age limit of 15",
                           model.flit_sequence, cycles));
+      end
+    end
+
+    // I/O is enabled only by the CONFIG write of age limit 15, so a flit
+    // with I/O slots was chosen under that limit. I/O is backlogged, so a
+    // half that is not full may leave only for a .mem slot eligible for 15
+    // cycles, or as a second half 15 cycles after its first. The .mem slots
+    // are written one at a time into an empty queue, so the write edge
+    // bounds the start of eligibility. Only second halves taken within 10
+    // cycles of their first are checked, to allow for PHY stalls between
+    // the arbiter and the port.
+    if (mem_age_check && !model.flit_is_replay) begin
+      longint now_edges = full_edges_upto(take_ns);
+      if (!last)
+        mem_first_half_edges = now_edges;
+      if (model.flit_slots[IO] > 0 && !model.half_full && model.half_queue_slots[MEM] > 0
+          && (!last || now_edges - mem_first_half_edges < 10)) begin
+        longint oldest = now_edges;
+        int     cycles;
+        string  which = "first";
+        if (last)
+          which = "second";
+        foreach (model.half_slots[i])
+          if (model.half_slots[i].queue == MEM && slot_accept_edges.exists(model.half_slots[i].data)
+              && slot_accept_edges[model.half_slots[i].data] < oldest)
+            oldest = slot_accept_edges[model.half_slots[i].data];
+        cycles = int'(now_edges - oldest);
+        mem_aged_halves++;
+        if (cycles < mem_aged_least)
+          mem_aged_least = cycles;
+        if (cycles < 15)
+          error($sformatf("flit %0d with I/O slots sent a non-full %s half whose oldest .mem slot was written %0d cycles before, under an age limit of 15",
+                          model.flit_sequence, which, cycles));
       end
     end
 
@@ -2506,6 +2544,38 @@ module tb_frejus_ftx;
              aged_second_halves, aged_second_least);
     if (aged_second_halves < 16)
       error($sformatf("only %0d non-full second halves after full first halves with .cache slots", aged_second_halves));
+
+    // A CONFIG write is taken at a flit boundary, so the flit in progress
+    // keeps the old age limit in both halves, and the next flit has the new
+    // one from its first half. Backlogged I/O starts flits back to back, so
+    // most writes land next to a flit start, and lone .mem slots age beside.
+    begin_scenario("ring_age_mem", "CONFIG writes of age limits 2 and 15 with I/O off and on under lone .mem slots");
+    mem_age_check = 1;
+    mem_writes_on = 1;
+    set_writers(WRITE_BACKLOG, WRITE_OFF, WRITE_OFF);
+    fork
+      while (mem_writes_on) begin
+        write_mode[MEM] = WRITE_ONE;
+        #(fabric_period_ns);
+        write_mode[MEM] = WRITE_OFF;
+        link_cycles($urandom_range(12, 4));
+      end
+    join_none
+    for (int attempt = 0; attempt < 40; attempt++) begin
+      #(random_ns(0.0, 20.0));
+      ring_write(ADDRESS_CONFIG, 16'h8026);
+      #(random_ns(20.0, 60.0));
+      ring_write(ADDRESS_CONFIG, 16'h80F7);
+      ring_cycles(6);
+    end
+    mem_writes_on = 0;
+    wait_drained(3000);
+    mem_age_check = 0;
+    slot_accept_edges.delete();
+    $display("NOTE %0d non-full halves with .mem slots in flits with I/O slots, oldest .mem slot at least %0d cycles old",
+             mem_aged_halves, mem_aged_least);
+    if (mem_aged_halves < 16)
+      error($sformatf("only %0d non-full halves with .mem slots in flits with I/O slots", mem_aged_halves));
 
     ring_write(ADDRESS_CONFIG, 16'h8041);
     ring_cycles(CONFIG_SETTLE_RING);

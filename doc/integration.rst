@@ -59,7 +59,7 @@ Insertion delay
 
 The chip balances its trees against the insertion delay of each clock pin,
 given in the table below from the final stage report of the layout of
-release 1.3 (run R31) at the slow corner. Each figure is the latest arrival at a register
+the RTL repairs (run R32) at the slow corner. Each figure is the latest arrival at a register
 or macro clock pin of the domain, counted from the mode's own clock pin (for
 ``clk_link_half`` without its 70 ps source latency), with the 5% variation of
 the sign-off.
@@ -67,21 +67,21 @@ the sign-off.
 ============== ======== ========== ========== ==========
 Clock pin      Domain   func_full  func_half  scan
 ============== ======== ========== ========== ==========
-clk_link_full  link     336.4 ps   stopped    stopped
-clk_link_half  link     stopped    328.6 ps   stopped
-clk_fabric     fabric   267.2 ps   267.2 ps   stopped
-clk_ring       ring     317.8 ps   317.8 ps   stopped
-clk_scan       link     unused     unused     427.2 ps
-clk_scan       fabric   unused     unused     455.8 ps
-clk_scan       ring     unused     unused     401.3 ps
+clk_link_full  link     307.1 ps   stopped    stopped
+clk_link_half  link     stopped    310.4 ps   stopped
+clk_fabric     fabric   241.9 ps   241.9 ps   stopped
+clk_ring       ring     296.9 ps   296.9 ps   stopped
+clk_scan       link     unused     unused     404.1 ps
+clk_scan       fabric   unused     unused     425.0 ps
+clk_scan       ring     unused     unused     398.1 ps
 ============== ======== ========== ========== ==========
 
-The skew within a domain, macros included, is 21.1 ps on the link tree,
-15.5 ps on the fabric tree and 10.3 ps on the ring tree (run R31), against
+The skew within a domain, macros included, is 19.0 ps on the link tree,
+20.3 ps on the fabric tree and 12.2 ps on the ring tree (run R32), against
 60 ps in each. Each macro clock pin is driven through a clock gate of its own
 and arrives with the registers, not 30 ps early; the macro inputs keep at
-least 20.5 ps of hold slack at the fast corner in the functional modes and
-5.6 ps in scan mode in the flow's timing (run R31). The timing views
+least 22.5 ps of hold slack at the fast corner in the functional modes and
+14.2 ps in scan mode in the flow's timing (run R32). The timing views
 give the insertion delay of each corner without variation (section 7.4).
 
 Resets
@@ -225,25 +225,23 @@ each macro at its Liberty power plus those figures and has no setting that
 counts a macro at a stated power, so its drop check stays open as a ``tool:``
 row and the project's own check stands in. Each RAM clock is gated by its
 enable, so a macro's clock-pin energy counts only on its enabled edges. The
-figures of the layout of release 1.3 (R31) are given in the table below.
+figures of layout R32 are given in the table below.
 
 ================================ ============================================ ======
 Figure                           Value                                        Run
 ================================ ============================================ ======
-Static drop with the macros at   2.95% on VDD, 18.58 mV at an end cap of the  V24
-the specification's powers       top row, and 2.48% on VSS, 15.59 mV at the
-(own check, stands in)           buffer behind a queue RAM's write gate;
-                                 passes
-Static drop as the sign-off      4.44% on VDD, 27.9 mV at an input buffer     S17
-counts the macros                under the north edge, and 4.46% on VSS,
-                                 28.1 mV at a queue RAM
-Power, sustained workload        218.4 mW (func_full, SS), of which 157.2 mW  S17
+Static drop with the macros at   2.08% on VDD, 13.10 mV at an input buffer,   V31
+the specification's powers       and 1.98% on VSS, 12.50 mV at an end cap;
+(own check, stands in)           passes
+Static drop as the sign-off      3.87% on VDD, 24.4 mV at a queue RAM, and    S18
+counts the macros                4.44% on VSS, 28.0 mV at a queue RAM
+Power, sustained workload        217.0 mW (func_full, SS), of which 157.1 mW  S18
                                  in the macros as the sign-off counts them
 ================================ ============================================ ======
 
-By the own check, the block takes 2.95% of the 3% on VDD and 2.48% on VSS
-from the bump landings to its cells, which leaves the chip 0.05% (0.3 mV) on
-VDD and 0.52% (3.3 mV) on VSS for its supply up to the bumps, with the
+By the own check, the block takes 2.08% of the 3% on VDD and 1.98% on VSS
+from the bump landings to its cells, which leaves the chip 0.92% (5.8 mV) on
+VDD and 1.02% (6.4 mV) on VSS for its supply up to the bumps, with the
 bumps of the table above. Those figures rest on the specification's macro
 powers and on the cells' Liberty power at the sustained workload, and they
 are the project's own analysis, not a sign-off result. The drop is worst in

@@ -191,8 +191,11 @@ limit adds one. The 20-in-27 ready pattern can stretch A to O by two cycles. A
 slot that has waited for the age limit goes in the next half that A issues,
 which is not full when the eligible slots fill no code that carries its queue
 (as beside one backlogged queue). The bench's latency run measured at most 12
-cycles with the other queues backlogged and 11 with them idle (run S03), so the
-limit of 12 is met with no cycle to spare.
+cycles with the other queues backlogged and 11 with them idle at its listed
+seed (run S03). At seeds 3 and 19 of 1 to 20 one sample of 180 took 13 cycles
+with the other queues backlogged (run V28): the slot is taken in its first
+aged cycle and two not-ready PHY cycles follow before the port, so the limit
+of 12 is missed by one cycle in that alignment, which stays open.
 
 ====== ======================================================================
 Edge   Event

@@ -48,6 +48,9 @@ R28   ram_clock_gates            ECO            -41.0     -4.88     +1.3      0 
 R29   ram_clock_gates            fill           -0.1      -0.0001   +0.9      0         0         12,223
 R30   ram_clock_gates            fill           -3.1      -0.0052   +5.1      0         0         12,223
 R31   ram_clock_gates            fill           +4.1      0         +5.6      0         0         12,223
+R32   rtl_repairs                fill           +11.6     0         +12.0     256       0         12,340
+R33   rtl_repairs                fill           -0.5      -0.0005   +12.0     256       0         12,335
+R34   rtl_repairs                fill           +11.6     0         +12.0     256       0         12,340
 ===== ========================== ============== ========= ========= ========= ========= ========= ===========
 
 For R11 the figures are those of the global route, since its detailed route
@@ -69,7 +72,11 @@ first RTL of the change, with its global-route figures, stopped in the first
 ECO round; R29 on the RTL of commit b9add1b; R30 and R31 re-ran R29's ECO
 stage with one hold buffer in front of each macro input left under the hold
 margin, at two setup thresholds. Their area is the cell area, and R31 is the
-layout of release 1.3.
+layout of release 1.3. R32 takes the RTL repairs of commit 73a917b through
+the whole flow (record rtl_repairs); its overflow is that of the global route,
+which the detailed router cleared with no marker. R33 and R34 re-ran R32's ECO
+stage with a wider search for spare hold buffers, on every functional path
+and on the chain heads alone; R33 was not kept, and R34's final DEF is R32's.
 
 Drop runs
 =========
@@ -124,7 +131,7 @@ Sign-off runs
 
 The runs of the whole sign-off command are listed in the table below. The
 file ``runs/signoff.csv`` is written by the command's ``--record`` option and
-holds the main figures of the last recorded run, S17, against which the
+holds the main figures of the last recorded run, S18, against which the
 command's record check compares later runs.
 
 ===== ========================== ====== =================================================================
@@ -164,6 +171,9 @@ S15   ram_clock_gates            R30    slack and electrical: 72 of 72, setup +9
 S16   ram_clock_gates            R31    slack and electrical: 72 of 72, setup +12.12 ps, hold +4.74 ps
 S17   release_1_3                R31    release run of 1.3 from a clean clone: SIGNOFF OPEN, 26 checks
                                         pass (lock not applicable), ir open on its tool: row (4.44%, 4.46%)
+S18   rtl_repairs                R32    whole run in the build folder: SIGNOFF FAIL, 26 checks pass, setup
+                                        -1.1 ps at a static scan chain head in func_half (now listed), hold
+                                        +0.04 ps, ir open on its tool: row (3.87%, 4.44%), 217.0 mW
 ===== ========================== ====== =================================================================
 
 Verification runs
@@ -216,6 +226,22 @@ V24   release_1_3                own checks on the release build of 1.3 (R31 reb
                                  all pass, the RAM clock gate and drop checks included
 V25   release_1_3                bad inputs of the own checks on the release build of 1.3: 6 of 6 and
                                  the drop report's 9 of 9 fail as they must
+V26   rtl_repairs                reset_cross at seeds 1 to 30 with review row 27's fix taken out: seeds
+                                 4, 5, 7, 17, 20 and 22 fail; all pass with it
+V27   rtl_repairs                early sign-off with two bad constraint inputs: the placed DEF fails
+                                 both, the synthesized netlist misses the scan outputs' delays
+V28   rtl_repairs                bench latency run at seeds 1 to 20: 13 cycles in one of 180 samples at
+                                 seeds 3 and 19, on the mended RTL and release 1.3's alike (open)
+V29   rtl_repairs                sustained rate of one backlogged queue in a scratch bench: 3.5, 3.5
+                                 and 1.85 (.cache, port bound) at depth 8, 1.0 at depth 4
+V30   rtl_repairs                the twelve bench runs on release 1.3's RTL and the mended RTL: four
+                                 fail before, all pass after
+V31   rtl_repairs                own checks on R32: all pass; drop 2.08% VDD, 1.98% VSS at the
+                                 requirements' macro powers
+V32   rtl_repairs                sign-off's function checks on commit 3cca895: bench 12 runs pass,
+                                 coverage 100% lines, 99.70% branches; mutants 27 of 30, 19 of 20
+V33   rtl_repairs                rate-change run with SS and FF delays on R32: no flit error, gap 26.0
+                                 and 26.0; root low phase 361.90 ps (SS), 368.54 ps (FF): fails
 ===== ========================== ==================================================================
 
 Hand-off views

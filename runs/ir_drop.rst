@@ -604,15 +604,17 @@ reach, with 1.4 mW more power in the cells of R26's ECO. The requirement
 that the sign-off's figure not rise above R23's is therefore met on VDD and
 missed by 0.008 points on VSS.
 
-The drop maps of D10, as the sign-off counts the macros, are shown below
-(``make drop-map``), VDD first; green turns to yellow at 18.9 mV.
+The drop maps as the sign-off counts the macros are shown below (``make
+drop-map``), VDD first; green turns to yellow at 18.9 mV. They are drawn
+again for each new layout, and those shown are of R32 (run S18, record RTL
+Repairs After Release 1.3).
 
 .. image:: ../doc/images/frejus_ftx_drop_vdd.png
 
 .. image:: ../doc/images/frejus_ftx_drop_vss.png
 
-The maps of D09, with the macros at the requirements' powers (``make
-drop-map-budget``), are shown below.
+The maps with the macros at the requirements' powers (``make
+drop-map-budget``) are shown below, of R32 as well (run V31).
 
 .. image:: ../doc/images/frejus_ftx_drop_vdd_budget.png
 

@@ -12,90 +12,103 @@ two-clock 128x64 macros, which also form the fabric-to-link crossing.
 
 ![Routed layout](doc/images/frejus_ftx_routed.png)
 
-**Status: not signed off.** Release 1.3 is commit cc0edd2, whose layout is
-R31 (RTL of commit b9add1b, with every RAM clock gated by its enable); its
-release run from a clean checkout is recorded in `runs/release_1_3.rst`, and
-the change from release 1.2 in `runs/ram_clock_gates.rst`. Two items stay
-open in `signoff/pending`:
+**Status: not signed off.** The layout is R32, the RTL of commit 73a917b
+with four faults of release 1.3 mended (record `runs/rtl_repairs.rst`); its
+whole sign-off, S18, ran in the build folder on the flow's own result, and CI
+on a clean clone rebuilt R32's final DEF byte for byte. No release run from a
+clean clone was made for it. Release 1.3 (commit cc0edd2, layout R31, record
+`runs/release_1_3.rst`) is the last release. Four items stay open in
+`signoff/pending`:
 
 - Static IR drop, a `tool:` row. The sign-off's drop check counts each macro
   at its Liberty power plus the limits' `macro_mw` (1.5 mW for each 128x64
   and 4 mW for each 256x256 macro), where the specification's drop budget
   takes those figures alone, and it has no setting that counts a macro at a
-  stated power. With the RAM clocks gated it reads 4.44% on VDD and 4.46% on
-  VSS on R31 (run S17; 5.25% and 5.18% on R26). The project's own check
-  stands in: `make report-drop-budget`, with the macros at the
-  specification's powers alone, gives 2.95% on VDD (18.58 mV) and 2.48% on
-  VSS (15.59 mV) on R31 and fails above 3% (run V24). The block thus takes
-  2.95% of the 3% budget from the bump landings to its cells, which leaves
-  0.05% (0.3 mV) on VDD and 0.52% (3.3 mV) on VSS to the chip's supply up to
-  the bumps.
-- The rate-change run with routed delays on R31 sees the link root's low
-  phase at 363.91 ps (SS) and 369.08 ps (FF) against 370.35 ps, in steady
+  stated power. It reads 3.87% on VDD and 4.44% on VSS on R32 (run S18;
+  4.44% and 4.46% on R31). The project's own check stands in:
+  `make report-drop-budget`, with the macros at the specification's powers
+  alone, gives 2.08% on VDD (13.10 mV) and 1.98% on VSS (12.50 mV) on R32
+  and fails above 3% (run V31). The block thus takes 2.08% of the 3% budget
+  from the bump landings to its cells, which leaves 0.92% (5.8 mV) on VDD
+  and 1.02% (6.4 mV) on VSS to the chip's supply up to the bumps.
+- Setup in `func_half` at SS misses by 1.1 ps at one endpoint in the
+  sign-off (S18): the head of scan chain 14, from `scan_in[14]` through its
+  port buffer and eight hold buffers into a fabric register's scan input,
+  where the flow reads +16.9 ps. The hold buffers serve scan-mode hold, and
+  an ECO that searched the chain heads for spare ones found none (R34). In
+  the functional modes `scan_en` holds every chain in capture, so the path
+  carries no data there.
+- The rate-change run with routed delays on R32 sees the link root's low
+  phase at 361.90 ps (SS) and 368.54 ps (FF) against 370.35 ps, in steady
   cycles as in changes, from unequal rise and fall delays on the clock path
-  (run V23), as on R23 and R26 (runs V14, V20); no flit is lost or
+  (run V33), as on R23, R26 and R31 (runs V14, V20, V23); no flit is lost or
   corrupted. With the 740.7 ps period both phases reach 370.35 ps only with
   equal rise and fall delays, and no other drive strength or threshold of
   the four cells on that path gives them (run V15, `make report-root-duty`).
+- The idle latency with both other queues backlogged is 13 link cycles in
+  one of 180 samples at seeds 3 and 19 of the bench's latency run (run V28),
+  against 12; the listed seed measures 12. The age wait, the four stages from
+  the arbiter to the port and the 20-in-27 ready pattern leave no cycle in
+  that alignment (plan review row 36). The RTL of release 1.3 does the same.
 
-The release run of 1.3 (`make signoff` from a clean clone of commit
-cc0edd2, 1 hour 46 minutes) rebuilt R31's final DEF byte for byte, passed
-the project's checks (V24, the drop check and the new RAM clock gate check
-included) and ended its whole sign-off, S17, SIGNOFF OPEN: 26 checks passed
-and the drop's `tool:` row alone is open. Release 1.2 was commit 4806516
-(layout R26, sign-off S13), release 1.1 commit 9bb9292 (R23, S11) and
-release 1.0 commit 50833a2 (R21, S04).
+S18 ended SIGNOFF FAIL on the setup item above, which it read before the
+item was listed; every other check passed but the drop's `tool:` row. Release
+1.3's run, S17, ended SIGNOFF OPEN with the drop alone open. Release 1.2 was
+commit 4806516 (layout R26, sign-off S13), release 1.1 commit 9bb9292 (R23,
+S11) and release 1.0 commit 50833a2 (R21, S04).
 
 ## Targets and results
 
 The figures below come from the runs named in the last column; records are in
-`runs/`. R31 is the layout of release 1.3 (commit cc0edd2), built at 8
-threads; its release run rebuilt it byte for byte and ran the project's
-checks (V24) and the whole sign-off (S17). The rate-change run with routed
-delays was taken on R31 in another build folder (V23). The figures of
-release 1.2 (R26) stand beside them in `runs/ram_clock_gates.rst`.
+`runs/`. R32 is the layout of the repaired RTL, built at 8 threads in the
+build folder, where the project's checks (V31) and the whole sign-off (S18)
+ran on it; the rate-change run with routed delays (V33) ran there too, and
+the sign-off's function checks on the final bench in V32. The figures of
+release 1.3 (R31) stand beside them in `runs/rtl_repairs.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, every mode, slow corner (sign-off) | 0 | +12.12 ps | S17 |
-| Hold, every mode, fast corner (sign-off) | 0 | +4.74 ps | S17 |
-| func_full / func_half / scan setup WNS (flow, extracted) | 0 | +4.1 / +4.1 / +145.3 ps | R31 |
-| Hold WNS at FF, functional / scan (flow, extracted) | 0 | +14.6 / +5.6 ps | R31 |
-| Hold at the macro inputs at FF, functional / scan | met | +20.5 / +5.6 ps | R31 |
-| Router markers, DRC, LVS | 0 | 0, pass, pass | R31, S17 |
-| Link insertion delay, full / half rate | 380 ps | 336.4 / 328.6 ps | R31 |
-| Fabric / ring insertion delay | 380 ps | 267.2 / 317.8 ps | R31 |
-| Skew, link / fabric / ring, macros included | 60 ps | 21.1 / 15.5 / 10.3 ps | R31 |
-| Clock gating of the RAM clocks | every pin | 44 of 44 pins behind a gate of their own, 2.5 to 11.7 um away; gate setup +33.0 ps (SS), hold +105.5 ps (FF) | V24 |
-| Static IR drop as the sign-off counts the macros, VDD / VSS | 3% | 4.44 / 4.46% (open, `tool:` row) | S17 |
-| Static IR drop with the specification's macro powers alone (own check, stands in) | 3% | 2.95 / 2.48% | V24 |
-| Power on the sustained workload | none | 218.4 mW, with the limits' 46 mW of macro power, which the sign-off adds to the instances' | S17 |
-| Die area | 45,790 to 45,810 um2 | 45,799 um2 (453.546 x 100.980 um) | R31 |
-| Cells without taps and fillers | about 80,000 | 87,302 (62,438 synthesized) | S17 |
-| Utilization, aspect | 63%, about 4.5:1 | 65.6% routed, 4.57 | S17 |
-| SLVT share | at most 32% | 20.9% | V24 |
-| Sustained fill (`bench_ready_fill_pct`) | 100% | 100% | S17 |
-| Idle latency (`bench_idle_latency_cycles`) | at most 12 | 12 | S17 |
-| One backlogged queue at depth 8 | about 4 slots a cycle | 3.5 | S17 |
-| Replay timeout | 2048 link cycles | replay 2046 to 2055 cycles after the last acknowledge | bench `timeout` |
-| Rate-change gap, zero delay / SS / FF netlist run | 48 half-rate cycles | 25.5 / 26.5 / 26.0 | V24, V23 |
-| Shortest muxed-clock pulse at the root, zero delay / SS / FF | 370.35 ps | 370.35 / 363.91 / 369.08 ps (open) | V24, V23 |
-| Halves checked by the reference model, errors, zero delay / SS / FF | 0 errors | 11,254 / 11,238 / 11,266, 0 errors | V24, V23 |
-| Coverage, lines / branches | 90% | 99.65% / 99.69% | S17 |
-| Mutants, all / control | 26 of 30 / 14 of 20 | 27 / 19 | S17 |
+| Setup, every mode, slow corner (sign-off) | 0 | -1.1 ps at the head of scan chain 14 in func_half (open); every other mode and corner +12.9 ps or more | S18 |
+| Hold, every mode, fast corner (sign-off) | 0 | +0.04 ps in scan at a queue RAM data input, where the flow reads +14.2 ps; +11.1 ps in the functional modes | S18 |
+| func_full / func_half / scan setup WNS (flow, extracted) | 0 | +11.6 / +11.6 / +76.5 ps | R32 |
+| Hold WNS at FF, every mode (flow, extracted) | 0 | +12.0 ps | R32 |
+| Hold at the macro inputs at FF, functional / scan | met | +22.5 / +14.2 ps | R32 |
+| Router markers, DRC, LVS | 0 | 0, pass, pass | R32, S18 |
+| Link insertion delay, full / half rate | 380 ps | 307.1 / 310.4 ps | R32, V31 |
+| Fabric / ring insertion delay | 380 ps | 241.9 / 296.9 ps | R32, V31 |
+| Skew, link / fabric / ring, macros included | 60 ps | 19.0 / 20.3 / 12.2 ps | R32, V31 |
+| Clock gating of the RAM clocks | every pin | 44 of 44 pins behind a gate of their own, 2.2 to 13.0 um away; gate setup +39.0 ps (SS), hold +98.6 ps (FF) | V31 |
+| Static IR drop as the sign-off counts the macros, VDD / VSS | 3% | 3.87 / 4.44% (open, `tool:` row) | S18 |
+| Static IR drop with the specification's macro powers alone (own check, stands in) | 3% | 2.08 / 1.98% | V31 |
+| Power on the sustained workload | none | 217.0 mW, of which 157.1 mW in the macros with the limits' 46 mW, which the sign-off adds to the instances' | S18 |
+| Die area | 45,790 to 45,810 um2 | 45,799 um2 (453.546 x 100.980 um) | R32 |
+| Cells without taps and fillers | about 80,000 | 89,606 (62,633 synthesized) | S18 |
+| Utilization, aspect | 63%, about 4.5:1 | 65.8% routed, 4.57 | S18 |
+| SLVT share | at most 32% | 20.9% | V31 |
+| Sustained fill (`bench_ready_fill_pct`) | 100% | 100% | S18, V32 |
+| Idle latency (`bench_idle_latency_cycles`) | at most 12 | 12 at the listed seed; 13 at seeds 3 and 19 (open) | V32, V28 |
+| Idle latency beside one backlogged queue (`bench_idle_latency_beside_cycles`) | at most 12 | 12 | V32 |
+| One backlogged queue at depth 8 | about 4 slots a cycle | 3.5 | V32 |
+| Replay timeout | 2048 link cycles | replay 2046 to 2055 cycles after the last acknowledge | bench `single` |
+| Rate-change gap, zero delay / SS / FF netlist run | 48 half-rate cycles | 25.5 / 26.0 / 26.0 | V31, V33 |
+| Shortest muxed-clock pulse at the root, zero delay / SS / FF | 370.35 ps | 370.35 / 361.90 / 368.54 ps (open) | V31, V33 |
+| Halves checked by the reference model, errors, zero delay / SS / FF | 0 errors | 11,254 / 11,264 / 11,250, 0 errors | V31, V33 |
+| Coverage, lines / branches | 90% | 100% / 99.70% | V32 |
+| Mutants, all / control | 26 of 30 / 14 of 20 | 27 / 19 | V32 |
 
 ## RTL freeze
 
-The RTL is frozen at commit b9add1b. Until then it was frozen at commit
-2632b08. It was changed because the drop and power reports of
-release 1.2 (runs D01, D07 and D11) showed that the 44 RAM clock pins, which
-took an edge in every cycle, drew most of the block's power as the sign-off
-counts it, while the requirements ask for clock gating throughout. Each RAM
-clock is now gated (`doc/ram_clock_gates.rst`), after a review of the
-proposal and one of the change (review findings 21 to 31). The second review
-also found, by simulation at more seeds than the bench lists, that a fabric
-reset could send a slot twice; the same commit fixes it (finding 27). The
-outline stays as it was fixed at the first freeze, at a core of 451.386 x
+The RTL is frozen at commit 73a917b. Until then it was frozen at commit
+b9add1b, the RTL of release 1.3. It was changed because a run of the block
+from its ports against the interface specification and the requirements
+found four faults of that RTL (plan review rows 32 to 35, record
+`runs/rtl_repairs.rst`): a fabric reset during a PHY stall or a rate change
+left the queues unread for good, a ring reset could replace or mix the
+settings in use, a ring packet that straddled the node's return after a ring
+reset was corrupted, and a lone slot beside one backlogged queue left after 13
+link cycles. Each mend has a bench scenario that fails on the RTL of release
+1.3. Before that it was frozen at commit 2632b08, with the RAM clocks ungated.
+The outline stays as it was fixed at the first freeze, at a core of 451.386 x
 98.820 um (8,359 sites by 366 rows, die 453.546 x 100.980 um), which 63%
 utilization at 4.5 to 1 gave from the RTL's measured area, widened to the
 narrowest strip that holds the macro rows (aspect 4.57), and the limits hold
@@ -113,15 +126,17 @@ hand-off views (LEF, Liberty of both functional modes at SS, TT and FF each in
 a session of its own, netlist, SPEF, SDC by mode, pin order); 16 scan chains
 with a shift simulation through each; the four-state reset run; equivalence of
 the final netlist to the RTL; the rate-change netlist run with 100 changes
-each way; insertion delay and skew in every domain; setup and hold in every
-mode at both corners; the static drop at the specification's macro powers,
-judged by the project's own check in place of the sign-off's (run V24); a
-clock gate at every RAM clock pin, opened by the macro's enable or, for the
-write clocks, by registers that every write implies (runs V24 and S17). Plan
-review finding 12 (macro clocks early) is closed by the macro input hold of
-each mode.
+each way; insertion delay and skew in every domain; hold in every mode at
+both corners, and setup but at one static chain head; the static drop at the
+specification's macro powers, judged by the project's own check in place of
+the sign-off's (run V31); a clock gate at every RAM clock pin, opened by the
+macro's enable or, for the write clocks, by registers that every write
+implies (runs V31 and S18); the four faults of plan review rows 32 to 35,
+each with a bench scenario that fails on the RTL of release 1.3 (run V30).
+Plan review finding 12 (macro clocks early) is closed by the macro input hold
+of each mode.
 
-Open: the two items at the top, each in `signoff/pending` with its figure.
+Open: the four items at the top, each in `signoff/pending` with its figure.
 Beside them:
 
 - Three grids were built against the drop as the sign-off counts it, and a
@@ -129,39 +144,38 @@ Beside them:
   2.16 um of a stack (record `runs/ir_drop.rst`). As the sign-off counts the
   macros, what would meet 3% lies in the RAM row's current, not in the grid.
   Gating each RAM clock by its enable (R31) lowered the power so counted
-  from 268.0 to 218.4 mW, and the drop to 4.44% on VDD and 4.46% on
-  VSS (S17), still above 3%.
-- The own check's worst VDD pin on R31 is an end cap of the top row, at
-  18.58 mV (2.95%), 0.32 mV under the limit, and its worst VSS pin the buffer
-  behind a queue RAM's write gate (15.59 mV). On R26 they were 17.30 and
-  11.60 mV: each RAM clock pin now has a gate and a BUFx16f beside it, in the
-  row where the grid is weakest.
-- The sign-off's setup slack on R31 is +12.12 ps and its hold slack +4.74 ps
-  (S16, S17). The ECO's hold repair can leave a macro input under its margin
-  where the channel beside the RAM pins is full, and the sign-off reads the
-  fabric data paths into the queue RAMs about 7 ps faster than the flow does,
-  so the ECO gives each such input a buffer of its own (record
-  `runs/ram_clock_gates.rst`).
+  from 268.0 to 218.4 mW; on R32 it reads 3.87% on VDD and 4.44% on VSS.
 - Two mutants of the gating survive: a write gate's enable held high, and a
   read macro's enable pin held high behind its gate. Each is masked by the
   other enable, so no port shows it and the bench cannot catch it; a bench
-  with checks at the RAM wrappers was not written. With them the mutant
-  figure is 27 of 30 (29 of 30 in release 1.2; the other 28 mutants keep
-  their verdicts).
+  with checks at the RAM wrappers was not written. A third survivor, a bit of
+  the I/O occupancy at a compare that reads only its top bit, is equivalent.
+  The mutant figure is 27 of 30 (run V32).
 - Review finding 28 stays open: a write offered as `fab_rst_n` asserts can
   reach the Gray write pointer inside its setup window, as before the gates.
+- Review finding 33's second case (the settings handshake's round registers
+  caught half in reset at one `clk_ring` edge) is mended by reading alone; no
+  zero-delay run can show it, and no run covers it.
 - In the four-state simulator the bench's slot compare lets unknown data
   through: with the write gates held shut in a scratch copy, it still
   printed BENCH PASS, and only the rule `write_gate_open` and the exit status
   caught it (run V21).
 - Control mutant 94 (the CONFIG link copy loading without a flit boundary)
   survives: the interface specification allows what it does (run V07).
+- The bench selects no window depth, so the scenarios run at a depth of 8
+  alone; the depth-4 figures of run V29 and the depth-4 runs of the fabric
+  reset scenario were made in scratch copies.
 - The flow's repair sessions load every mode at both corners at once, and
   the link clock is a generated clock at the rate mux. On R23 (run V18,
   `make report-scene-mix`) such a session reads every hold figure as the
   sign-off's sessions of one corner do, and the link outputs' setup up to
   4.6 ps worse, so the repairs err on the safe side there; another layout
   may differ.
+- The sign-off's hold slack on R32 is +0.04 ps, in scan mode at FF at a
+  queue RAM data input (`u_queue_mem_ram_1_1` `wdata_in[25]`), where the
+  flow reads +14.2 ps. The ECO gives a macro input a hold buffer of its own
+  only under the flow's 10 ps margin, and the sign-off read this one 14 ps
+  lower, twice the difference seen on R29.
 
 CI stops at any router marker even where `signoff/pending` would list it,
 which is stricter than the sign-off asks. CI took 40 minutes on a clean

@@ -7,6 +7,54 @@ Sign-off Report Excerpts
 The excerpts below are lines of the sign-off command's output. Lines longer than
 300 characters are cut and marked with dots.
 
+Whole sign-off S18 on R32
+=========================
+
+S18 is ``signoff run signoff/frejus_ftx.toml -j 6 --record`` on cores 0 to 7
+and 11, in the build folder after ``make views gds`` on layout R32 (record
+RTL Repairs After Release 1.3). It ended after 5,723 s. Its check lines and
+verdict, in the order the command finished them (lines cut at 110
+characters)::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 42 s
+    PASS  structure    6 of 6 items passed, 48 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  design       14 of 14 items passed, 85 s
+    PASS  bench        19 of 19 items passed, 155 s
+    PASS  placement    4 of 4 items passed, 163 s
+    PASS  crossings    17 of 17 items passed, 186 s
+    PASS  grid         7 of 7 items passed, 190 s
+    PASS  coverage     3 of 3 items passed, 204 s
+    PASS  equiv        6 of 6 items passed, 216 s
+    PASS  lvs          7 of 7 items passed, 448 s
+    PASS  rtl          7 of 7 items passed, 565 s
+    PASS  power        7 of 7 items passed, 1256 s
+    PASS  parasitics   3 of 3 items passed, 1635 s
+    PASS  electrical   19 of 19 items passed, 1636 s
+    FAIL  slack        71 of 72 items passed, 1638 s
+            fail setup/func_half/SS: -0.001141 ns (at least 0), scan_in[14] to u_ingress_io.first_lane[0]$_DFFE...
+    PASS  corners      14 of 14 items passed, 1640 s
+    PASS  macros       11 of 11 items passed, 1737 s
+    OPEN  ir           0 of 2 items passed, 2015 s
+            fail drop/VDD: 3.8663 % (at most 3), 24.4 mV at u_queue_io_ram_1_0.u_macro (118.552, 81.744) [open:...
+            fail drop/VSS: 4.4403 % (at most 3), 28 mV at u_queue_cache_ram_0_1.u_macro (334.876, 81.36) [open:...
+    PASS  routing      6 of 6 items passed, 2330 s
+    PASS  gatesim      24 of 24 items passed, 2441 s
+    PASS  drc          3 of 3 items passed, 2720 s
+    PASS  mutants      2 of 2 items passed, 2895 s
+    PASS  clocks       30 of 30 items passed, 5704 s
+    PASS  constrained  26 of 26 items passed, 5708 s
+    PASS  exceptions   3 of 3 items passed, 5708 s
+    PASS  sdc          33 of 33 items passed, 5711 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       23 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL frejus_ftx (not signed off): 26 passed; failed: slack; open: ir; not applicable: frozen, anten...
+
 Whole sign-off S17 in the release run of 1.3
 ============================================
 

@@ -134,10 +134,10 @@ confirms with ``phy_rate_ack``. The return side (``crd_*``, ``ack_*``) must be
 launched on the new clock before the PHY confirms, because the block samples
 those pins again three link cycles after the confirmation. The gap stays
 within 48 half-rate cycles when the PHY answers within 16 half-rate cycles of
-the change of ``phy_rate_active``. The rate-change run on the release layout
-with routed delays measured gaps of 26.5 (SS) and 26.0 (FF) half-rate cycles
-and a shortest low phase of the link root of 363.91 ps at SS and 369.08 ps at
-FF, against the 1.35 GHz phase of 370.35 ps (run V23). The limit is not met:
+the change of ``phy_rate_active``. The rate-change run on layout R32 with
+routed delays measured gaps of 26.0 half-rate cycles at SS and at FF and a
+shortest low phase of the link root of 361.90 ps at SS and 368.54 ps at FF,
+against the 1.35 GHz phase of 370.35 ps (run V33). The limit is not met:
 the item is open in the sign-off's pending list, with its cause (unequal rise
 and fall delays on the clock path), and no flit was lost or corrupted.
 

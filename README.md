@@ -108,6 +108,8 @@ settings in use, a ring packet that straddled the node's return after a ring
 reset was corrupted, and a lone slot beside one backlogged queue left after 13
 link cycles. Each mend has a bench scenario that fails on the RTL of release
 1.3. Before that it was frozen at commit 2632b08, with the RAM clocks ungated.
+R32 is a new run of the whole flow on that RTL. Release 1.3's layout needed no
+ECO or metal patch outside the flow's own stages, so none is left over for it.
 The outline stays as it was fixed at the first freeze, at a core of 451.386 x
 98.820 um (8,359 sites by 366 rows, die 453.546 x 100.980 um), which 63%
 utilization at 4.5 to 1 gave from the RTL's measured area, widened to the

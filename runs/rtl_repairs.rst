@@ -281,11 +281,28 @@ What was not run
 ================
 
 - No release run from a clean clone (``make signoff``) was made for R32; S18
-  and V31 ran on the build folder, whose flow CI on a clean clone of commit
-  3cca895 rebuilt byte for byte (final DEF md5 0bf32c01).
+  and V31 ran on the build folder, whose flow CI on clean clones rebuilt byte
+  for byte (final DEF md5 0bf32c01).
 - S18 ran its function checks on the bench before the scenario
   ``ring_age_mem`` (mutants 26 of 30); V32 ran them again on the final bench.
 - The four-state simulator ran the new scenarios only at the seeds named
   above, and no gate-level run covers them.
 - The bench selects no window depth; the depth-4 runs were made in scratch
   copies.
+
+CI
+==
+
+CI ran twice on clean clones with an empty HOME, on this machine. The results
+are given in the table below.
+
+========== ========= ======== ======= ======= ========= ======================================
+Commit     Function  Early    Flow    Layout  Total     Result
+========== ========= ======== ======= ======= ========= ======================================
+3cca895    246 s     340 s    971 s   969 s   32 min    5 of 6: the layout step failed on the
+                                                        setup item, not yet listed then
+314a4d9    210 s     424 s    934 s   890 s   30 min    6 of 6, slack open on its pending row
+========== ========= ======== ======= ======= ========= ======================================
+
+Both rebuilt R32's final DEF byte for byte. The early run on the placed DEF
+passed in both, with 70,395 timed endpoints.

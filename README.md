@@ -180,12 +180,12 @@ Beside them:
   lower, twice the difference seen on R29.
 
 CI stops at any router marker even where `signoff/pending` would list it,
-which is stricter than the sign-off asks. CI took 40 minutes on a clean
-clone of commit 43605c3 with an empty HOME (record `runs/release_1_3.rst`):
-the flow's 23 minutes and then the sign-off's layout checks of 16 minutes,
-one after the other, and rebuilt R31's final DEF byte for byte. That is over
-the 30 minutes it once took; both steps are needed to judge a landing, and
-the flow's thread count is fixed so that the layout repeats.
+which is stricter than the sign-off asks. On a clean clone of commit 314a4d9
+with an empty HOME, CI passed 6 of 6 in 30 minutes and rebuilt R32's final
+DEF byte for byte: the function checks (4 minutes) and the early sign-off on
+the placed DEF (7 minutes) beside the flow's 16 minutes, then the layout
+checks of 15 minutes, whose slack item is open on its `signoff/pending` row.
+The flow's thread count is fixed so that the layout repeats.
 
 ## Using the repository
 

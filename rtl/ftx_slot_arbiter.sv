@@ -89,6 +89,20 @@ module ftx_slot_arbiter
         return at_least;
     endfunction
 
+    // codes that carry a slot of every queue in the set
+    function automatic logic [CODES-1:0] codes_carrying(input logic [QUEUES-1:0] queues);
+        logic [CODES-1:0] carrying;
+        for (int code = 0; code < CODES; code++) begin
+            carrying[code] = 1'b1;
+            for (int queue = 0; queue < QUEUES; queue++) begin
+                if (format_count(CODE_BITS'(code), queue) == 3'd0 && queues[queue]) begin
+                    carrying[code] = 1'b0;
+                end
+            end
+        end
+        return carrying;
+    endfunction
+
     // Full codes in order of preference for each turn. The codes that carry
     // all three queues come first and rotate, so that backlogged queues
     // share every half.
@@ -463,31 +477,11 @@ module ftx_slot_arbiter
         end
     end
 
-    // codes that carry every queue with an eligible slot
-    always_comb begin
-        for (int code = 0; code < CODES; code++) begin
-            covering[code] = 1'b1;
-            for (int queue = 0; queue < QUEUES; queue++) begin
-                if (format_count(CODE_BITS'(code), queue) == 3'd0 && nonempty[queue]) begin
-                    covering[code] = 1'b0;
-                end
-            end
-        end
-    end
-
-    // codes that carry every queue with an aged slot
+    // codes that carry every queue with an eligible slot, and every queue
+    // with an aged slot
     assign aged_eligible = aged & nonempty;
-
-    always_comb begin
-        for (int code = 0; code < CODES; code++) begin
-            carrying_aged[code] = 1'b1;
-            for (int queue = 0; queue < QUEUES; queue++) begin
-                if (format_count(CODE_BITS'(code), queue) == 3'd0 && aged_eligible[queue]) begin
-                    carrying_aged[code] = 1'b0;
-                end
-            end
-        end
-    end
+    assign covering      = codes_carrying(nonempty);
+    assign carrying_aged = codes_carrying(aged_eligible);
 
     // A full code that leaves an aged queue out is not sent. Beside one
     // backlogged queue no full code carries a lone slot of another, so the

@@ -2413,6 +2413,17 @@ module tb_frejus_ftx;
   // Scenario: configuration ring
   // ==========================================================================
 
+  // 40 CONFIG writes of each value in turn, at random points of the flits
+  task automatic alternate_config(logic [15:0] first, logic [15:0] second);
+    for (int attempt = 0; attempt < 40; attempt++) begin
+      #(random_ns(0.0, 20.0));
+      ring_write(ADDRESS_CONFIG, first);
+      #(random_ns(20.0, 60.0));
+      ring_write(ADDRESS_CONFIG, second);
+      ring_cycles(6);
+    end
+  endtask
+
   task automatic run_ring();
     logic [15:0] value;
     logic [15:0] patterns [4] = '{16'h5555, 16'hAAAA, 16'hFFFF, 16'h0000};
@@ -2529,13 +2540,7 @@ module tb_frejus_ftx;
         link_cycles($urandom_range(45, 30));
       end
     join_none
-    for (int attempt = 0; attempt < 40; attempt++) begin
-      #(random_ns(0.0, 20.0));
-      ring_write(ADDRESS_CONFIG, 16'h8013);
-      #(random_ns(20.0, 60.0));
-      ring_write(ADDRESS_CONFIG, 16'h80F7);
-      ring_cycles(6);
-    end
+    alternate_config(16'h8013, 16'h80F7);
     burst_writes_on = 0;
     wait_drained(2000);
     age_boundary_check = 0;
@@ -2561,13 +2566,7 @@ module tb_frejus_ftx;
         link_cycles($urandom_range(12, 4));
       end
     join_none
-    for (int attempt = 0; attempt < 40; attempt++) begin
-      #(random_ns(0.0, 20.0));
-      ring_write(ADDRESS_CONFIG, 16'h8026);
-      #(random_ns(20.0, 60.0));
-      ring_write(ADDRESS_CONFIG, 16'h80F7);
-      ring_cycles(6);
-    end
+    alternate_config(16'h8026, 16'h80F7);
     mem_writes_on = 0;
     wait_drained(3000);
     mem_age_check = 0;

@@ -242,6 +242,8 @@ V32   rtl_repairs                sign-off's function checks on commit 3cca895: b
                                  coverage 100% lines, 99.70% branches; mutants 27 of 30, 19 of 20
 V33   rtl_repairs                rate-change run with SS and FF delays on R32: no flit error, gap 26.0
                                  and 26.0; root low phase 361.90 ps (SS), 368.54 ps (FF): fails
+V34   rtl_repairs                first function checks on the mended RTL, before V32: design fails on
+                                 18 bench runs (at most 12); mutants 26 of 30 with a new arbiter survivor
 ===== ========================== ==================================================================
 
 Hand-off views

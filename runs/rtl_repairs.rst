@@ -76,10 +76,11 @@ asserted and released on ``clk_ring`` edges.
 The twelve runs
 ---------------
 
-The sign-off allows twelve bench runs. The new scenarios were first written
-as runs of their own, which made eighteen with the three seeds of
-``reset_cross``, and the design check failed on the count. Each scenario now
-joins the run of its kind after a power-up of its own, as ``rate`` and
+The sign-off allows twelve bench runs. The new scenarios were first written as
+runs of their own, which made eighteen with the three seeds of
+``reset_cross``, and the design check failed on the count (run V34). Each
+scenario now joins the run of its kind after a power-up of its own, as
+``rate`` and
 ``stall`` already held two groups: ``latency`` holds ``latency_beside``,
 ``ring`` holds ``ring_return``, ``reset_each`` holds ``retention`` and
 ``ring_reset_stall``, ``reset_min`` holds ``reset_stall``, and ``single``
@@ -162,9 +163,10 @@ cores it took 16 minutes; in CI it runs on seven.
 Layout R32
 ==========
 
-R32 took the mended RTL (commit 73a917b; the bench commits after it change no
-RTL) through the whole flow at 8 threads, from synthesis, with the scripts of
-release 1.3 unchanged. The figures of the flow's final stage report are given
+R32 took the mended RTL (commit 73a917b) through the whole flow at 8 threads,
+from synthesis, with the scripts of release 1.3 unchanged. The bench commits
+after it change no RTL, and commit 50e59b3 writes two loops of the arbiter as
+one function, for which synthesis gives the same netlist byte for byte. The figures of the flow's final stage report are given
 in the table below against R31, the layout of release 1.3.
 
 ========================================= ========================= =========================
@@ -190,11 +192,11 @@ from their pins, with gate setup +39.0 ps at SS and hold +98.6 ps at FF.
 Mutants and coverage
 ====================
 
-The sign-off's function checks on the mended RTL first drew a new survivor
-among the 30 mutants: the arbiter's aged-flag step for the .mem queue taking
-the age limit that arrives from the configuration block inside a flit, where
-the limit it holds applies (26 of 30 caught). The config block takes a CONFIG
-write at any flit boundary, and the arbiter loads its own copy only between
+The sign-off's function checks on the mended RTL (run V34) first drew a new
+survivor among the 30 mutants: the arbiter's aged-flag step for the .mem queue
+taking the age limit that arrives from the configuration block inside a flit,
+where the limit it holds applies (26 of 30 caught). The config block takes a
+CONFIG write at any flit boundary, and the arbiter loads its own copy only between
 flits, so the two differ for the rest of a flit that starts at that edge. The
 scenario ``ring_age_mem``, in the ``ring`` run, alternates CONFIG between
 8026 (age limit 2, I/O off) and 80F7 (age limit 15, every queue on) under a

@@ -98,7 +98,9 @@ release 1.3 (R31) stand beside them in `runs/rtl_repairs.rst`.
 
 ## RTL freeze
 
-The RTL is frozen at commit 73a917b. Until then it was frozen at commit
+The RTL is frozen at commit 50e59b3, where the arbiter's two code masks
+came from one function; synthesis gives the netlist of commit 73a917b, which
+R32 was built from, byte for byte. Until then it was frozen at commit
 b9add1b, the RTL of release 1.3. It was changed because a run of the block
 from its ports against the interface specification and the requirements
 found four faults of that RTL (plan review rows 32 to 35, record

@@ -244,6 +244,8 @@ V33   rtl_repairs                rate-change run with SS and FF delays on R32: n
                                  and 26.0; root low phase 361.90 ps (SS), 368.54 ps (FF): fails
 V34   rtl_repairs                first function checks on the mended RTL, before V32: design fails on
                                  18 bench runs (at most 12); mutants 26 of 30 with a new arbiter survivor
+V35   rtl_repairs                function checks on commit 4b83602: bench, coverage pass; mutants 27 of
+                                 30, control 18 of 20 (new control survivor 104, a free code choice)
 ===== ========================== ==================================================================
 
 Hand-off views

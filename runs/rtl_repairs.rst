@@ -222,9 +222,20 @@ reads only its top bit (equivalent: ``occupancy < 128`` depends on bit 7
 alone), a write gate's enable and a read macro's enable pin held high
 (each masked by the other enable, plan review row 31), and control mutant 94
 (the CONFIG copy loading without a flit boundary, run V07). The one branch
-left uncovered is the arbiter's own mapping of an age limit of 0 to 1
-(``rtl/ftx_slot_arbiter.sv``, line 641), which no run can reach, since the
-configuration block already gives 1 for a written 0.
+left uncovered is the arbiter's own mapping of an age limit of 0 to 1, which
+no run can reach, since the configuration block already gives 1 for a written
+0.
+
+Commit 50e59b3 wrote the arbiter's two code masks (codes that carry every
+queue with a slot, and every queue with an aged slot) as one function, for
+which synthesis gives R32's netlist byte for byte. The new source lines
+changed the mutant draw, and run V35 on commit 4b83602 gave 27 of 30 and a
+control figure of 18 of 20, with coverage unchanged. The new control
+survivor inverts the .cache queue's presence in the first mask, which orders
+the arbiter's preference among full codes. The sent halves still obey rules
+1 to 5 of the interface specification, which leaves the choice among the
+codes they allow free, so no test from the ports can demand the RTL's
+choice, as for control mutant 94; no test was added.
 
 Sign-off of R32
 ===============

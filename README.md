@@ -93,8 +93,8 @@ release 1.3 (R31) stand beside them in `runs/rtl_repairs.rst`.
 | Rate-change gap, zero delay / SS / FF netlist run | 48 half-rate cycles | 25.5 / 26.0 / 26.0 | V31, V33 |
 | Shortest muxed-clock pulse at the root, zero delay / SS / FF | 370.35 ps | 370.35 / 361.90 / 368.54 ps (open) | V31, V33 |
 | Halves checked by the reference model, errors, zero delay / SS / FF | 0 errors | 11,254 / 11,264 / 11,250, 0 errors | V31, V33 |
-| Coverage, lines / branches | 90% | 100% / 99.70% | V32 |
-| Mutants, all / control | 26 of 30 / 14 of 20 | 27 / 19 | V32 |
+| Coverage, lines / branches | 90% | 100% / 99.70% | V35 |
+| Mutants, all / control | 26 of 30 / 14 of 20 | 27 / 18 | V35 |
 
 ## RTL freeze
 
@@ -154,7 +154,7 @@ Beside them:
   other enable, so no port shows it and the bench cannot catch it; a bench
   with checks at the RAM wrappers was not written. A third survivor, a bit of
   the I/O occupancy at a compare that reads only its top bit, is equivalent.
-  The mutant figure is 27 of 30 (run V32).
+  The mutant figure is 27 of 30 (run V35).
 - Review finding 28 stays open: a write offered as `fab_rst_n` asserts can
   reach the Gray write pointer inside its setup window, as before the gates.
 - Review finding 33's second case (the settings handshake's round registers
@@ -166,6 +166,11 @@ Beside them:
   caught it (run V21).
 - Control mutant 94 (the CONFIG link copy loading without a flit boundary)
   survives: the interface specification allows what it does (run V07).
+  Control mutant 104 (the .cache queue's presence inverted in the arbiter's
+  preference for full codes that carry every queue with a slot) survives on
+  the same ground: it changes only which allowed full code is chosen, where
+  the specification leaves the choice free (run V35). It was drawn once the
+  two code masks came from one function (commit 50e59b3); no test was added.
 - The bench selects no window depth, so the scenarios run at a depth of 8
   alone; the depth-4 figures of run V29 and the depth-4 runs of the fabric
   reset scenario were made in scratch copies.

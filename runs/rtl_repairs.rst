@@ -306,7 +306,7 @@ What was not run
 CI
 ==
 
-CI ran twice on clean clones with an empty HOME, on this machine. The results
+CI ran three times on clean clones with an empty HOME, on this machine. The results
 are given in the table below.
 
 ========== ========= ======== ======= ======= ========= ======================================
@@ -315,7 +315,8 @@ Commit     Function  Early    Flow    Layout  Total     Result
 3cca895    246 s     340 s    971 s   969 s   32 min    5 of 6: the layout step failed on the
                                                         setup item, not yet listed then
 314a4d9    210 s     424 s    934 s   890 s   30 min    6 of 6, slack open on its pending row
+d7d7583    212 s     316 s    788 s   912 s   28 min    6 of 6, slack open on its pending row
 ========== ========= ======== ======= ======= ========= ======================================
 
-Both rebuilt R32's final DEF byte for byte. The early run on the placed DEF
+Each rebuilt R32's final DEF byte for byte. The early run on the placed DEF
 passed in both, with 70,395 timed endpoints.

@@ -187,10 +187,10 @@ Beside them:
   lower, twice the difference seen on R29.
 
 CI stops at any router marker even where `signoff/pending` would list it,
-which is stricter than the sign-off asks. On a clean clone of commit 314a4d9
-with an empty HOME, CI passed 6 of 6 in 30 minutes and rebuilt R32's final
+which is stricter than the sign-off asks. On a clean clone of commit d7d7583
+with an empty HOME, CI passed 6 of 6 in 28 minutes and rebuilt R32's final
 DEF byte for byte: the function checks (4 minutes) and the early sign-off on
-the placed DEF (7 minutes) beside the flow's 16 minutes, then the layout
+the placed DEF (5 minutes) beside the flow's 13 minutes, then the layout
 checks of 15 minutes, whose slack item is open on its `signoff/pending` row.
 The flow's thread count is fixed so that the layout repeats.
 

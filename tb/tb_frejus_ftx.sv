@@ -23,6 +23,7 @@ module tb_frejus_ftx;
   localparam int  WINDOW_DEPTH        = 8;
   localparam int  CREDIT_GENEROUS     = 1800;
   localparam int  LATENCY_SAMPLES     = 60;
+  localparam int  LATENCY_BOTH_TRIES  = 8;
 
   // After a fabric reset in a PHY stall, with the PHY ready again: the
   // longest run of link cycles without a half while written slots wait, and
@@ -105,6 +106,15 @@ module tb_frejus_ftx;
     if (time_ns < CLOCK_START_NS)
       return 0;
     return longint'($floor((time_ns - CLOCK_START_NS) / period_ns + 1.0e-6)) + 1;
+  endfunction
+
+  // the same at the rate the PHY port runs at
+  function automatic longint port_edges_upto(real time_ns);
+    if (!phy_port_half)
+      return full_edges_upto(time_ns);
+    if (time_ns < CLOCK_START_NS + HALF_SKEW_NS)
+      return 0;
+    return longint'($floor((time_ns - CLOCK_START_NS - HALF_SKEW_NS) / (2 * period_ns) + 1.0e-6)) + 1;
   endfunction
 
   // fabric clock: asynchronous, its phase wanders by up to 40 ps
@@ -268,6 +278,7 @@ module tb_frejus_ftx;
   slot_t       probe_slot [3];
   longint      probe_edges [3];
   realtime     probe_accept_ns [3];
+  int          probe_port_cycles;
   int          latency_worst;
   int          latency_least = 1000;
   int          latency_count;
@@ -533,7 +544,8 @@ module tb_frejus_ftx;
       int q = model.half_slots[i].queue;
       if (probe_active[q] && model.half_slots[i].data == probe_slot[q]) begin
         int cycles = int'(full_edges_upto(take_ns) - probe_edges[q]);
-        probe_active[q] = 0;
+        probe_active[q]   = 0;
+        probe_port_cycles = int'(port_edges_upto(take_ns) - port_edges_upto(probe_accept_ns[q]));
         latency_count++;
         latency_histogram[(cycles < 39) ? cycles : 39]++;
         if (cycles > IDLE_LATENCY_LIMIT - 1)
@@ -1707,6 +1719,104 @@ module tb_frejus_ftx;
 
     begin_scenario("latency_beside_drain", "drain");
     wait_drained(3000);
+    model.check_drained(1);
+  endtask
+
+  // Link cycles count port edges at the running rate, from the fabric edge
+  // that accepted the slot. The phase is the position in the ready pattern
+  // of the first port edge after that fabric edge.
+  task automatic run_latency_both();
+    int phase_worst [27];
+    int phase_samples [27];
+    int worst_all;
+    int histogram [40];
+    int samples;
+    string text;
+    begin_scenario("latency_both", "one slot into an idle queue beside both other queues written with their largest write every fabric cycle, at each phase of the 20-in-27 ready pattern, full and half rate");
+    power_up(80.0, 80.0, 110.0);
+    set_generous_credit();
+    ready_mode = READY_PATTERN;
+    worst_all  = 0;
+    samples    = 0;
+    for (int c = 0; c < 40; c++)
+      histogram[c] = 0;
+    for (int rate = 0; rate < 2; rate++) begin
+      if (rate == 1) begin
+        phy_rate_half = 1;
+        wait_rate(1, 300);
+      end
+      for (int idle = 0; idle < QUEUES; idle++) begin
+        int pair_worst = 0;
+        wait_drained(3000);
+        for (int q = 0; q < QUEUES; q++)
+          write_mode[q] = (q == idle) ? WRITE_OFF : WRITE_FULL;
+        #(250.0);
+        for (int phase = 0; phase < 27; phase++) begin
+          phase_worst[phase]   = -1;
+          phase_samples[phase] = 0;
+        end
+        for (int attempt = 0; attempt < 27 * LATENCY_BOTH_TRIES + 100; attempt++) begin
+          longint arm_ports;
+          int     arm_position;
+          int     phase;
+          int     cycles;
+          int     target;
+          target = 0;
+          for (int p = 1; p < 27; p++)
+            if (phase_samples[p] < phase_samples[target])
+              target = p;
+          if (phase_samples[target] >= LATENCY_BOTH_TRIES)
+            break;
+          // the write is accepted one or two full-rate edges after arming
+          link_cycles($urandom_range(10, 4));
+          @(port_edge);
+          while (pattern_position != (target + 27 - (rate ? $urandom_range(1, 0) : $urandom_range(2, 1))) % 27)
+            @(port_edge);
+          arm_ports         = port_edges_upto($realtime);
+          arm_position      = pattern_position;
+          probe_port_cycles = -1;
+          probe_latency(idle, 200);
+          if (probe_port_cycles < 0)
+            continue;
+          cycles = probe_port_cycles;
+          phase  = int'((arm_position + port_edges_upto(probe_accept_ns[idle]) - arm_ports) % 27);
+          samples++;
+          phase_samples[phase]++;
+          histogram[(cycles < 39) ? cycles : 39]++;
+          if (cycles > phase_worst[phase])
+            phase_worst[phase] = cycles;
+          if (cycles > pair_worst)
+            pair_worst = cycles;
+          if (cycles > IDLE_LATENCY_LIMIT)
+            error($sformatf("at %0s rate a slot into idle queue %0d beside both backlogged queues left after %0d link cycles at ready phase %0d",
+                            rate ? "half" : "full", idle, cycles, phase));
+        end
+        text = $sformatf("NOTE %0s rate, queue %0d beside both others, worst by phase:", rate ? "half" : "full", idle);
+        for (int phase = 0; phase < 27; phase++)
+          text = {text, $sformatf(" %0d", phase_worst[phase])};
+        $display("%s", text);
+        for (int phase = 0; phase < 27; phase++)
+          if (phase_samples[phase] < LATENCY_BOTH_TRIES)
+            error($sformatf("ready phase %0d sampled %0d times for queue %0d at %0s rate", phase, phase_samples[phase],
+                            idle, rate ? "half" : "full"));
+        if (pair_worst > worst_all)
+          worst_all = pair_worst;
+        write_mode[(idle + 1) % QUEUES] = WRITE_OFF;
+        write_mode[(idle + 2) % QUEUES] = WRITE_OFF;
+      end
+    end
+    text = "NOTE latency samples by link cycles:";
+    for (int c = 0; c < 40; c++)
+      if (histogram[c] > 0)
+        text = {text, $sformatf(" %0d:%0d", c, histogram[c])};
+    $display("%s", text);
+    $display("FIGURE idle_latency_both_cycles %0d", worst_all);
+    $display("NOTE %0d latency samples", samples);
+
+    begin_scenario("latency_both_drain", "drain and return to full rate");
+    wait_drained(3000);
+    phy_rate_half = 0;
+    wait_rate(0, 300);
     model.check_drained(1);
   endtask
 
@@ -3199,8 +3309,9 @@ module tb_frejus_ftx;
       credit_return_enable[q] = 1;
     end
     $display("RUN %s period %0.4f ns fabric %0.4f ns seed %0d", test_name, period_ns, fabric_period_ns, seed);
-    watchdog_ns    = (test_name == "single") ? 60000.0
-                   : (test_name inside {"ring", "latency", "reset_each", "reset_min"}) ? 40000.0 : 20000.0;
+    watchdog_ns    = (test_name == "latency") ? 90000.0
+                   : (test_name == "single") ? 60000.0
+                   : (test_name inside {"ring", "reset_each", "reset_min"}) ? 40000.0 : 20000.0;
     clocks_started = 1;
 
     case (test_name)
@@ -3209,6 +3320,8 @@ module tb_frejus_ftx;
         run_latency();
         bench_defaults();
         run_latency_beside();
+        bench_defaults();
+        run_latency_both();
       end
       "rate": begin
         run_half();

@@ -175,6 +175,7 @@ module ftx_slot_arbiter
     // ------------------------------------------------------------------------
 
     logic [QUEUES-1:0][CREDIT_BITS-1:0] credit_left;
+    logic [QUEUES-1:0]                  arriving;
     logic                               flush_link;
 
     // The flush is taken one cycle late here and in the windows alike, so
@@ -326,6 +327,7 @@ module ftx_slot_arbiter
             end
             eligible_next[queue]  = '0;
             unclaimed_next[queue] = '0;
+            arriving[queue]       = !eligible[queue][0] & eligible_after[0][0];
             for (int taken = 0; taken < TAKES; taken++) begin
                 eligible_next[queue]  = eligible_next[queue]
                                       | (eligible_after[taken] & {ELIGIBLE_MAX{take_exact[queue][taken]}});
@@ -415,6 +417,7 @@ module ftx_slot_arbiter
     logic              second_half;
     logic [2:0]        turn;
     logic [QUEUES-1:0] aged;
+    logic [QUEUES-1:0] nearly_aged;
     logic              second_aged;
     logic [QUEUES-1:0] aged_eligible;
     logic [CODES-1:0]  covering;
@@ -428,6 +431,7 @@ module ftx_slot_arbiter
     logic              any_full_aged;
     logic [CODES-1:0]  full_grant;
     logic              aged_any;
+    logic              crowded;
     logic              start_ok;
     logic              send_full;
     logic              send_partial;
@@ -540,10 +544,18 @@ module ftx_slot_arbiter
         endcase
     end
 
+    // Slots of two queues that fill no code go two cycles before the age
+    // limit. An empty issue there, a PHY stall and the pattern's next two
+    // not-ready cycles would otherwise push a slot of an idle queue past the
+    // 12 cycles of the latency promise.
     assign aged_any     = |aged_eligible;
+    assign crowded      = (nonempty[QUEUE_IO] & nonempty[QUEUE_MEM])
+                        | (nonempty[QUEUE_IO] & nonempty[QUEUE_CACHE])
+                        | (nonempty[QUEUE_MEM] & nonempty[QUEUE_CACHE]);
     assign start_ok     = second_half | (start_allowed & !rate_hold);
     assign send_full    = advance & start_ok & any_full_aged;
-    assign send_partial = advance & start_ok & !any_full_aged & (aged_any | (second_half & second_aged));
+    assign send_partial = advance & start_ok & !any_full_aged
+                        & (aged_any | (crowded & |(nearly_aged & nonempty)) | (second_half & second_aged));
     assign send         = send_full | send_partial;
 
     // slots taken of each queue, one-hot
@@ -620,20 +632,25 @@ module ftx_slot_arbiter
     logic [AGE_BITS-1:0] limit;
     logic [AGE_BITS-1:0] limit_before;
     logic [AGE_BITS-1:0] limit_before_load;
+    logic [AGE_BITS-1:0] limit_near;
+    logic [AGE_BITS-1:0] limit_near_load;
     logic [AGE_BITS-1:0] first_age;
     logic [AGE_BITS-1:0] first_age_step;
 
     // A limit of 0 counts as 1, which sends in the first eligible cycle.
     // The limit loads with the queue enables, so a flit sees one setting.
     assign limit_before_load = (age_limit == '0) ? '0 : age_limit - 1'b1;
+    assign limit_near_load   = (limit_before_load > AGE_BITS'(2)) ? limit_before_load - AGE_BITS'(2) : '0;
 
     always_ff @(posedge clk) begin
         if (rst) begin
             limit        <= AGE_BITS'(1);
             limit_before <= '0;
+            limit_near   <= '0;
         end else if (settings_load) begin
             limit        <= (age_limit == '0) ? AGE_BITS'(1) : age_limit;
             limit_before <= limit_before_load;
+            limit_near   <= limit_near_load;
         end
     end
 
@@ -641,31 +658,47 @@ module ftx_slot_arbiter
     assign second_aged    = first_age >= limit;
 
     // Ages count the cycles that a queue's head has been eligible before
-    // this one; a take starts the count again for the new head. The aged
-    // flag is a register, so that the choice starts from a flop. It is
-    // compared ahead for a restart and a step of the age, against the limit
-    // held and the limit loaded, and the take and the load select last.
+    // this one; a take starts the count again for the new head. A slot read
+    // into a queue with no eligible slot counts its read cycle too. The aged
+    // flags are registers, so that the choice starts from a flop. They are
+    // compared ahead for a restart and a step of the age, against the limits
+    // held and loaded, and the take and the load select last.
     for (genvar queue = 0; queue < QUEUES; queue++) begin : g_age
 
         logic [AGE_BITS-1:0] age;
         logic [AGE_BITS-1:0] age_step;
         logic                restart_aged;
+        logic                arrive_aged;
         logic                step_aged;
+        logic                restart_near;
+        logic                arrive_near;
+        logic                step_near;
 
         assign age_step     = (age == '1) ? age : age + 1'b1;
         assign restart_aged = settings_load ? (limit_before_load == '0) : (limit_before == '0);
+        assign arrive_aged  = settings_load ? (limit_before_load <= AGE_BITS'(1)) : (limit_before <= AGE_BITS'(1));
         assign step_aged    = settings_load ? (age_step >= limit_before_load) : (age_step >= limit_before);
+        assign restart_near = settings_load ? (limit_near_load == '0) : (limit_near == '0);
+        assign arrive_near  = settings_load ? (limit_near_load <= AGE_BITS'(1)) : (limit_near <= AGE_BITS'(1));
+        assign step_near    = settings_load ? (age_step >= limit_near_load) : (age_step >= limit_near);
 
         always_ff @(posedge clk) begin
             if (rst) begin
-                age         <= '0;
-                aged[queue] <= 1'b1;
+                age                <= '0;
+                aged[queue]        <= 1'b1;
+                nearly_aged[queue] <= 1'b1;
+            end else if (!nonempty[queue] && arriving[queue] && usable[queue]) begin
+                age                <= AGE_BITS'(1);
+                aged[queue]        <= arrive_aged;
+                nearly_aged[queue] <= arrive_near;
             end else if (!take_exact[queue][0] || !nonempty[queue]) begin
-                age         <= '0;
-                aged[queue] <= restart_aged;
+                age                <= '0;
+                aged[queue]        <= restart_aged;
+                nearly_aged[queue] <= restart_near;
             end else begin
-                age         <= age_step;
-                aged[queue] <= step_aged;
+                age                <= age_step;
+                aged[queue]        <= step_aged;
+                nearly_aged[queue] <= step_near;
             end
         end
 
@@ -673,6 +706,7 @@ module ftx_slot_arbiter
         always_ff @(posedge clk) begin
             if (!rst) begin
                 aged_flag : assert (aged[queue] == (age >= limit_before));
+                near_flag : assert (nearly_aged[queue] == (age >= limit_near));
             end
         end
 

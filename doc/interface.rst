@@ -106,11 +106,12 @@ cycle, and a write of the largest size every cycle is accepted as long as the
 link drains the queue.
 
 A slot written into an idle queue leaves the block within 12 link cycles of the
-fabric edge that accepted it, with the PHY ready in 20 of every 27 cycles and
-never two not-ready cycles in a row, provided its queue has a credit, the replay
-buffer has room, no replay or rate change is in progress and
-``CONFIG.age_limit`` is at most its reset value of 4 (section Registers). A larger age limit delays a lone
-slot in an otherwise idle block by the difference.
+fabric edge that accepted it, with the PHY not ready in cycles 0, 3, 7, 11, 15,
+19 and 23 of every 27, at any phase, and ready in the rest, provided its queue
+has a credit, the replay buffer has room, no replay or rate change is in
+progress and ``CONFIG.age_limit`` is at most its reset value of 4 (section
+Registers). A larger age limit delays a lone slot in an otherwise idle block by
+the difference.
 
 PHY port
 ========

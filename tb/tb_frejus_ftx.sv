@@ -2664,7 +2664,7 @@ module tb_frejus_ftx;
     // keeps the old age limit in both halves, and the next flit has the new
     // one from its first half. Backlogged I/O starts flits back to back, so
     // most writes land next to a flit start, and lone .mem slots age beside.
-    begin_scenario("ring_age_mem", "CONFIG writes of age limits 2 and 15 with I/O off and on under lone .mem slots");
+    begin_scenario("ring_age_mem", "CONFIG writes of age limits 2 or 4 and 15 with I/O off and on under lone .mem slots");
     mem_age_check = 1;
     mem_writes_on = 1;
     set_writers(WRITE_BACKLOG, WRITE_OFF, WRITE_OFF);
@@ -2677,6 +2677,7 @@ module tb_frejus_ftx;
       end
     join_none
     alternate_config(16'h8026, 16'h80F7);
+    alternate_config(16'h8046, 16'h80F7);
     mem_writes_on = 0;
     wait_drained(3000);
     mem_age_check = 0;
@@ -3310,8 +3311,8 @@ module tb_frejus_ftx;
     end
     $display("RUN %s period %0.4f ns fabric %0.4f ns seed %0d", test_name, period_ns, fabric_period_ns, seed);
     watchdog_ns    = (test_name == "latency") ? 90000.0
-                   : (test_name == "single") ? 60000.0
-                   : (test_name inside {"ring", "reset_each", "reset_min"}) ? 40000.0 : 20000.0;
+                   : (test_name inside {"single", "ring"}) ? 60000.0
+                   : (test_name inside {"reset_each", "reset_min"}) ? 40000.0 : 20000.0;
     clocks_started = 1;
 
     case (test_name)

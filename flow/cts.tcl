@@ -50,6 +50,7 @@ clock_tree_synthesis \
     -max_skew $clock_max_skew
 
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_sdc -mode func_full $sdc_file
 estimate_parasitics -placement
 

@@ -15,10 +15,15 @@ read_corner SS
 read_corner FF
 read_db $in_db
 set ::clock_tree_built 1
+
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints pick as they are read. The routed wires are read
+# first, as the sign-off does, or the pick is made on bare wires.
+set_wire_values
+read_spef $in_spef
 read_sdc -mode func_full $sdc_dir/${design_top}_func_full.sdc
 read_spef -name routed $in_spef
 define_mode_scenes func_full routed
-set_wire_values
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

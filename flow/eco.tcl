@@ -100,6 +100,47 @@ proc hold_through {pin} {
     return [list $slack $delay]
 }
 
+# Takes the hold buffers of one path out in path order while every path
+# through them keeps the given hold slack at the fast corner in all modes.
+proc remove_spare_holds {path keep} {
+    global spare_buffers spare_neighbours
+    set candidates {}
+    foreach point [get_property $path points] {
+        set pin  [get_property $point pin]
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $pin direction] eq "output" && [string match hold* [get_full_name $cell]]
+            && [string match BUF* [get_property $cell ref_name]]
+            && [lsearch -exact $spare_buffers [get_full_name $cell]] < 0} {
+            lappend candidates [list [get_full_name $cell] {*}[hold_through $pin]]
+        }
+    }
+    set spent 0.0
+    set taken {}
+    foreach candidate $candidates {
+        lassign $candidate name slack delay
+        if {$slack - $spent - $delay >= $keep} {
+            set spent [expr {$spent + $delay}]
+            lappend taken $name
+        }
+    }
+    if {[llength $taken] == 0} {
+        return
+    }
+    foreach name $taken {
+        foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} {
+                continue
+            }
+            foreach neighbour [$net getITerms] {
+                dict set spare_neighbours [[$neighbour getInst] getName] 1
+            }
+        }
+    }
+    remove_buffers $taken
+    lappend spare_buffers {*}$taken
+}
+
 set spare_buffers {}
 set spare_neighbours [dict create]
 foreach mode {func_full func_half} {
@@ -117,49 +158,36 @@ foreach mode {func_full func_half} {
         }
         set path [lindex [find_timing_paths -path_delay max -to $target -scenes [list ${mode}_slow] \
             -group_path_count 1] 0]
-        if {$path eq "" || [get_property $path slack] >= $eco_setup_margin} {
-            continue
+        if {$path ne "" && [get_property $path slack] < $eco_setup_margin} {
+            remove_spare_holds $path $hold_margin
         }
-        set candidates {}
-        foreach point [get_property $path points] {
-            set pin  [get_property $point pin]
-            set cell [get_cells -of_objects $pin]
-            if {[get_property $pin direction] eq "output" && [string match hold* [get_full_name $cell]]
-                && [string match BUF* [get_property $cell ref_name]]
-                && [lsearch -exact $spare_buffers [get_full_name $cell]] < 0} {
-                lappend candidates [list [get_full_name $cell] {*}[hold_through $pin]]
-            }
-        }
-        set spent 0.0
-        set taken {}
-        foreach candidate $candidates {
-            lassign $candidate name slack delay
-            if {$slack - $spent - $delay >= $hold_margin} {
-                set spent [expr {$spent + $delay}]
-                lappend taken $name
-            }
-        }
-        if {[llength $taken] == 0} {
-            continue
-        }
-        foreach name $taken {
-            foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
-                set net [$iterm getNet]
-                if {$net eq "NULL" || [$net isSpecial]} {
-                    continue
-                }
-                foreach neighbour [$net getITerms] {
-                    dict set spare_neighbours [[$neighbour getInst] getName] 1
-                }
-            }
-        }
-        remove_buffers $taken
-        lappend spare_buffers {*}$taken
     }
 }
 puts $report "spare hold buffers removed [llength $spare_buffers]"
 repair_setup $eco_setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin
+
+# ------------------------------------------------------------------ scan chain heads
+
+# In the functional modes a chain head's path is mostly the hold buffers
+# that scan mode needed on earlier wires, and the sign-off's extraction read
+# the port wire of one head 2 fF heavier than this session's, 12.8 ps along
+# its path. Heads under a wider setup margin give up hold buffers down to
+# three hold margins in scan mode. This comes after the hold repair, which
+# put back as many buffers as came out before it.
+set chain_head_margin [expr {$eco_setup_margin + 20.0}]
+set chain_head_hold   [expr {3 * $hold_margin}]
+set head_buffers [llength $spare_buffers]
+foreach mode {func_full func_half} {
+    foreach port [get_ports scan_in*] {
+        set path [lindex [find_timing_paths -path_delay max -from $port -scenes [list ${mode}_slow] \
+            -group_path_count 1] 0]
+        if {$path ne "" && [get_property $path slack] < $chain_head_margin} {
+            remove_spare_holds $path $chain_head_hold
+        }
+    }
+}
+puts $report "chain head hold buffers removed [expr {[llength $spare_buffers] - $head_buffers}]"
 
 # ------------------------------------------------------------------ macro input hold
 

@@ -49,6 +49,31 @@ clock_tree_synthesis \
     -root_buf $clock_root_buffer \
     -max_skew $clock_max_skew
 
+# ------------------------------------------------------------------ full-rate path to the link root
+
+# The output of each cell from the full-rate pin to the link root falls
+# more slowly than it rises, which shortens the low phase at the root.
+# These masters gave nearly the least lag at both SS and FF, for about 8 ps
+# more insertion delay at SS. An AO22x1 test mux lags less in static timing,
+# but in the routed-delay run its delay follows clk_scan at the other input
+# enough to cut the high phase at FF to 368.93 ps. The repairs would size
+# these cells again, so they are kept out of reach.
+set full_gate [$block findInst u_rate_mux.u_full_gate.u_cell]
+set link_pin_buffer [[[$full_gate findITerm CLK] getNet] getFirstOutput]
+if {$link_pin_buffer eq "NULL"} {
+    error "cts: no buffer between clk_link_full and the full-rate clock gate"
+}
+set root_path_masters [list \
+    [[$link_pin_buffer getInst] getName] BUFx12f_ASAP7_75t_SL \
+    u_rate_mux.u_full_gate.u_cell        ICGx1_ASAP7_75t_R \
+    u_rate_mux.u_output_gate             OR2x2_ASAP7_75t_SL \
+    u_link_test_mux.u_mux                AO22x2_ASAP7_75t_SL]
+foreach {name master} $root_path_masters {
+    replace_cell [get_cells $name] $master
+    set_dont_touch [get_cells $name]
+    puts $report [format "link root path %-32s %s" $name $master]
+}
+
 set ::clock_tree_built 1
 estimate_parasitics -placement
 read_sdc -mode func_full $sdc_file

@@ -50,6 +50,10 @@ if {$output_gate ne "u_rate_mux.u_output_gate"} {
     error "the test mux's A1 is driven by $output_gate, not the rate mux's output gate"
 }
 set path [list $port_buffer $full_gate $output_gate $test_mux]
+
+# The clock tree stage keeps these cells out of the repairs; the trials
+# below change them in this session alone.
+unset_dont_touch [get_cells $path]
 set outputs [dict create $port_buffer Y $full_gate GCLK $output_gate Y $test_mux Y]
 
 proc root_difference {} {

@@ -271,12 +271,12 @@ No. Severity Failing case                                 Fix                   
              code carries one slot of a queue beside only interface specification says so.
              one other queue, so the aged slot waited
              while the backlogged window refilled.
-36  medium   Open. With both other queues backlogged, a   None yet. The age wait, the four stages from bench ``latency`` at seeds
-             lone slot left 13 link cycles after the      A to the port and the ready pattern leave no 3 and 19, outside the
-             fabric edge that accepted it in one of 180   cycle in the worst alignment. The bench's    sign-off's list; listed as
-             samples at seeds 3 and 19 of 1 to 20 of the  listed seed measures 12.                     open in the pending list
-             bench's latency run, on the RTL of release
-             1.3 and on the mended RTL alike: the slot is
-             taken in its first aged cycle and two
-             not-ready PHY cycles follow before the port.
+36  medium   With both other queues written with their    A slot read into a queue with no eligible    bench run ``latency``,
+             largest write in every fabric cycle, a lone  slot counts its read cycle in its age, and   scenario ``latency_both``
+             slot left 13 link cycles after the fabric    when slots of two or more queues fill no     (each idle queue, 27
+             edge that accepted it in about one sample of code, a half that is not full goes two       ready phases, eight
+             6,500. Its first cycle met a full code       cycles before the age limit. Such a slot is  samples each, full and
+             without it, the second an empty issue and    issued within two cycles of becoming         half rate; fails at the
+             its aged cycle a PHY stall, and two          eligible whatever the stall. Rule 4 of the   listed seed before the
+             not-ready cycles followed before the port.   interface specification says so.             fix)
 === ======== ============================================ ============================================ ==========================

@@ -211,10 +211,13 @@ free.
    full.
 4. A half that is not full is sent only when a slot has been eligible for
    ``CONFIG.age_limit`` cycles (register 01h, counting the cycle in which it
-   becomes eligible, so a limit of 1 sends at once), or when it is the second
-   half of a flit whose first half was sent ``CONFIG.age_limit`` cycles before.
-   It then carries every queue that has an eligible slot. A second half with
-   no eligible slot is sent as code 0.
+   becomes eligible, so a limit of 1 sends at once), when slots of two or more
+   queues fill no code and one of them has been eligible for two cycles less
+   than that (at least one), or when it is the second half of a flit whose
+   first half was sent ``CONFIG.age_limit`` cycles before. A slot that enters
+   a queue with no eligible slot counts the cycle before it becomes eligible
+   as well. The half then carries every queue that has an eligible slot. A
+   second half with no eligible slot is sent as code 0.
 5. With all three queues backlogged and credits available, the queues share the
    halves so that none waits more than two halves.
 

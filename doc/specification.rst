@@ -186,16 +186,18 @@ Idle-queue latency
 The idle-queue latency is counted in link edges in the table below, from the
 fabric edge F0 that accepts a slot into an empty queue, with
 ``CONFIG.age_limit`` at 1. With the PHY always ready and ``CONFIG.age_limit``
-at 1, the slot leaves 8 to 9 cycles after F0, and each further cycle of age
-limit adds one. The 20-in-27 ready pattern can stretch A to O by two cycles. A
-slot that has waited for the age limit goes in the next half that A issues,
-which is not full when the eligible slots fill no code that carries its queue
-(as beside one backlogged queue). The bench's latency run measured at most 12
-cycles with the other queues backlogged and 11 with them idle at its listed
-seed (run S03). At seeds 3 and 19 of 1 to 20 one sample of 180 took 13 cycles
-with the other queues backlogged (run V28): the slot is taken in its first
-aged cycle and two not-ready PHY cycles follow before the port, so the limit
-of 12 is missed by one cycle in that alignment, which stays open.
+at 1, the slot leaves 8 to 9 cycles after F0. A slot that enters an empty queue
+counts its read cycle in its age, so a limit of 2 gives the same, and each
+further cycle of age limit adds one. The 20-in-27 ready pattern can stretch A
+to O by two cycles. A slot that has waited for the age limit goes in the next
+half that A issues, which is not full when the eligible slots fill no code that
+carries its queue (as beside one backlogged queue). When the slots of two or
+more queues fill no code, the half leaves two cycles before the limit, so at
+the reset limit a slot beside busy queues is issued within two cycles of
+becoming eligible, even across a PHY stall. The bench's latency run (run V36)
+measured at most 11 cycles with the other queues backlogged and 10 with them
+idle, and, over every phase of the ready pattern, 10 beside one queue written
+with its largest write (full rate) and 12 beside two (full and half rate).
 
 ====== ======================================================================
 Edge   Event

@@ -75,7 +75,6 @@ foreach {name master} $root_path_masters {
 }
 
 set ::clock_tree_built 1
-estimate_parasitics -placement
 read_sdc -mode func_full $sdc_file
 estimate_parasitics -placement
 

@@ -15,15 +15,10 @@ read_corner SS
 read_corner FF
 read_db $in_db
 set ::clock_tree_built 1
-
-# The port budgets count from the register nearest the mean clock arrival,
-# which the constraints pick as they are read. The routed wires are read
-# first, as the sign-off does, or the pick is made on bare wires.
-set_wire_values
-read_spef $in_spef
 read_sdc -mode func_full $sdc_dir/${design_top}_func_full.sdc
 read_spef -name routed $in_spef
 define_mode_scenes func_full routed
+set_wire_values
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -170,11 +165,13 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin
 # ------------------------------------------------------------------ scan chain heads
 
 # In the functional modes a chain head's path is mostly the hold buffers
-# that scan mode needed on earlier wires, and the sign-off's extraction read
-# the port wire of one head 2 fF heavier than this session's, 12.8 ps along
-# its path. Heads under a wider setup margin give up hold buffers down to
-# three hold margins in scan mode. This comes after the hold repair, which
-# put back as many buffers as came out before it.
+# that scan mode needed on earlier wires. On R32 the sign-off launched one
+# head 5.3 ps later than this session, whose constraints pick the budgets'
+# reference register on bare wires, and its extraction read the port wire
+# 2 fF heavier, 12.8 ps along the path. Heads under a wider setup margin
+# give up hold buffers down to three hold margins in scan mode. This comes
+# after the hold repair, which put back as many buffers as came out before
+# it.
 set chain_head_margin [expr {$eco_setup_margin + 20.0}]
 set chain_head_hold   [expr {3 * $hold_margin}]
 set head_buffers [llength $spare_buffers]

@@ -14,12 +14,9 @@ read_corner SS
 read_corner FF
 read_db $in_db
 set ::clock_tree_built 1
-
-# wires before the constraints, which pick the port budgets' reference
-set_wire_values
-estimate_parasitics -placement
 read_sdc -mode func_full $sdc_dir/${design_top}_func_full.sdc
 define_mode_scenes func_full
+set_wire_values
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

@@ -17,23 +17,15 @@ set corner [dict get $corner_of_role $corner_role]
 read_corner $corner
 read_db $in_db
 set ::clock_tree_built [expr {$parasitics ne "ideal"}]
+read_sdc $sdc_dir/${design_top}_$mode.sdc
 set_wire_values
 
-# The wires come before the constraints, which pick the register nearest
-# the mean clock arrival for the port budgets, as the sign-off does. The
-# port loads that the constraints set are timed once the wires are read
-# again.
-proc load_wires {parasitics} {
-    switch $parasitics {
-        ideal -
-        placement      { estimate_parasitics -placement }
-        global_routing { estimate_parasitics -global_routing }
-        extracted      { read_spef $::env(FLOW_SPEF) }
-    }
+switch $parasitics {
+    ideal -
+    placement      { estimate_parasitics -placement }
+    global_routing { estimate_parasitics -global_routing }
+    extracted      { read_spef $::env(FLOW_SPEF) }
 }
-load_wires $parasitics
-read_sdc $sdc_dir/${design_top}_$mode.sdc
-load_wires $parasitics
 
 set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]

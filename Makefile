@@ -33,6 +33,7 @@ CTS         := $(BUILD)/cts/$(DESIGN).odb
 GROUTE      := $(BUILD)/groute/$(DESIGN).odb
 ROUTE       := $(BUILD)/route/$(DESIGN).odb
 ECO         := $(BUILD)/eco/$(DESIGN).odb
+ROOT        := $(BUILD)/root/$(DESIGN).odb
 FINAL       := $(BUILD)/final/$(DESIGN).odb
 GDS         := $(BUILD)/final/$(DESIGN).gds
 VIEWS       := $(BUILD)/views
@@ -44,7 +45,7 @@ LIBERTY_MODES := func_full func_half
 LIBERTY     := $(foreach mode,$(LIBERTY_MODES),$(foreach corner,$(CORNERS),$(VIEWS)/$(DESIGN)_$(mode)_$(corner).lib))
 VIEW_FILES  := $(VIEWS)/$(DESIGN).lef $(LIBERTY) $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).def $(VIEWS)/$(DESIGN).odb
 
-.PHONY: all flow synth floorplan scan grid place cts groute route eco final gds views \
+.PHONY: all flow synth floorplan scan grid place cts groute route eco root final gds views \
         model picture drop-map drop-map-budget check-floorplan clean FORCE
 .DELETE_ON_ERROR:
 .PRECIOUS: $(BUILD)/hash/%-report.sha
@@ -60,6 +61,7 @@ cts: $(CTS) $(BUILD)/cts/stage.rpt
 groute: $(GROUTE) $(BUILD)/groute/stage.rpt
 route: $(ROUTE) $(BUILD)/route/stage.rpt
 eco: $(ECO) $(BUILD)/eco/stage.rpt
+root: $(ROOT)
 final: $(FINAL) $(BUILD)/final/stage.rpt
 gds: $(GDS)
 views: $(VIEW_FILES)
@@ -111,8 +113,11 @@ $(BUILD)/hash/route.sha: FORCE | $(GROUTE)
 $(BUILD)/hash/eco.sha: FORCE | $(ROUTE)
 	$(call hash_inputs,$(ROUTE) $(SDC_FULL) $(SDC_HALF) $(SDC_SCAN) $(SDC_COMMON) flow/eco.tcl $(SETTINGS))
 
-$(BUILD)/hash/final.sha: FORCE | $(ECO)
-	$(call hash_inputs,$(ECO) flow/final.tcl $(SETTINGS))
+$(BUILD)/hash/root.sha: FORCE | $(ECO)
+	$(call hash_inputs,$(ECO) $(SDC_FULL) $(SDC_COMMON) flow/root_masters.tcl $(SETTINGS))
+
+$(BUILD)/hash/final.sha: FORCE | $(ROOT)
+	$(call hash_inputs,$(ROOT) flow/final.tcl $(SETTINGS))
 
 $(BUILD)/hash/gds.sha: FORCE | $(FINAL)
 	$(call hash_inputs,$(BUILD)/final/$(DESIGN).def flow/gds_merge.py tools/tools.mk)
@@ -179,8 +184,11 @@ $(ECO): $(BUILD)/hash/eco.sha
 	$(call run_stage,$(@D)/first,eco.log,env FLOW_IN=$(ROUTE) FLOW_SPEF=$(BUILD)/route/$(DESIGN).spef FLOW_OUT=$(@D)/first $(PIN) $(PNR_TOOL) flow/eco.tcl)
 	$(call run_stage,$(@D),eco.log,env FLOW_IN=$(@D)/first/$(DESIGN).odb FLOW_SPEF=$(@D)/first/$(DESIGN).spef FLOW_OUT=$(@D) $(PIN) $(PNR_TOOL) flow/eco.tcl)
 
+$(ROOT): $(BUILD)/hash/root.sha
+	$(call run_stage,$(@D),root.log,env FLOW_IN=$(ECO) FLOW_SPEF=$(BUILD)/eco/$(DESIGN).spef FLOW_OUT=$(@D) $(PIN) $(PNR_TOOL) flow/root_masters.tcl)
+
 $(FINAL): $(BUILD)/hash/final.sha
-	$(call run_stage,$(@D),final.log,env FLOW_IN=$(ECO) FLOW_SPEF=$(BUILD)/eco/$(DESIGN).spef FLOW_OUT=$(@D) $(PIN) $(PNR_TOOL) flow/final.tcl)
+	$(call run_stage,$(@D),final.log,env FLOW_IN=$(ROOT) FLOW_SPEF=$(BUILD)/root/$(DESIGN).spef FLOW_OUT=$(@D) $(PIN) $(PNR_TOOL) flow/final.tcl)
 
 $(GDS): $(BUILD)/hash/gds.sha
 	$(call run_stage,$(@D),gds.log,$(PIN) $(GDS_TOOL) flow/gds_merge.py --def $(BUILD)/final/$(DESIGN).def \

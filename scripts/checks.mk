@@ -158,7 +158,7 @@ rate_change_value = $(if $(filter SS,$(1)),max,min)
 define rate_change_layout
 	db=$$(scripts/last_database.sh $(BUILD) $(DESIGN)) || exit 1; \
 	stage=$$(basename $$(dirname $$db)); \
-	case $$stage in route|eco|final) ;; *) echo "RATE CHANGE FAIL: $$db is not routed"; exit 1 ;; esac; \
+	case $$stage in route|eco|root|final) ;; *) echo "RATE CHANGE FAIL: $$db is not routed"; exit 1 ;; esac; \
 	spef=$$(dirname $$db)/$(DESIGN).spef; \
 	[ -s $$spef ] || { echo "RATE CHANGE FAIL: no extracted parasitics $$spef"; exit 1; }; \
 	mkdir -p $(RATE_CHANGE_LAYOUT); \

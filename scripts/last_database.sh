@@ -11,7 +11,7 @@ set -u
 build=$1
 design=$2
 last=""
-for stage in place cts groute route eco final; do
+for stage in place cts groute route eco root final; do
     database=$build/$stage/$design.odb
     if [ ! -s "$database" ] || { [ -n "$last" ] && [ "$database" -ot "$last" ]; }; then
         break

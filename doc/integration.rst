@@ -59,7 +59,7 @@ Insertion delay
 
 The chip balances its trees against the insertion delay of each clock pin,
 given in the table below from the final stage report of the layout of
-the RTL repairs (run R32) at the slow corner. Each figure is the latest arrival at a register
+the latency mend (run R39) at the slow corner. Each figure is the latest arrival at a register
 or macro clock pin of the domain, counted from the mode's own clock pin (for
 ``clk_link_half`` without its 70 ps source latency), with the 5% variation of
 the sign-off.
@@ -67,21 +67,21 @@ the sign-off.
 ============== ======== ========== ========== ==========
 Clock pin      Domain   func_full  func_half  scan
 ============== ======== ========== ========== ==========
-clk_link_full  link     307.1 ps   stopped    stopped
-clk_link_half  link     stopped    310.4 ps   stopped
-clk_fabric     fabric   241.9 ps   241.9 ps   stopped
-clk_ring       ring     296.9 ps   296.9 ps   stopped
-clk_scan       link     unused     unused     404.1 ps
-clk_scan       fabric   unused     unused     425.0 ps
-clk_scan       ring     unused     unused     398.1 ps
+clk_link_full  link     335.1 ps   stopped    stopped
+clk_link_half  link     stopped    330.1 ps   stopped
+clk_fabric     fabric   232.9 ps   232.9 ps   stopped
+clk_ring       ring     313.8 ps   313.8 ps   stopped
+clk_scan       link     unused     unused     442.8 ps
+clk_scan       fabric   unused     unused     451.6 ps
+clk_scan       ring     unused     unused     458.3 ps
 ============== ======== ========== ========== ==========
 
-The skew within a domain, macros included, is 19.0 ps on the link tree,
-20.3 ps on the fabric tree and 12.2 ps on the ring tree (run R32), against
+The skew within a domain, macros included, is 22.6 ps on the link tree,
+16.0 ps on the fabric tree and 6.6 ps on the ring tree (run R39), against
 60 ps in each. Each macro clock pin is driven through a clock gate of its own
 and arrives with the registers, not 30 ps early; the macro inputs keep at
-least 22.5 ps of hold slack at the fast corner in the functional modes and
-14.2 ps in scan mode in the flow's timing (run R32). The timing views
+least 14.5 ps of hold slack at the fast corner in the functional modes and
+12.7 ps in scan mode in the flow's timing (run R39). The timing views
 give the insertion delay of each corner without variation (section 7.4).
 
 Resets
@@ -134,12 +134,13 @@ confirms with ``phy_rate_ack``. The return side (``crd_*``, ``ack_*``) must be
 launched on the new clock before the PHY confirms, because the block samples
 those pins again three link cycles after the confirmation. The gap stays
 within 48 half-rate cycles when the PHY answers within 16 half-rate cycles of
-the change of ``phy_rate_active``. The rate-change run on layout R32 with
-routed delays measured gaps of 26.0 half-rate cycles at SS and at FF and a
-shortest low phase of the link root of 361.90 ps at SS and 368.54 ps at FF,
-against the 1.35 GHz phase of 370.35 ps (run V33). The limit is not met:
-the item is open in the sign-off's pending list, with its cause (unequal rise
-and fall delays on the clock path), and no flit was lost or corrupted.
+the change of ``phy_rate_active``. The rate-change run on layout R39 with
+routed delays measured gaps of 26.5 half-rate cycles at SS and 26.0 at FF,
+and the shortest phase of the link root at 365.49 ps (low) at SS and
+369.12 ps (high) at FF, against the 1.35 GHz phase of 370.35 ps (run V38).
+The limit is not met: the item is open in the sign-off's pending list, with
+its cause (unequal rise and fall delays on the clock path), and no flit was
+lost or corrupted.
 
 Port timing
 ===========

@@ -51,6 +51,11 @@ R31   ram_clock_gates            fill           +4.1      0         +5.6      0 
 R32   rtl_repairs                fill           +11.6     0         +12.0     256       0         12,340
 R33   rtl_repairs                fill           -0.5      -0.0005   +12.0     256       0         12,335
 R34   rtl_repairs                fill           +11.6     0         +12.0     256       0         12,340
+R35   idle_latency               fill           +1.5      0         +12.4     335       0         12,341
+R36   idle_latency               fill           +4.4      0         +3.9      353       0         12,349
+R37   idle_latency               fill           -19.9     -0.0578   +6.1      n/a       0         12,459
+R38   idle_latency               fill           +8.8      0         +12.5     482       0         12,438
+R39   idle_latency               GDS and views  +8.8      0         +12.5     482       0         12,438
 ===== ========================== ============== ========= ========= ========= ========= ========= ===========
 
 For R11 the figures are those of the global route, since its detailed route
@@ -77,6 +82,13 @@ the whole flow (record rtl_repairs); its overflow is that of the global route,
 which the detailed router cleared with no marker. R33 and R34 re-ran R32's ECO
 stage with a wider search for spare hold buffers, on every functional path
 and on the chain heads alone; R33 was not kept, and R34's final DEF is R32's.
+R35 to R39 take the arbiter's latency mend of commit faaf7b7 (record
+idle_latency): R35 with R32's flow, R36 and R37 with the flow's sessions
+reading the wires before the constraints and with new masters on the clock
+path to the link root (R37's overflow was not kept), R38 with the former
+order back, and R39 is R38 with the root stage's clock gate master. Their
+area is the cell area and their overflow that of the global route, which
+the detailed router cleared with no marker.
 
 Drop runs
 =========
@@ -174,6 +186,13 @@ S17   release_1_3                R31    release run of 1.3 from a clean clone: S
 S18   rtl_repairs                R32    whole run in the build folder: SIGNOFF FAIL, 26 checks pass, setup
                                         -1.1 ps at a static scan chain head in func_half (now listed), hold
                                         +0.04 ps, ir open on its tool: row (3.87%, 4.44%), 217.0 mW
+S19   idle_latency               R35    corners, parasitics, slack: setup +6.97 ps, hold +6.86 ps; the
+                                        pending setup row covers nothing
+S20   idle_latency               R37    corners, parasitics, slack: setup -12.7 ps at a queue RAM data input
+                                        (u_queue_cache_ram_1_1 wdata_in[21]), hold +5.97 ps
+S21   idle_latency               R38    whole run, stopped after 55 minutes: lvs and drc read the GDS of an
+                                        earlier layout (make final does not write it); gatesim, mutants,
+                                        slack (but the stale pending row) and 15 others pass
 ===== ========================== ====== =================================================================
 
 Verification runs
@@ -246,6 +265,19 @@ V34   rtl_repairs                first function checks on the mended RTL, before
                                  18 bench runs (at most 12); mutants 26 of 30 with a new arbiter survivor
 V35   rtl_repairs                function checks on commit 4b83602: bench, coverage pass; mutants 27 of
                                  30, control 18 of 20 (new control survivor 104, a free code choice)
+V36   idle_latency               function checks on commit faaf7b7: bench, coverage pass; mutants 26 of
+                                 30 (new survivor 22), control 18 of 20
+V37   idle_latency               function checks on commit a7d2622: mutants 27 of 30, control 18 of 20
+                                 (control survivor 106, a free code choice)
+V38   idle_latency               rate-change run with SS and FF delays on R39's routed database: no
+                                 flit error, gap 26.5 and 26.0; shortest root phase 365.49 ps (SS low),
+                                 369.12 ps (FF high)
+V40   idle_latency               static lag at the link root on R38: 5.11 ps (SS), 1.28 ps (FF), with
+                                 each other master of the four cells
+V41   idle_latency               rate-change runs with SS and FF delays on R38 and on two single
+                                 master changes: FF high 368.75, 368.77 and 369.14 ps
+V42   idle_latency               rate-change runs with SS and FF delays on a trial layout from R32's
+                                 placement with an AO22x1 test mux: SS low 366.79 ps, FF high 368.93 ps
 ===== ========================== ==================================================================
 
 Hand-off views

@@ -226,23 +226,23 @@ each macro at its Liberty power plus those figures and has no setting that
 counts a macro at a stated power, so its drop check stays open as a ``tool:``
 row and the project's own check stands in. Each RAM clock is gated by its
 enable, so a macro's clock-pin energy counts only on its enabled edges. The
-figures of layout R32 are given in the table below.
+figures of layout R39 are given in the table below.
 
 ================================ ============================================ ======
 Figure                           Value                                        Run
 ================================ ============================================ ======
-Static drop with the macros at   2.08% on VDD, 13.10 mV at an input buffer,   V31
-the specification's powers       and 1.98% on VSS, 12.50 mV at an end cap;
-(own check, stands in)           passes
-Static drop as the sign-off      3.87% on VDD, 24.4 mV at a queue RAM, and    S18
-counts the macros                4.44% on VSS, 28.0 mV at a queue RAM
-Power, sustained workload        217.0 mW (func_full, SS), of which 157.1 mW  S18
+Static drop with the macros at   2.62% on VDD, 16.54 mV at an end cap, and    V39
+the specification's powers       2.03% on VSS, 12.84 mV at the fabric clock's
+(own check, stands in)           root buffer; passes
+Static drop as the sign-off      4.19% on VDD, 26.4 mV at an input buffer,    S23
+counts the macros                and 4.47% on VSS, 28.2 mV at a queue RAM
+Power, sustained workload        219.8 mW (func_full, SS), of which 157.1 mW  S23
                                  in the macros as the sign-off counts them
 ================================ ============================================ ======
 
-By the own check, the block takes 2.08% of the 3% on VDD and 1.98% on VSS
-from the bump landings to its cells, which leaves the chip 0.92% (5.8 mV) on
-VDD and 1.02% (6.4 mV) on VSS for its supply up to the bumps, with the
+By the own check, the block takes 2.62% of the 3% on VDD and 2.03% on VSS
+from the bump landings to its cells, which leaves the chip 0.38% (2.4 mV) on
+VDD and 0.96% (6.1 mV) on VSS for its supply up to the bumps, with the
 bumps of the table above. Those figures rest on the specification's macro
 powers and on the cells' Liberty power at the sustained workload, and they
 are the project's own analysis, not a sign-off result. The drop is worst in

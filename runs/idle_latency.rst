@@ -186,3 +186,50 @@ master of the four cells gives equal rise and fall delays at both corners
 (V40), so the 370.35 ps limit stays open on its pending row with R39's
 figures. Every run checked its halves against the reference model with no
 error, and the rate-change gap stayed at 26 to 27 half-rate cycles.
+
+Checks on R39
+=============
+
+V39 is ``make -k checks`` on R39 in the build folder. Every check passes; the
+figures are given in the table below beside R32's (V31).
+
+=================================== ========================== ==========================
+Check                               R32 (V31)                  R39 (V39)
+=================================== ========================== ==========================
+scan shift                          16 chains                  16 chains, 9,382 flops
+four-state reset                    RTL, synthesis, final      RTL, synthesis, final
+SLVT share                          20.9%                      22.5%
+insertion and skew, every domain    pass                       pass
+equivalence of the final netlist    equal                      equal
+rate change, zero delay             gap 25.5, 370.35 ps        gap 25.5, 370.35 ps,
+                                                               11,268 halves
+RAM clock gates                     44 of 44, setup +39.0 ps   44 of 44, setup +17.6 ps,
+                                                               hold +100.5 ps
+drop at the specification's powers  2.08% VDD, 1.98% VSS       2.62% VDD, 2.03% VSS
+=================================== ========================== ==========================
+
+The worst VDD pin of the drop check is an end cap of the top row
+(16.54 mV), and the worst VSS pin the fabric clock's root buffer
+(12.84 mV). The VDD figure rose by 3.4 mV from R32; its cause was not
+analysed.
+
+Sign-off
+========
+
+S23 is the whole sign-off on R39 in the build folder, after ``make views
+gds``; its lines are in the Sign-off Report Excerpts. It ended SIGNOFF OPEN:
+27 checks pass and only the drop stays open on its ``tool:`` row (4.19% on
+VDD, 4.47% on VSS). Setup is met by 9.4 ps in the functional modes at SS, at
+a queue RAM data input, and hold by 11.6 ps in scan mode at FF, at another.
+The bench's twelve runs, with ``latency_both``, passed on the RTL, and every
+run passed on both netlists from four starts each (gatesim). Power is
+219.8 mW, 2.8 mW above R32's.
+
+Two earlier whole runs did not reach a verdict that counts. S21 on R38 read
+the GDS of an earlier layout, because ``make final`` does not write it, and
+was stopped; S22 on R39 had read the pending list before the chain-head row
+came out, so its slack check failed on that row alone, and it was stopped
+for S23. S19 and S20 ran corners, parasitics and slack alone.
+
+Not run: a release run from a clean clone; the four-state simulator on
+``latency_both``; the latency scenarios at a depth of 4 after the mend.

@@ -193,6 +193,11 @@ S20   idle_latency               R37    corners, parasitics, slack: setup -12.7 
 S21   idle_latency               R38    whole run, stopped after 55 minutes: lvs and drc read the GDS of an
                                         earlier layout (make final does not write it); gatesim, mutants,
                                         slack (but the stale pending row) and 15 others pass
+S22   idle_latency               R39    whole run, stopped after 29 minutes: it had read the pending list
+                                        before the chain-head row came out, so slack failed on that row alone
+S23   idle_latency               R39    whole run in the build folder: SIGNOFF OPEN, 27 checks pass, setup
+                                        +9.4 ps, hold +11.6 ps, ir open on its tool: row (4.19%, 4.47%),
+                                        219.8 mW
 ===== ========================== ====== =================================================================
 
 Verification runs
@@ -272,6 +277,8 @@ V37   idle_latency               function checks on commit a7d2622: mutants 27 o
 V38   idle_latency               rate-change run with SS and FF delays on R39's routed database: no
                                  flit error, gap 26.5 and 26.0; shortest root phase 365.49 ps (SS low),
                                  369.12 ps (FF high)
+V39   idle_latency               own checks on R39: all pass; SLVT 22.5%, drop 2.62% VDD, 2.03% VSS at
+                                 the requirements' macro powers, zero-delay rate change gap 25.5
 V40   idle_latency               static lag at the link root on R38: 5.11 ps (SS), 1.28 ps (FF), with
                                  each other master of the four cells
 V41   idle_latency               rate-change runs with SS and FF delays on R38 and on two single

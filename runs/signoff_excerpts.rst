@@ -7,6 +7,70 @@ Sign-off Report Excerpts
 The excerpts below are lines of the sign-off command's output. Lines longer than
 300 characters are cut and marked with dots.
 
+Whole sign-off S23 on R39
+=========================
+
+S23 is ``signoff run signoff/frejus_ftx.toml -j 7 --record`` on cores 0 to 10,
+in the build folder after ``make views gds`` on layout R39 (record Idle
+Latency Beside Busy Queues). It ended after 3,879 s. Its check lines and
+verdict, in the order the command finished them (lines cut at 110
+characters)::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 33 s
+    PASS  structure    6 of 6 items passed, 40 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  design       14 of 14 items passed, 82 s
+    PASS  placement    4 of 4 items passed, 121 s
+    PASS  bench        19 of 19 items passed, 124 s
+    PASS  crossings    17 of 17 items passed, 135 s
+    PASS  equiv        6 of 6 items passed, 150 s
+    PASS  grid         7 of 7 items passed, 162 s
+    PASS  coverage     3 of 3 items passed, 199 s
+    PASS  lvs          7 of 7 items passed, 445 s
+    PASS  rtl          7 of 7 items passed, 624 s
+    PASS  macros       11 of 11 items passed, 970 s
+    PASS  parasitics   3 of 3 items passed, 1481 s
+    PASS  electrical   19 of 19 items passed, 1481 s
+    PASS  slack        72 of 72 items passed, 1484 s
+    PASS  corners      14 of 14 items passed, 1486 s
+    PASS  power        7 of 7 items passed, 1787 s
+    PASS  routing      6 of 6 items passed, 2190 s
+    PASS  gatesim      24 of 24 items passed, 2318 s
+    OPEN  ir           0 of 2 items passed, 2537 s
+            fail drop/VDD: 4.1903 % (at most 3), 26.4 mV at input1258 (211.032, 99.63) [open: tool: the dro...
+            fail drop/VSS: 4.4741 % (at most 3), 28.2 mV at u_queue_cache_ram_0_1.u_macro (334.876, 81.36) ...
+    PASS  drc          3 of 3 items passed, 2623 s
+    PASS  mutants      2 of 2 items passed, 2756 s
+    PASS  clocks       30 of 30 items passed, 3876 s
+    PASS  constrained  26 of 26 items passed, 3877 s
+    PASS  exceptions   3 of 3 items passed, 3877 s
+    PASS  sdc          33 of 33 items passed, 3879 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       24 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN frejus_ftx (not signed off): 27 passed; open: ir; not applicable: frozen, antenna, rebuilt...
+
+The drop items' pending reason, cut above, is the ``tool:`` row of
+``signoff/pending``. The run's slack by mode and corner, from its
+``report.json``, is given in the table below (ps).
+
+=========== ======== ======== ======== ======== ======== ========
+Mode        Setup SS Setup TT Setup FF Hold SS  Hold TT  Hold FF
+=========== ======== ======== ======== ======== ======== ========
+func_full   +9.4     +107.8   +142.8   +30.6    +20.0    +12.0
+func_half   +9.4     +107.8   +159.2   +30.6    +20.0    +12.0
+scan        +140.4   +336.7   +440.3   +30.6    +20.0    +11.6
+=========== ======== ======== ======== ======== ======== ========
+
+The worst setup path in the functional modes runs from ``fab_io_data[298]``
+to ``u_queue_io_ram_2_0`` ``wdata_in[42]``, and the worst hold path in scan
+mode from ``fab_mem_data[163]`` to ``u_queue_mem_ram_1_0`` ``wdata_in[35]``.
+Power is 219.8 mW, of which 157.1 mW in the macros.
+
 Whole sign-off S18 on R32
 =========================
 

@@ -111,10 +111,10 @@ $(BUILD)/hash/route.sha: FORCE | $(GROUTE)
 	$(call hash_inputs,$(GROUTE) $(SDC_FULL) $(SDC_COMMON) flow/route.tcl $(SETTINGS))
 
 $(BUILD)/hash/eco.sha: FORCE | $(ROUTE)
-	$(call hash_inputs,$(ROUTE) $(SDC_FULL) $(SDC_HALF) $(SDC_SCAN) $(SDC_COMMON) flow/eco.tcl $(SETTINGS))
+	$(call hash_inputs,$(ROUTE) $(SDC_FULL) $(SDC_HALF) $(SDC_SCAN) $(SDC_COMMON) flow/eco.tcl flow/route_changes.tcl $(SETTINGS))
 
 $(BUILD)/hash/root.sha: FORCE | $(ECO)
-	$(call hash_inputs,$(ECO) $(SDC_FULL) $(SDC_COMMON) flow/root_masters.tcl $(SETTINGS))
+	$(call hash_inputs,$(ECO) $(SDC_FULL) $(SDC_COMMON) flow/root_masters.tcl flow/route_changes.tcl $(SETTINGS))
 
 $(BUILD)/hash/final.sha: FORCE | $(ROOT)
 	$(call hash_inputs,$(ROOT) flow/final.tcl $(SETTINGS))

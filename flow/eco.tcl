@@ -7,6 +7,7 @@ set in_db    $::env(FLOW_IN)
 set in_spef  $::env(FLOW_SPEF)
 set out_dir  $::env(FLOW_OUT)
 source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/route_changes.tcl
 set_thread_count $threads
 
 # ------------------------------------------------------------------ design
@@ -253,34 +254,11 @@ foreach inst [$block getInsts] {
         }
     }
 }
-dict for {name net} $changed_nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-global_route -end_incremental
 puts $report "changed cells $changed_cells, rerouted nets [dict size $changed_nets]"
 
 # ------------------------------------------------------------------ route
 
-file delete -force $out_dir/drc.rpt
-detailed_route \
-    -output_drc $out_dir/drc.rpt \
-    -verbose    1
-
-write_db  $out_dir/$design_top.odb
-write_def $out_dir/$design_top.def
-
-set markers [router_markers $out_dir/drc.rpt]
-puts $report "router markers $markers"
-if {$markers > 0} {
-    close $report
-    error "eco: the router left $markers markers, listed in $out_dir/drc.rpt"
-}
-
-extract_parasitics -ext_model_file $rc_rules
-write_spef $out_dir/$design_top.spef
+route_changes $changed_nets eco
 read_spef -name routed $out_dir/$design_top.spef
 puts $report [slack_line after]
 close $report

@@ -7,11 +7,14 @@ set in_db    $::env(FLOW_IN)
 set in_spef  $::env(FLOW_SPEF)
 set out_dir  $::env(FLOW_OUT)
 source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/route_changes.tcl
 
 # A handful of nets is routed again, on one thread, so that the routes do
 # not depend on the flow's thread count.
 set_thread_count 1
 
+# The global router ranks critical nets by timing, so the routed timing is
+# read although no repair runs here.
 read_corner SS
 read_corner FF
 read_db $in_db
@@ -73,32 +76,9 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 
-dict for {name net} $changed_nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-global_route -end_incremental
 puts $report "rerouted nets [dict size $changed_nets]"
 
 # ------------------------------------------------------------------ route
 
-file delete -force $out_dir/drc.rpt
-detailed_route \
-    -output_drc $out_dir/drc.rpt \
-    -verbose    1
-
-write_db  $out_dir/$design_top.odb
-write_def $out_dir/$design_top.def
-
-set markers [router_markers $out_dir/drc.rpt]
-puts $report "router markers $markers"
-if {$markers > 0} {
-    close $report
-    error "root_masters: the router left $markers markers, listed in $out_dir/drc.rpt"
-}
-
-extract_parasitics -ext_model_file $rc_rules
-write_spef $out_dir/$design_top.spef
+route_changes $changed_nets root_masters
 close $report

@@ -55,11 +55,12 @@ commit 50833a2 (R21, S04).
 The figures below come from the runs named in the last column; records are in
 `runs/`. R39 is the layout of the mended RTL, built at 8 threads in the build
 folder from the build inputs of commit dae7fa7, where the project's checks
-(V39) and the whole sign-off (S23) ran on it. The flow of the final main
-commit, whose ECO and root stages share one routing procedure, gives its
-final DEF byte for byte; the rate-change runs with routed delays (V38) ran on its routed database,
-and the sign-off's function checks on the final bench in V37. The figures of
-R32 stand beside them in `runs/idle_latency.rst`.
+(V39) and the whole sign-off (S23) ran on it. Rerun from the ECO stage with
+the flow of commit 939cb33, whose ECO and root stages share one routing
+procedure, it gave the same final DEF byte for byte. The rate-change runs with
+routed delays (V38) ran on its routed database, and the sign-off's function
+checks on the final bench in V37. The figures of R32 stand beside them in
+`runs/idle_latency.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|

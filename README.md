@@ -183,9 +183,8 @@ Beside them:
   sign-off's sessions of one corner do, and the link outputs' setup up to
   4.6 ps worse, so the repairs err on the safe side there; another layout
   may differ.
-- The own drop check's worst VDD pin rose from 13.10 mV (2.08%, R32) to
-  16.54 mV (2.62%, R39), at an end cap of the top row, which leaves the chip
-  0.38% of the 3%; the cause was not analysed.
+- The own drop check's worst VDD pin rose from 13.10 mV (R32) to 16.54 mV
+  (R39), at an end cap of the top row; the cause was not analysed.
 - The flow's sessions pick the port budgets' reference register before the
   wires are read, where the sign-off reads the wires first. On R32 this
   launched the chain heads 5.3 ps early in the flow, and it reads scan hold

@@ -199,8 +199,10 @@ with an empty HOME and the flow held to four cores, CI passed 6 of 6 in 57
 minutes and rebuilt R39's final DEF byte for byte: the function checks
 (5 minutes) and the early sign-off on the placed DEF (7 minutes) beside the
 flow's 40 minutes, then the layout checks of 17 minutes, whose slack item
-passes. Earlier runs of CI on its default eight cores took 28 to 32
-minutes in all. The flow's thread count is fixed so that the layout
+passes. After the ECO and root stages came to share their routing, CI on
+a clean clone of commit 60ffaee with an empty HOME, on its default cores,
+passed 6 of 6 in 37 minutes (flow 20 minutes, layout checks 17) with the
+same final DEF. The flow's thread count is fixed so that the layout
 repeats.
 
 ## Using the repository
